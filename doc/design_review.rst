@@ -1,0 +1,128 @@
+Nadorite-IME design review
+==========================
+
+The plan was reviewed against the requirements before any RTL was written,
+by working concrete cases through it. A second review of the plan added
+cases S1 to S3. Each row gives the failing case, its severity, the fix now in
+the specification or the reason for none, and the bench run or flow run that
+covers it. Bench runs are named by their plusargs (see ``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A vertical step needs one new pixel in each of 16 window columns. With
+       column beats alone a superblock takes 20,224 cycles, over the bound
+       of 17,500.
+     - serious
+     - Two row beats per vertical step (north row, then south row), 1,054
+       beats a region, 16,864 cycles a superblock.
+     - ``test=full`` prints ``superblock_cycles``, held to 17,500 by the
+       specification's goal.
+   * - R2
+     - The top's 60 minima of region ``r`` restart 16 beats after the region
+       ends, before they can be sent.
+     - serious
+     - The top's minima are copied into a snapshot at the end of each
+       region, like the tiles'.
+     - Every run checks all 3,741 results of every superblock.
+   * - R3
+     - At 4 rows, raster order of 64x8 regions needs 832 bits of partial
+       sums per word.
+     - serious
+     - At 4 rows the left half is walked before the right half, 456 bits a
+       word.
+     - The 4-row build is synthesized and simulated against the model
+       (``make rows4``).
+   * - R4
+     - AV1 has no T-shaped partitions of 8x8 squares, so 1,364 partition
+       results would be wrong.
+     - serious
+     - Partitions of 16x16 to 128x128 squares only: 340 results, 3,741
+       beats a superblock.
+     - The model and the bench count 3,741 results a superblock.
+   * - R5
+     - A synchronous reset cannot act behind a gate that the reset closes,
+       so ``res_tvalid`` stays 1 through a reset with ``res_tready`` low.
+     - serious
+     - The synchronized reset opens every clock gate of its domain, and the
+       minimum reset length covers the synchronizer, the gate latches and
+       the pipeline.
+     - ``test=reset``, the four-state reset simulation, and the idle tail of
+       ``test=full``.
+   * - R6
+     - After a core reset in mid-superblock the cache's next beat is taken
+       as a fill column, and the offset never clears.
+     - serious
+     - ``src_tuser`` and ``ref_first`` mark each superblock's first beat with
+       a tag. Receivers drop beats until a first beat, and a misplaced
+       marker is reported in ``STATUS``.
+     - ``test=reset``, ``test=markers``.
+   * - R7
+     - With an unknown 2:1 phase, a one-cycle core event can be missed by
+       ``ctl_clk`` and a ``ctl_clk`` strobe seen twice by the core.
+     - serious
+     - Commands and events cross as toggles detected once. Status bits are
+       levels.
+     - ``test=reset`` releases the resets at both ``ctl_clk`` phases and
+       checks command and event counts.
+   * - R8
+     - With ``res_tready`` low for 1,100 cycles, the next region's end
+       overwrites unread tile snapshots.
+     - serious
+     - The last candidate of a region is held back until the previous
+       region's results are all sent.
+     - ``test=holds``.
+   * - R9
+     - The top's share of the IR drop was too small for the tile rows' bump
+       current.
+     - serious
+     - 0.3% in the tile and 2.1% in the top at full-load power, bumps as
+       points over their pads, M8 and M9 straps over the tile rows sized
+       from the tile current.
+     - The top's IR run on its first grid.
+   * - R10
+     - The cell ceiling is three times the estimate.
+     - note
+     - No change. The outline holds the size, through the floorplan check.
+     - Cell counts at the first synthesis, in ``runs/``.
+   * - R11
+     - A 115 x 57 um tile would be 63 to 80% full after scan, tree and
+       repair.
+     - moderate
+     - The tile is sized for its routed area, about 120 x 60 um.
+     - The floorplan check on the first placement.
+   * - S1
+     - The source runs one superblock ahead. A core reset during region 15
+       of superblock N makes the source seek to N+2 and the reference to
+       N+1, and both stand at first beats, so N+2's source would be
+       searched in N+1's reference.
+     - serious
+     - Both first beats carry a 4-bit tag. A superblock starts only when the
+       tags agree, and the stream with the older tag drops to its next first
+       beat.
+     - ``test=reset`` resets the core in the last region while the next
+       source is being taken.
+   * - S2
+     - A reset of one domain alone clears its side of a command or event
+       toggle, so the other side sees a false command or event.
+     - serious
+     - Each domain's synchronized reset reaches the other as a level. While
+       either is in reset, the receiver loads its copy from the live toggle
+       and acts on nothing.
+     - ``test=reset`` checks ``DONE_COUNT`` and ``STATUS`` after each reset
+       alone.
+   * - S3
+     - A source cut short after region 3 makes the sequencer wait for
+       region 4 forever, while the reference stream never reaches its next
+       first beat.
+     - serious
+     - A marker error in either stream aborts the superblock in progress,
+       and both receivers seek first beats with equal tags.
+     - ``test=markers``.

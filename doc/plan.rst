@@ -1,0 +1,307 @@
+Nadorite-IME plan
+=================
+
+Nadorite-IME is the integer motion-estimation engine of one AV1 encoder pipe,
+built for ASAP7 at 1.35 GHz at the SS corner (0.63 V, 100 C). It searches
+1,024 integer vectors for each 128x128 superblock and reports the smallest SAD
+and its vector for all 3,401 block-shape instances, and 340 T-shaped partition
+sums. The ports, the stream orders and the registers are given in the
+interface specification (``doc/interface.rst``). This page describes how the
+block is built.
+
+The block has two levels. The hardened tile ``ime_tile`` is placed eight
+times. The top ``ime`` holds the tiles, the top logic and eight
+``fakeram7_256x256`` macros.
+
+Data flow
+---------
+
+A superblock is walked as 16 regions of 64x16 pixels (``SOURCE_ROWS`` = 8).
+Each region is cut into eight 16x8 slices, one per tile. For every region the
+sequencer takes 1,054 reference beats: 16 fill columns, 1,008 horizontal
+steps and 15 vertical steps of two row beats each. That is 16,864 cycles a
+superblock against the bound of 17,500, a margin of 3.6%.
+
+Each tile keeps a 16x8 reference window, which is the reference block at the
+current vector. For every candidate it takes 128 absolute differences, sums
+them into eight 4x4 atoms, forms the 21 shape sums inside its slice and keeps
+21 running minima. It also returns its four 4x8 column sums, because every
+shape that spans tiles is a union of those columns.
+
+The top merge builds the 35 shapes that span tiles inside a region. The
+partial plane holds, for every candidate, the sums of shapes that span
+regions until their last region arrives. The top keeps up to 60 running
+minima a region. At the end of a region all minima are copied into
+snapshots, and the result unit streams them out during the next region.
+
+Tile
+----
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - clock, synchronous reset from the top, active low
+   * - ``src_pixels``
+     - in
+     - 128
+     - one source row of the slice, pixel ``p`` in bits ``8p+7:8p``
+   * - ``src_write``, ``src_row``
+     - in
+     - 1, 3
+     - write ``src_pixels`` into shadow row ``src_row``
+   * - ``src_swap``
+     - in
+     - 1
+     - copy the shadow slice into the active slice
+   * - ``ref_pixels``
+     - in
+     - 128
+     - a window column in the low ``8R`` bits (pixel ``p`` is row ``p``), or a window row (pixel ``p`` is column ``p``)
+   * - ``ref_step``
+     - in
+     - 2
+     - 0 hold, 1 left, 2 right, 3 up
+   * - ``cand_valid``, ``cand_index``, ``cand_first``, ``cand_last``
+     - in
+     - 1, 10, 1, 1
+     - the window after this step is candidate ``cand_index``; first and last of the region
+   * - ``sum_col``
+     - out
+     - 52
+     - 4xR column sums, column ``j`` (pixels ``4j`` to ``4j+3``) in bits ``13j+12:13j``
+   * - ``min_select``
+     - in
+     - 5
+     - snapshot entry to read
+   * - ``min_data``
+     - out
+     - 25
+     - walk index in bits 24:15, SAD in bits 14:0
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 20, 20
+     - scan
+
+That is 401 pins. They all sit on the south edge of the tile, in the order
+of ``flow/lane_order.txt``, which both levels read.
+
+Window steps
+~~~~~~~~~~~~
+
+``right`` moves the vector one pixel right: the window shifts one column
+west and ``ref_pixels`` enters as column 15. ``left`` shifts it east and the
+column enters as column 0. ``up`` moves the vector one row down: the window
+shifts one row north and ``ref_pixels`` enters as row ``R - 1``. A fill is 16
+``right`` steps. When ``src_write`` and ``src_swap`` meet, the active slice
+takes the shadow as it was before the write.
+
+Pipeline
+~~~~~~~~
+
+Edge ``w`` is the edge at which the tile samples ``ref_step`` and
+``cand_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - ``w``
+     - window register and candidate token
+   * - ``w+1``
+     - 128 absolute differences
+   * - ``w+2``
+     - eight 4x4 atom sums, 12 bits
+   * - ``w+3``
+     - 21 shape sums; ``sum_col`` is driven from this register
+   * - ``w+4``
+     - running minima; on ``cand_last`` the snapshot takes the updated minima at the same edge
+
+``min_data`` is registered: after edge ``e`` it holds the snapshot entry that
+``min_select`` named before that edge. Tile entries are numbered in the
+result order of group 1: eight 4x4, four 4x8, four 8x4, two 8x8, two 16x4 and
+one 16x8. At ``R = 4`` they are four 4x4, two 8x4 and one 16x4.
+
+Clock gates
+~~~~~~~~~~~
+
+Each register group with a common enable has its own gate through
+``ime_clock_gate``: the window, each shadow row, the active slice, each
+pipeline stage (by its valid bit), the minima, the snapshot and the readout
+register. Every gate is open while ``rst_n`` is 0 and while ``scan_en`` is 1.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``ime_src_in``
+     - source receiver: seek, tag, marker checks, shadow writes into the tiles
+   * - ``ime_ref_in``
+     - reference receiver: skid register, tag, north-row hold, the registers that drive the tiles' reference ports
+   * - ``ime_seq``
+     - region and walk counters, fill, swap, candidate tokens, alignment of the two streams, aborts
+   * - ``ime_merge``
+     - the 35 shapes that span tiles inside a region
+   * - ``ime_plane``
+     - partial-plane read-modify-write, the shapes that span regions, the top's 60 running minima and their snapshot
+   * - ``ime_result``
+     - readout of the tile and top snapshots, partition sums, the result stream
+   * - ``ime_csr``
+     - AXI4-Lite registers on ``ctl_clk``, command and event toggles
+   * - ``ime_sram``
+     - one ``fakeram7_256x256`` with its clock gate
+   * - ``ime_clock_gate``
+     - ICG cell wrapper with test enable
+   * - ``ime_reset_sync``
+     - asynchronous-assert, synchronous-release reset synchronizer
+
+Candidate token
+~~~~~~~~~~~~~~~
+
+The sequencer drives every tile's ``ref_step`` and ``cand_*`` from registers.
+A token leaves these registers at edge ``e``, and the tiles sample it at
+``w = e + 1``. ``sum_col`` of that candidate is valid after edge ``e + 4``.
+The sequencer passes ``ime_merge`` the same token (valid, walk index, first,
+last, region number, superblock number) delayed so that it arrives with the
+tiles' ``sum_col``.
+
+Partial plane
+~~~~~~~~~~~~~
+
+Candidate ``k`` uses bank ``k mod 4`` at word ``k div 4``. A bank is two
+macros: ``lo`` holds bits 255:0 and ``hi`` bits 511:256. A word is read when
+the candidate's region sums reach the plane, and written back exactly two
+cycles later. Two candidates of one bank are at least four cycles apart, so
+a read and a write never meet on one macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Written in region row
+     - Read in region row
+   * - 119:0
+     - 8x16 strip sums, region column 0, eight of 15 bits
+     - even
+     - odd
+   * - 239:120
+     - 8x16 strip sums, region column 1
+     - even
+     - odd
+   * - 323:256
+     - 16x32 sums, region column 0, four of 17 bits
+     - 1, 5
+     - 3, 7
+   * - 391:324
+     - 16x32 sums, region column 1
+     - 1, 5
+     - 3, 7
+   * - 411:392
+     - 64x64 top left
+     - (3, 0)
+     - (3, 1), (7, 0), (7, 1)
+   * - 431:412
+     - 64x64 top right
+     - (3, 1)
+     - (7, 1)
+   * - 451:432
+     - 64x64 bottom left
+     - (7, 0)
+     - (7, 1)
+
+The macros have no write mask, so a write carries the whole 256-bit half
+from the read two cycles earlier. ``lo`` is written without a read in the
+regions of column 0 on even rows, read and written in those of column 1 on
+even rows, and read alone on odd rows. ``hi`` is read and written on odd rows
+and idle on even rows. A macro's chip enable and its clock gate are active
+only in those cycles.
+
+At ``SOURCE_ROWS`` = 4 the left half is walked first, and a word holds the
+4x8 column sums (208 bits), the 8x16 strips (120), the 16x32 sums (68) and
+three 64x64 sums (60), 456 bits.
+
+Readout
+~~~~~~~
+
+The result unit counts regions whose last candidate was issued and whose
+results are not all sent. The sequencer holds back the last candidate of a
+region while that count is not zero. Partition pieces that completed in an
+earlier region are kept in a small store in ``ime_result``: the 16x16 and
+32x16 minima of an even region row, the 32x32 and 64x32 minima of rows 1
+and 5, and the 64x64, 128x64 and 64x128 minima that the 128x128 square
+needs.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Registers
+   * - ``clk``
+     - ``clk``
+     - 740.7 ps
+     - all but the AXI4-Lite logic
+   * - ``ctl_clk``
+     - ``ctl_clk``
+     - 1,481.4 ps
+     - ``ime_csr``
+
+The two clocks are timed as synchronous, so the registers reach the core
+without synchronizers. Commands and events cross as toggles. While either
+domain is in reset, the receiving side loads its copy of each toggle from the
+live toggle and acts on nothing, so a reset of one domain creates no command
+or event in the other. Each domain's synchronized reset is passed to the
+other as a level for this.
+
+All registers except the two reset synchronizers use synchronous resets,
+because ASAP7's scan flops have no asynchronous reset. The synchronized reset
+of a domain opens every clock gate of that domain.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1, every
+clock gate is open and both clocks run at 100 MHz. Scan is full, with muxed
+scan flops. No chain holds more than 300 flops or mixes the two clocks. The
+tile has 20 chains, and the top 40 chains of its own.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - cells, estimate
+     - tile 30,000, top 35,000, 275,000 in all
+   * - cycles a superblock
+     - 16,864 of reference beats, bound 17,500
+   * - port delays, ``func``
+     - source 300 ps, reference 370 ps, results 330 ps, AXI4-Lite 800 ps, scan 370 ps
+   * - port delays, ``shift``
+     - 2 ns
+   * - uncertainty
+     - setup 22 ps, hold 8 ps, with 5% OCV
+   * - SLVT
+     - at most 25% of the cells of each level
+   * - clock gating
+     - at least 92% of all flops behind a gate
+   * - static IR drop at full load
+     - 0.3% in the tile, 2.1% in the top
