@@ -157,7 +157,7 @@ run through its rows ``y = y0 .. y0+H-1`` and, within a row, through the tile
 columns ``c = 0 .. 3``. Beat ``4b + c`` of a region carries ``src(x0 + 16c + p,
 y0 + b)`` as pixel ``p``. The first beat of a superblock has ``src_tuser[0] =
 1`` and its tag in ``src_tuser[4:1]``. The last beat has ``src_tlast = 1``.
-Bits 4:1 are read only on a first beat.
+Bits 4:1 are read only on a first beat, and may hold any value on the others.
 
 The source runs up to one region ahead of the reference. ``src_tready`` is 0
 while the engine holds a loaded region that the walk has not yet taken, and
@@ -186,7 +186,7 @@ For each region, in walk order:
      ``y = y0 + dy + R - 1``. Its south row beat carries the same columns at
      ``y = y0 + dy + 2R - 1``.
 
-Pixels ``p >= 2R`` of a column beat are not used. The first candidate of a
+Pixels ``p >= 2R`` of a column beat are not used and may hold any value. The first candidate of a
 region is complete with the last fill beat, each step beat completes one
 candidate, and each south row beat completes the first candidate of the next
 row.
@@ -250,10 +250,10 @@ Each beat is one result:
      - ``dy`` of the winning vector, two's complement; 0 for a partition
    * - 37:33
      - ``pos_x``
-     - ``x / 4`` of the instance's top-left pixel
+     - ``x / 4`` of the instance's top-left pixel (a partition's square's)
    * - 42:38
      - ``pos_y``
-     - ``y / 4`` of the instance's top-left pixel
+     - ``y / 4`` of the instance's top-left pixel (a partition's square's)
    * - 47:43
      - ``shape``
      - shape code, table below; for a partition, the square's code
@@ -353,7 +353,7 @@ after the walk of region ``r``, in four groups:
 Within a group the order is by shape code, then ``y``, then ``x``. The last
 result of the last region carries ``res_tlast``. At ``R = 8`` a region gives
 168 results in group 1, 35 in group 2, up to 25 in group 3 and up to 32 in
-group 4.
+group 4. At ``R = 4`` the counts are 56, 30, up to 56 and up to 32.
 
 Flow control
 ~~~~~~~~~~~~

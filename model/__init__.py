@@ -1,0 +1,1 @@
+"""Nadorite-IME reference model"""
