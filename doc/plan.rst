@@ -130,15 +130,17 @@ Edge ``w`` is the edge at which the tile samples ``ref_step`` and
 ``min_data`` is registered: after edge ``e`` it holds the snapshot entry that
 ``min_select`` named before that edge. Tile entries are numbered in the
 result order of group 1: eight 4x4, four 4x8, four 8x4, two 8x8, two 16x4 and
-one 16x8. At ``R = 4`` they are four 4x4, two 8x4 and one 16x4.
+one 16x8. At ``R = 4`` they are four 4x4, two 8x4 and one 16x4, from four
+atoms and seven shape sums, and ``src_row`` values 4 to 7 write nothing.
 
 Clock gates
 ~~~~~~~~~~~
 
 Each register group with a common enable has its own gate through
 ``ime_clock_gate``: the window, each shadow row, the active slice, each
-pipeline stage (by its valid bit), the minima, the snapshot and the readout
-register. Every gate is open while ``rst_n`` is 0 and while ``scan_en`` is 1.
+pipeline stage (by its valid bit), each running minimum (by its replace
+condition, so the gate does the select) and the snapshot. The readout register
+is not gated. Every gate is open while ``rst_n`` is 0 and while ``scan_en`` is 1.
 
 Top
 ---
