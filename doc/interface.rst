@@ -350,7 +350,8 @@ after the walk of region ``r``, in four groups:
 3. The instances that span regions and complete in region ``r``.
 4. The partitions that complete in region ``r``, each square with kinds 0 to 3.
 
-Within a group the order is by shape code, then ``y``, then ``x``. The last
+Within a group the order is by shape code, then ``y``, then ``x``, for
+every shape (the four 32x8 instances of a region too). The last
 result of the last region carries ``res_tlast``. At ``R = 8`` a region gives
 168 results in group 1, 35 in group 2, up to 25 in group 3 and up to 32 in
 group 4. At ``R = 4`` the counts are 56, 30, up to 56 and up to 32.

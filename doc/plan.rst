@@ -233,16 +233,21 @@ even rows, and read alone on odd rows. ``hi`` is read and written on odd rows
 and idle on even rows. A macro's chip enable and its clock gate are active
 only in those cycles.
 
-At ``SOURCE_ROWS`` = 4 the left half is walked first, and a word holds the
-4x8 column sums (208 bits), the 8x16 strips (120), the 16x32 sums (68) and
-three 64x64 sums (60), 456 bits.
+At ``SOURCE_ROWS`` = 4 the left half is walked first, and a word holds 456
+bits. ``lo`` holds the sixteen 4x8 column sums (13 bits) in bits 207:0.
+``hi`` holds the 8x16 strips in bits 375:256, the 16x32 sums in 443:376 and
+the three 64x64 sums (top left, top right, bottom left) in 503:444. ``lo`` is
+written without a read on even region rows and read on odd rows, and ``hi``
+is read and written on odd rows only. The top then keeps up to 86 running
+minima in a region.
 
 Readout
 ~~~~~~~
 
-The result unit counts regions whose last candidate was issued and whose
-results are not all sent. The sequencer holds back the last candidate of a
-region while that count is not zero. Partition pieces that completed in an
+The sequencer counts, for each superblock parity, the regions whose last
+candidate it issued and whose results are not all sent, and holds back the
+last candidate of a region while either count is not zero. The result unit
+reports each region whose last beat was taken. Partition pieces that completed in an
 earlier region are kept in a small store in ``ime_result``: the 16x16 and
 32x16 minima of an even region row, the 32x32 and 64x32 minima of rows 1
 and 5, and the 64x64, 128x64 and 64x128 minima that the 128x128 square
