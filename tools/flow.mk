@@ -1,0 +1,24 @@
+# Tool commands of the flow: gatesyn for synthesis, laypnr for layout
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 6
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+
+# Synthesis of level $(1) from file list $(2) with constraints $(3), macro views $(4)
+# and hardened levels $(5)
+synthesize = FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) SYNTH_BLACKBOXES="$(5)" \
+  $(GATESYN) tools/synth.tcl $(1) build/$(1)/synth $(3) $(2) $(4) > build/$(1)/synth/synth.log 2>&1 \
+  || { tail -20 build/$(1)/synth/synth.log; exit 1; }
+
+# One stage $(2) of the open flow for level $(1), run by laypnr
+# PNR_AIM has every step time as sign-off will.
+layout_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/flow \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) PNR_AIM=1 $(2)
+
+# A layout script $(2) of the project's, run with the environment $(1)
+layout_script = $(1) $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) $(2)
+
+# DEF $(2) of database $(1)
+write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -exit -no_splash $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
