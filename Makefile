@@ -1,0 +1,167 @@
+# Nadorite-IME build
+
+include tools/flow.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Cell libraries of one corner: SS, TT or FF
+cell_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+
+# Sources in the order of the design description; the tile is a hardened level of its own
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TILE_RTL := $(filter rtl/ime_pkg.sv rtl/ime_clock_gate.sv rtl/ime_tile%,$(TOP_RTL))
+
+.PHONY: synth-tile floorplan-tile place-tile route-tile
+.PHONY: synth-top floorplan-top place-top route-top
+.PHONY: check-floorplan check-floorplan-tile check-floorplan-top
+
+# Stages of one level: $(1) design, $(2) short name
+define level
+
+$(1)_RESULTS := build/$(1)/flow/results/asap7/$(1)/base
+$(1)_CONFIG := flow/$(1)/config.mk
+
+# Synthesis
+build/$(1)/synth/files.f: $$($(1)_FILES) | build/$(1)/synth
+	printf '%s\n' $$($(1)_FILES) > $$@
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/files.f $$($(1)_FILES) constraints/$(1).sdc tools/synth.tcl $$($(1)_VIEWS)
+	@echo "synthesis of $(1)"
+	$$(call synthesize,$(1),build/$(1)/synth/files.f,constraints/$(1).sdc,$$($(1)_VIEWS),$$($(1)_BLACKBOXES))
+	@grep -h "^cells\|^registers\|^area\|worst slack" build/$(1)/synth/results.txt
+
+build/$(1)/synth:
+	mkdir -p $$@
+
+synth-$(2): build/$(1)/synth/$(1).v
+
+# Netlist and constraints into the open flow
+$$($(1)_RESULTS)/1_2_yosys.v: build/$(1)/synth/$(1).v constraints/$(1).sdc
+	mkdir -p $$(@D)
+	cp constraints/$(1).sdc $$($(1)_RESULTS)/1_2_yosys.sdc
+	cp $$< $$@
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_CONFIG)
+	$$(call layout_step,$(1),do-1_synth)
+
+# Floorplan, macros, taps and power grid
+$$($(1)_RESULTS)/2_1_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_CONFIG) $$($(1)_FLOORPLAN)
+	$$(call layout_step,$(1),do-2_1_floorplan)
+
+$$($(1)_RESULTS)/2_2_floorplan_macro.odb: $$($(1)_RESULTS)/2_1_floorplan.odb $$($(1)_MACROS)
+	$$(call layout_step,$(1),do-2_2_floorplan_macro)
+
+$$($(1)_RESULTS)/2_3_floorplan_tapcell.odb: $$($(1)_RESULTS)/2_2_floorplan_macro.odb
+	$$(call layout_step,$(1),do-2_3_floorplan_tapcell)
+
+$$($(1)_RESULTS)/2_4_floorplan_pdn.odb: $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb flow/$(1)/pdn.tcl
+	$$(call layout_step,$(1),do-2_4_floorplan_pdn)
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/2_4_floorplan_pdn.odb
+	$$(call layout_step,$(1),do-2_floorplan do-2_floorplan.sdc)
+
+# Placement: scan stitching, global placement, repair, detailed placement
+$$($(1)_RESULTS)/3_1_place_gp_skip_io.odb: $$($(1)_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$$(call layout_step,$(1),do-3_1_place_gp_skip_io)
+
+$$($(1)_RESULTS)/3_2_place_iop.odb: $$($(1)_RESULTS)/3_1_place_gp_skip_io.odb
+	$$(call layout_step,$(1),do-3_2_place_iop)
+
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/3_2_place_iop.odb
+	$$(call layout_step,$(1),do-3_3_place_gp)
+
+$$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
+	$$(call layout_step,$(1),do-3_4_place_resized)
+
+$$($(1)_RESULTS)/3_5_place_dp.odb: $$($(1)_RESULTS)/3_4_place_resized.odb
+	$$(call layout_step,$(1),do-3_5_place_dp)
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_5_place_dp.odb
+	$$(call layout_step,$(1),do-3_place do-3_place.sdc)
+
+# Clock tree, routing and GDS
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb flow/cts_repair.tcl
+	$$(call layout_step,$(1),do-4_1_cts do-4_cts)
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
+	$$(call layout_step,$(1),do-5_1_grt)
+
+$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	$$(call layout_step,$(1),do-5_2_route)
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_2_route.odb
+	$$(call layout_step,$(1),do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/5_route.odb
+	$$(call layout_step,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+# DEF beside each database
+$$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb
+	$$(call write_def,$$<,$$@)
+
+$(1)_FLOORPLAN_DEFS := $$(addprefix $$($(1)_RESULTS)/,2_1_floorplan.def 2_floorplan.def)
+$(1)_PLACE_DEFS := $$(addprefix $$($(1)_RESULTS)/,3_1_place_gp_skip_io.def 3_3_place_gp.def \
+  3_4_place_resized.def 3_5_place_dp.def 3_place.def)
+
+floorplan-$(2): $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_FLOORPLAN_DEFS)
+place-$(2): $$($(1)_RESULTS)/3_place.odb $$($(1)_PLACE_DEFS)
+route-$(2): build/$(1)/final/$(1).gds $$($(1)_RESULTS)/5_route.def
+
+# Hand-off views of the routed level
+build/$(1)/final/$(1).gds: $$($(1)_RESULTS)/6_final.gds
+	mkdir -p $$(@D)
+	for view in def v spef sdc gds; do cp $$($(1)_RESULTS)/6_final.$$$$view build/$(1)/final/$(1).$$$$view; done
+
+# Floorplan and scan targets of the placed design
+check-floorplan-$(2): $$($(1)_RESULTS)/3_place.def
+	$$(call layout_script,CHECK_LEVEL=$(1) CHECK_DEF=$$< CHECK_CONFIG=$$($(1)_CONFIG) CHECK_LEFS="$$(CELL_LEFS) $$($(1)_LEFS)",scripts/check_floorplan.tcl)
+
+endef
+
+ime_tile_FILES := $(TILE_RTL)
+ime_tile_VIEWS :=
+ime_tile_BLACKBOXES :=
+ime_tile_FLOORPLAN := flow/ime_tile/pins.tcl flow/lane_order.txt flow/scan_swap.tcl
+ime_tile_MACROS :=
+ime_tile_LEFS :=
+
+ime_FILES := $(TOP_RTL)
+ime_VIEWS := $(SRAM_LIB) build/ime_tile/views/ime_tile_slow.lib
+ime_BLACKBOXES := ime_tile
+ime_FLOORPLAN := flow/ime/floorplan.tcl flow/lane_order.txt flow/port_order.txt flow/scan_swap.tcl \
+  build/ime_tile/views/ime_tile.lef
+ime_MACROS :=
+ime_LEFS := $(SRAM_LEF) build/ime_tile/views/ime_tile.lef
+
+$(eval $(call level,ime_tile,tile))
+$(eval $(call level,ime,top))
+
+check-floorplan: check-floorplan-tile check-floorplan-top
+
+# Tile views for the top, one corner a session, from the routed tile
+TILE_FINAL := $(ime_tile_RESULTS)/6_final
+TILE_VIEWS := build/ime_tile/views
+VIEW_ENV = VIEW_ODB=$(TILE_FINAL).odb VIEW_SPEF=$(TILE_FINAL).spef VIEW_SDC=constraints/ime_tile.sdc \
+  FLOW_HOME=$(FLOW_HOME) VIEW_NAME=ime_tile
+
+$(TILE_VIEWS)/ime_tile.lef $(TILE_VIEWS)/ime_tile_slow.lib: $(TILE_FINAL).gds constraints/ime_tile.sdc flow/views.tcl
+	mkdir -p $(TILE_VIEWS)
+	$(call layout_script,$(VIEW_ENV) VIEW_LIBS="$(call cell_libs,SS)" VIEW_LIB=$(TILE_VIEWS)/ime_tile_slow.lib \
+	  VIEW_LEF=$(TILE_VIEWS)/ime_tile.lef,flow/views.tcl) > $(TILE_VIEWS)/slow.log
+
+$(TILE_VIEWS)/ime_tile_%.lib: $(TILE_FINAL).gds constraints/ime_tile.sdc flow/views.tcl
+	mkdir -p $(TILE_VIEWS)
+	$(call layout_script,$(VIEW_ENV) VIEW_LIBS="$(call cell_libs,$(if $(filter fast,$*),FF,TT))" \
+	  VIEW_LIB=$@,flow/views.tcl) > $(TILE_VIEWS)/$*.log
+
+.PHONY: views-tile
+views-tile: $(addprefix $(TILE_VIEWS)/ime_tile,.lef _slow.lib _typical.lib _fast.lib)

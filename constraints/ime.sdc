@@ -1,0 +1,92 @@
+# ime constraints
+
+source /opt/signoff/sdc.tcl
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# Core clock and AXI4-Lite clock
+# ctl_clk is clk divided by 2 outside the block, so both start at 0 and are
+# timed as one synchronous pair.
+if {$mode eq "shift"} {
+  set clk_period 10000.0
+  set ctl_period 10000.0
+} else {
+  set clk_period 740.7
+  set ctl_period 1481.4
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ctl_clk -period $ctl_period [get_ports ctl_clk]
+set_clock_uncertainty -setup 22.0 [all_clocks]
+set_clock_uncertainty -hold 8.0 [all_clocks]
+
+# Scan enable
+# Sign-off holds scan_en at its value in each mode. The layout flow sets no
+# mode and leaves scan_en free, so that hold on the shift paths is repaired
+# along with the functional paths.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+} elseif {![info exists ::env(TIMING_VIEW)]} {
+  # scan_en and scan_in act only at the shift rate, where sign-off holds
+  # scan_en at 1, so the layout flow gives their paths 13 periods (10 ns) to
+  # set up; the hold check stays at the launch edge.
+  set_multicycle_path -setup -end 13 -from [get_ports {scan_en scan_in[*]}]
+  set_multicycle_path -hold -end 12 -from [get_ports {scan_en scan_in[*]}]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ctl_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5.0 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The bank macros have a typical view only, so their delays take 10% either way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+
+# Port budgets of one interface: clock, delay, inputs, outputs
+proc budget {clock delay inputs outputs} {
+  set outside [at_mean_arrival $clock]
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max $delay $inputs
+    set_input_delay {*}$outside -min 0.0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max $delay $outputs
+    set_output_delay {*}$outside -min 0.0 $outputs
+  }
+}
+
+# Core clock interfaces
+set source_in [get_ports {src_tdata[*] src_tuser[*] src_tlast src_tvalid}]
+set reference_in [get_ports {ref_data[*] ref_first ref_tag[*] ref_valid}]
+set scan_in [get_ports {scan_en scan_in[*]}]
+if {$mode eq "shift"} {
+  budget clk 2000.0 [concat $source_in $reference_in [get_ports res_tready] $scan_in] \
+    [get_ports {src_tready ref_ready res_tdata[*] res_tlast res_tvalid scan_out[*]}]
+} else {
+  budget clk 300.0 $source_in [get_ports src_tready]
+  budget clk 370.0 $reference_in [get_ports ref_ready]
+  budget clk 330.0 [get_ports res_tready] [get_ports {res_tdata[*] res_tlast res_tvalid}]
+  budget clk 370.0 $scan_in [get_ports {scan_out[*]}]
+}
+
+# AXI4-Lite interface
+set control_in [get_ports {ctl_awaddr[*] ctl_awvalid ctl_wdata[*] ctl_wstrb[*] ctl_wvalid ctl_bready ctl_araddr[*] ctl_arvalid ctl_rready}]
+set control_out [get_ports {ctl_awready ctl_wready ctl_bresp[*] ctl_bvalid ctl_arready ctl_rdata[*] ctl_rresp[*] ctl_rvalid}]
+budget ctl_clk [expr {$mode eq "shift" ? 2000.0 : 800.0}] $control_in $control_out
+
+# Asynchronous resets
+# Each reset asserts at once and is released through the two stages of its
+# synchronizer, so it is bounded by one period of its clock.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $ctl_period -ignore_clock_latency -from [get_ports ctl_rst_n]
+# An asynchronous assertion has no hold check.
+set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]

@@ -1,0 +1,64 @@
+# ime_tile constraints
+
+source /opt/signoff/sdc.tcl
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# Core clock
+if {$mode eq "shift"} {
+  set clk_period 10000.0
+} else {
+  set clk_period 740.7
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 22.0 [get_clocks clk]
+set_clock_uncertainty -hold 8.0 [get_clocks clk]
+
+# Scan enable
+# Sign-off holds scan_en at its value in each mode. The layout flow sets no
+# mode and leaves scan_en free, so that hold on the shift paths is repaired
+# along with the functional paths.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+} elseif {![info exists ::env(TIMING_VIEW)]} {
+  # scan_en and scan_in act only at the shift rate, where sign-off holds
+  # scan_en at 1, so the layout flow gives their paths 13 periods (10 ns) to
+  # set up; the hold check stays at the launch edge.
+  set_multicycle_path -setup -end 13 -from [get_ports {scan_en scan_in[*]}]
+  set_multicycle_path -hold -end 12 -from [get_ports {scan_en scan_in[*]}]
+}
+
+# Drivers and loads
+# The tile's timing views are written without drivers, because the clock
+# port's driver would be counted into every arc of the view.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
+set_load 5.0 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port budgets
+# Inputs come from registers in the top's spine, and every output leaves a
+# tile register, so the top keeps most of the period on the output side.
+set outside [at_mean_arrival clk]
+set inputs [all_inputs -no_clocks]
+if {$mode eq "shift"} {
+  set input_budget 2000.0
+  set output_budget 2000.0
+} else {
+  set input_budget 300.0
+  set output_budget 450.0
+}
+set_input_delay {*}$outside -max $input_budget $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+set_output_delay {*}$outside -max $output_budget [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]

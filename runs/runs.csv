@@ -1,0 +1,21 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,cells,note
+tile-1,ime_tile,synthesis,,,,,,2863.7,,17319,5502 registers; the synthesis estimate met the clock by 4 ps
+tile-1,ime_tile,placed,-17.7,-58.6,0.43,,,3375.5,63.5,19222,ideal clocks; scan_en timed at 300 ps
+tile-1,ime_tile,routed,22.7,0,6.13,,0,3595.9,67.6,21575,
+tile-2,ime_tile,placed,-19.6,-40.4,0.41,,,3375.7,63.5,19239,scan_en given the shift period in the flow
+tile-2,ime_tile,routed,20.1,0,6.45,,0,3610.2,67.9,21710,
+tile-3,ime_tile,placed,26.2,0,0.45,,,3381.9,63.6,19321,setup repair after global placement
+tile-3,ime_tile,routed,10.5,0,5.78,0,0,3604.9,67.8,21673,
+top-1,ime,synthesis,,,,,,55014.0,,27281,9716 registers; tiles and macros as instances
+top-1,ime,placed,-465.0,-846064,,,,75933.1,54.1,68157,scan_en timed at 370 ps into every SE pin
+top-2,ime,placed,-243.6,-15746,,,,75547.4,53.8,67690,worst u_plane write data into the bank macros
+top-3,ime,placed,-188.1,-12763,,,,75645.4,53.9,68512,chains stitched towards their edge ports
+top-4,ime,placed,2.1,0,-8640,,,75680.7,53.9,67863,setup repair after global placement; flow-only hold multicycle wrong
+top-5,ime,synthesis,,,,,,55114.2,,27425,9720 registers; scan ports at the shift period in the flow
+top-5,ime,placed,-10.0,-11.0,3.12,,,75675.0,53.9,67856,hold multicycle counted at the capture clock
+top-6,ime,synthesis,,,,,,55129.5,,27591,typical-only bank macros derated 10%
+top-6,ime,placed,-0.6,-0.6,2.74,,,75712.6,54.0,68236,macros put on their pin tracks by the macro placer
+top-6,ime,routed,-118.6,-29976,-0.81,5745,0,78264.1,55.8,94222,stock clock tree; global route overflowed; GDS merge lacked the tile GDS
+top-7,ime,synthesis,,,,,,55199.3,,28464,9788 registers; newer top RTL
+top-7,ime,placed,0.4,0,2.33,,,75754.3,54.0,68472,SLVT 23.3% of the cells without taps
+top-7,ime,routed,-75.4,-9667,-20.3,3956,0,78012.8,55.6,93083,stock clock tree
