@@ -1,7 +1,7 @@
 // Integer motion-estimation engine
 
 module ime #(
-  parameter int SOURCE_ROWS = 8
+  parameter int SOURCE_ROWS = ime_pkg::TILE_SOURCE_ROWS
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -49,8 +49,8 @@ module ime #(
 );
 
   // Accept 8 and 4 source rows only
-  if (SOURCE_ROWS != 8 && SOURCE_ROWS != 4) begin : g_bad_rows
-    $fatal(1, "ime: SOURCE_ROWS must be 8 or 4, not %0d", SOURCE_ROWS);
+  if (SOURCE_ROWS != ime_pkg::TILE_SOURCE_ROWS || (SOURCE_ROWS != 8 && SOURCE_ROWS != 4)) begin : g_bad_rows
+    $fatal(1, "ime: SOURCE_ROWS must be 8 or 4 and match the tile, not %0d", SOURCE_ROWS);
   end
 
   logic                  core_rst_sync_n;
@@ -286,9 +286,7 @@ module ime #(
   end
 
   // Tiles, n = 4 * row + column
-  ime_tile #(
-    .SOURCE_ROWS (SOURCE_ROWS)
-  ) u_tile_0 (
+  ime_tile u_tile_0 (
     .clk        (tile_clk[0]),
     .rst_n      (tile_rst_n[0]),
     .src_pixels (tile_src_pixels[0]),
@@ -309,9 +307,7 @@ module ime #(
     .scan_out   (scan_out[19:0])
   );
 
-  ime_tile #(
-    .SOURCE_ROWS (SOURCE_ROWS)
-  ) u_tile_1 (
+  ime_tile u_tile_1 (
     .clk        (tile_clk[1]),
     .rst_n      (tile_rst_n[1]),
     .src_pixels (tile_src_pixels[1]),
@@ -332,9 +328,7 @@ module ime #(
     .scan_out   (scan_out[39:20])
   );
 
-  ime_tile #(
-    .SOURCE_ROWS (SOURCE_ROWS)
-  ) u_tile_2 (
+  ime_tile u_tile_2 (
     .clk        (tile_clk[2]),
     .rst_n      (tile_rst_n[2]),
     .src_pixels (tile_src_pixels[2]),
@@ -355,9 +349,7 @@ module ime #(
     .scan_out   (scan_out[59:40])
   );
 
-  ime_tile #(
-    .SOURCE_ROWS (SOURCE_ROWS)
-  ) u_tile_3 (
+  ime_tile u_tile_3 (
     .clk        (tile_clk[3]),
     .rst_n      (tile_rst_n[3]),
     .src_pixels (tile_src_pixels[3]),
@@ -378,9 +370,7 @@ module ime #(
     .scan_out   (scan_out[79:60])
   );
 
-  ime_tile #(
-    .SOURCE_ROWS (SOURCE_ROWS)
-  ) u_tile_4 (
+  ime_tile u_tile_4 (
     .clk        (tile_clk[4]),
     .rst_n      (tile_rst_n[4]),
     .src_pixels (tile_src_pixels[4]),
@@ -401,9 +391,7 @@ module ime #(
     .scan_out   (scan_out[99:80])
   );
 
-  ime_tile #(
-    .SOURCE_ROWS (SOURCE_ROWS)
-  ) u_tile_5 (
+  ime_tile u_tile_5 (
     .clk        (tile_clk[5]),
     .rst_n      (tile_rst_n[5]),
     .src_pixels (tile_src_pixels[5]),
@@ -424,9 +412,7 @@ module ime #(
     .scan_out   (scan_out[119:100])
   );
 
-  ime_tile #(
-    .SOURCE_ROWS (SOURCE_ROWS)
-  ) u_tile_6 (
+  ime_tile u_tile_6 (
     .clk        (tile_clk[6]),
     .rst_n      (tile_rst_n[6]),
     .src_pixels (tile_src_pixels[6]),
@@ -447,9 +433,7 @@ module ime #(
     .scan_out   (scan_out[139:120])
   );
 
-  ime_tile #(
-    .SOURCE_ROWS (SOURCE_ROWS)
-  ) u_tile_7 (
+  ime_tile u_tile_7 (
     .clk        (tile_clk[7]),
     .rst_n      (tile_rst_n[7]),
     .src_pixels (tile_src_pixels[7]),

@@ -2,6 +2,13 @@
 
 package ime_pkg;
 
+  // Source rows of the hardened tile; the 4-row build defines IME_SOURCE_ROWS
+`ifdef IME_SOURCE_ROWS
+  localparam int TILE_SOURCE_ROWS = `IME_SOURCE_ROWS;
+`else
+  localparam int TILE_SOURCE_ROWS = 8;
+`endif
+
   // Candidate and its token
   typedef struct packed {
     logic [9:0] index;

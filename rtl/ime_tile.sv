@@ -1,7 +1,7 @@
 // Motion-estimation tile
 
 module ime_tile #(
-  parameter int SOURCE_ROWS = 8
+  parameter int SOURCE_ROWS = ime_pkg::TILE_SOURCE_ROWS
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,0 +1,32 @@
+include = "signoff/ime.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/ime/synth/ime.v"
+def = "build/ime/final/ime.def"
+gds = "build/ime/final/ime.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ime.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ime.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "ime_tile"
+lef = "build/ime_tile/views/ime_tile.lef"
+gds = "build/ime_tile/final/ime_tile.gds"
+lib = { slow = "build/ime_tile/views/ime_tile_slow.lib", typical = "build/ime_tile/views/ime_tile_typical.lib", fast = "build/ime_tile/views/ime_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout flow; the RTL ties the scan outputs low"
