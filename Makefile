@@ -165,3 +165,8 @@ $(TILE_VIEWS)/ime_tile_%.lib: $(TILE_FINAL).gds constraints/ime_tile.sdc flow/vi
 
 .PHONY: views-tile
 views-tile: $(addprefix $(TILE_VIEWS)/ime_tile,.lef _slow.lib _typical.lib _fast.lib)
+
+# Continuous integration: function checks, the flow at full size, early sign-off
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -42,3 +42,8 @@ driver = "BUFx4_ASAP7_75t_R"
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# The top's bank macros, for the bench that tests the tile where it stands
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+results=build/ci/results.txt
+: > "$results"
+
+# Run one named step and record its outcome
+step() {
+  local name=$1
+  shift
+  echo "ci: $name started at $(date +%T)"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    echo "PASS $name" >> "$results"
+    echo "ci: $name passed at $(date +%T)"
+  else
+    echo "FAIL $name" >> "$results"
+    echo "ci: $name FAILED at $(date +%T); last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log"
+  fi
+}
+
+# Run signoff into a folder of its own; FAIL and ERROR exit non-zero
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" signoff run "$@" --out "build/ci/$name"
+}
+
+TILE_PLACED=build/ime_tile/flow/results/asap7/ime_tile/base/3_place.def
+TOP_PLACED=build/ime/flow/results/asap7/ime/base/3_place.def
+
+# Reference model and function checks, beside the flow
+(
+  step model make model
+  signoff_step tile_function signoff/ime_tile.toml --only lock,design,bench -j 4
+  signoff_step top_function signoff/ime.toml --only lock,design,bench -j 4
+) &
+function_pid=$!
+
+# Flow at full size: the tile to GDS and its views, the top through placement
+step tile_route make route-tile
+step tile_views make views-tile
+step top_place make place-top
+step floorplan make check-floorplan
+signoff_step tile_early signoff/ime_tile.toml --early "$TILE_PLACED" -j 4
+signoff_step top_early signoff/ime.toml --early "$TOP_PLACED" -j 4
+signoff_step tile_routed signoff/ime_tile.toml --only routing,slack -j 4
+
+wait "$function_pid"
+
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
+cat "$results"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
