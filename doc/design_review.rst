@@ -23,8 +23,8 @@ covers it. Bench runs are named by their plusargs (see ``tb/README.rst``).
      - serious
      - Two row beats per vertical step (north row, then south row), 1,054
        beats a region, 16,864 cycles a superblock.
-     - ``test=full`` prints ``superblock_cycles``, held to 17,500 by the
-       specification's goal.
+     - ``test=full`` prints ``superblock_cycles`` (16,864), held to 17,500 by
+       the specification's goal.
    * - R2
      - The top's 60 minima of region ``r`` restart 16 beats after the region
        ends, before they can be sent.
@@ -38,8 +38,9 @@ covers it. Bench runs are named by their plusargs (see ``tb/README.rst``).
      - serious
      - At 4 rows the left half is walked before the right half, 456 bits a
        word.
-     - The 4-row build is synthesized and simulated against the model
-       (``make rows4``).
+     - Unit simulations of the tile and the datapath at 4 rows. The whole
+       4-row build against the model is not run yet (``rows4_model`` in
+       ``signoff/pending``).
    * - R4
      - AV1 has no T-shaped partitions of 8x8 squares, so 1,364 partition
        results would be wrong.
@@ -54,8 +55,8 @@ covers it. Bench runs are named by their plusargs (see ``tb/README.rst``).
      - The synchronized reset opens every clock gate of its domain, and the
        minimum reset length covers the synchronizer, the gate latches and
        the pipeline.
-     - ``test=reset``, the four-state reset simulation, and the idle tail of
-       ``test=full``.
+     - ``test=reset_core``, ``test=reset_both`` and ``test=hold``. The
+       four-state reset simulation is not written yet (``signoff/pending``).
    * - R6
      - After a core reset in mid-superblock the cache's next beat is taken
        as a fill column, and the offset never clears.
@@ -63,22 +64,22 @@ covers it. Bench runs are named by their plusargs (see ``tb/README.rst``).
      - ``src_tuser`` and ``ref_first`` mark each superblock's first beat with
        a tag. Receivers drop beats until a first beat, and a misplaced
        marker is reported in ``STATUS``.
-     - ``test=reset``, ``test=markers``.
+     - ``test=reset_core``, ``test=error_src``, ``test=error_ref``.
    * - R7
      - With an unknown 2:1 phase, a one-cycle core event can be missed by
        ``ctl_clk`` and a ``ctl_clk`` strobe seen twice by the core.
      - serious
      - Commands and events cross as toggles detected once. Status bits are
        levels.
-     - ``test=reset`` releases the resets at both ``ctl_clk`` phases and
-       checks command and event counts.
+     - ``test=reset_core`` and ``test=reset_ctl`` release the resets at both
+       ``ctl_clk`` phases and check command and event counts.
    * - R8
      - With ``res_tready`` low for 1,100 cycles, the next region's end
        overwrites unread tile snapshots.
      - serious
      - The last candidate of a region is held back until the previous
        region's results are all sent.
-     - ``test=holds``.
+     - ``test=hold``.
    * - R9
      - The top's share of the IR drop was too small for the tile rows' bump
        current.
@@ -86,18 +87,21 @@ covers it. Bench runs are named by their plusargs (see ``tb/README.rst``).
      - 0.3% in the tile and 2.1% in the top at full-load power, bumps as
        points over their pads, M8 and M9 straps over the tile rows sized
        from the tile current.
-     - The top's IR run on its first grid.
+     - The top's IR run on its first grid, not run yet (``signoff/pending``).
    * - R10
      - The cell ceiling is three times the estimate.
      - note
      - No change. The outline holds the size, through the floorplan check.
-     - Cell counts at the first synthesis, in ``runs/``.
+     - Cell counts at the first synthesis, in ``runs/runs.csv`` (tile-1,
+       top-1).
    * - R11
      - A 115 x 57 um tile would be 63 to 80% full after scan, tree and
        repair.
      - moderate
-     - The tile is sized for its routed area, about 120 x 60 um.
-     - The floorplan check on the first placement.
+     - The tile is sized for its routed area. Synthesis gave 17,319 cells,
+       so the tile is 105.3 x 53.7 um.
+     - ``make check-floorplan`` on each placement (tile-3: 63.6% placed,
+       67.8% routed).
    * - S1
      - The source runs one superblock ahead. A core reset during region 15
        of superblock N makes the source seek to N+2 and the reference to
@@ -107,7 +111,7 @@ covers it. Bench runs are named by their plusargs (see ``tb/README.rst``).
      - Both first beats carry a 4-bit tag. A superblock starts only when the
        tags agree, and the stream with the older tag drops to its next first
        beat.
-     - ``test=reset`` resets the core in the last region while the next
+     - ``test=reset_core`` resets the core in the last region while the next
        source is being taken.
    * - S2
      - A reset of one domain alone clears its side of a command or event
@@ -116,8 +120,8 @@ covers it. Bench runs are named by their plusargs (see ``tb/README.rst``).
      - Each domain's synchronized reset reaches the other as a level. While
        either is in reset, the receiver loads its copy from the live toggle
        and acts on nothing.
-     - ``test=reset`` checks ``DONE_COUNT`` and ``STATUS`` after each reset
-       alone.
+     - ``test=reset_core`` and ``test=reset_ctl`` check ``DONE_COUNT`` and
+       ``STATUS`` after each reset alone.
    * - S3
      - A source cut short after region 3 makes the sequencer wait for
        region 4 forever, while the reference stream never reaches its next
@@ -125,4 +129,4 @@ covers it. Bench runs are named by their plusargs (see ``tb/README.rst``).
      - serious
      - A marker error in either stream aborts the superblock in progress,
        and both receivers seek first beats with equal tags.
-     - ``test=markers``.
+     - ``test=error_src`` and ``test=error_ref``.
