@@ -312,3 +312,26 @@ Budgets
      - at least 92% of all flops behind a gate
    * - static IR drop at full load
      - 0.3% in the tile, 2.1% in the top
+
+Floorplan
+---------
+
+The first synthesis gave 17,319 tile cells (5,502 flops) and 28,464 top
+cells, well under the estimates, so the outlines follow the synthesized
+area. The tile's routed area is its synthesized 2,864 um2 plus 401 um2 for
+the scan flops and about 10% for the tree and repair, 3,591 um2. At 68% that
+needs 5,281 um2, so the tile is 105.30 x 53.73 um (1.96:1) and routes at
+67.8%. Its 401 pins sit on M5 along the south edge, and its supply pins are
+the M6 straps.
+
+The top is 475.2 x 297.0 um (1.60:1). The tiles stand in two rows of four
+with 10.8 um channels, the north row R0 and the south row MX, so both rows'
+pins face the 173 um spine. Each bank pair stands under its tile column in
+the middle of the spine, with the two macros' pin edges facing a 20 um
+channel. Functional ports are on the south edge in the order of
+``flow/port_order.txt``, and scan ports on the west and east edges.
+
+The tile's port budgets follow from the spine: a top register reaches the
+farthest tile pin through about 100 um of buffered wire, about 190 ps after
+its clock at the slow corner, so tile inputs are given 300 ps. Tile outputs
+feed top registers beside the tile row and are given 450 ps.
