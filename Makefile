@@ -1,6 +1,7 @@
 # Nadorite-IME build
 
 include tools/flow.mk
+include model/model.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
