@@ -106,3 +106,12 @@ placement, exceptions, constrained and sdc checks.
 
 Not yet run: the whole sign-off, the equivalence check of the stitched
 netlist and a scan shift simulation.
+
+Source rows
+-----------
+
+The size parameter was set from the first synthesis of the tile. At 8 rows
+the tile gave 17,319 cells, and a trial synthesis at 4 rows gave 7,943. The
+plan's estimate is 30,000, so 8 rows is the nearer value and the design
+keeps ``SOURCE_ROWS`` = 8. The whole design comes to 8 x 17,319 + 28,464 =
+167,016 synthesized cells.
