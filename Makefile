@@ -171,3 +171,18 @@ views-tile: $(addprefix $(TILE_VIEWS)/ime_tile,.lef _slow.lib _typical.lib _fast
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Equivalence of each level's last flow netlist with the RTL
+ime_tile_LAST := build/ime_tile/final/ime_tile.v
+ime_LAST := build/ime/placed/ime.v
+
+build/ime/placed/ime.v: $(ime_RESULTS)/3_place.odb flow/write_netlist.tcl
+	mkdir -p $(@D)
+	$(call layout_script,NETLIST_ODB=$< NETLIST_V=$@,flow/write_netlist.tcl) > $(@D)/write_netlist.log
+
+.PHONY: eqcheck-tile eqcheck-top
+eqcheck-tile: $(ime_tile_LAST)
+	$(call prove_equal,ime_tile,designs/ime_tile.json,$<,,)
+
+eqcheck-top: $(ime_LAST)
+	$(call prove_equal,ime,design.json,$<,ime_tile,$(SRAM_LIB) $(TILE_VIEWS)/ime_tile_slow.lib)

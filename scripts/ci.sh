@@ -41,6 +41,7 @@ function_pid=$!
 
 # Flow at full size: the tile to GDS and its views, the top through placement
 step tile_route make route-tile
+step tile_eqcheck make eqcheck-tile
 step tile_views make views-tile
 step top_place make place-top
 step floorplan make check-floorplan
