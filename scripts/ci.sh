@@ -35,7 +35,7 @@ TOP_PLACED=build/ime/flow/results/asap7/ime/base/3_place.def
 (
   step model make model
   signoff_step tile_function signoff/ime_tile.toml --only lock,design,bench -j 4
-  signoff_step top_function signoff/ime.toml --only lock,design,bench -j 4
+  signoff_step top_function signoff/ime.toml --only lock,design,bench,mutants -j 6
 ) &
 function_pid=$!
 
