@@ -19,3 +19,4 @@ top-6,ime,routed,-118.6,-29976,-0.81,5745,0,78264.1,55.8,94222,stock clock tree;
 top-7,ime,synthesis,,,,,,55199.3,,28464,9788 registers; newer top RTL
 top-7,ime,placed,0.4,0,2.33,,,75754.3,54.0,68472,SLVT 23.3% of the cells without taps
 top-7,ime,routed,-75.4,-9667,-20.3,3956,0,78012.8,55.6,93083,stock clock tree
+ci-1,ime_tile,routed (sign-off routing and slack),16.8,0,5.8,0,0,,,,make ci on a clean checkout; setup and hold from signoff's slack check
