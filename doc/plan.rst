@@ -186,9 +186,11 @@ Partial plane
 
 Candidate ``k`` uses bank ``k mod 4`` at word ``k div 4``. A bank is two
 macros: ``lo`` holds bits 255:0 and ``hi`` bits 511:256. A word is read when
-the candidate's region sums reach the plane, and written back exactly two
-cycles later. Two candidates of one bank are at least four cycles apart, so
-a read and a write never meet on one macro.
+the candidate's region sums reach the plane. ``lo`` is written back exactly
+two cycles later and ``hi`` three cycles later, each from a register beside
+its macros. Two candidates of one bank are at least four cycles apart, and
+the plane's pipeline never stalls, so a read and a write never meet on one
+macro.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +229,7 @@ a read and a write never meet on one macro.
      - (7, 1)
 
 The macros have no write mask, so a write carries the whole 256-bit half
-from the read two cycles earlier. ``lo`` is written without a read in the
+from the read two or three cycles earlier. ``lo`` is written without a read in the
 regions of column 0 on even rows, read and written in those of column 1 on
 even rows, and read alone on odd rows. ``hi`` is read and written on odd rows
 and idle on even rows. A macro's chip enable and its clock gate are active
@@ -237,8 +239,9 @@ At ``SOURCE_ROWS`` = 4 the left half is walked first, and a word holds 456
 bits. ``lo`` holds the sixteen 4x8 column sums (13 bits) in bits 207:0.
 ``hi`` holds the 8x16 strips in bits 375:256, the 16x32 sums in 443:376 and
 the three 64x64 sums (top left, top right, bottom left) in 503:444. ``lo`` is
-written without a read on even region rows and read on odd rows, and ``hi``
-is read and written on odd rows only. The top then keeps up to 86 running
+written without a read, in the cycle of the candidate's arrival, on even
+region rows and read on odd rows, and ``hi`` is read and written on odd rows
+only. The top then keeps up to 86 running
 minima in a region.
 
 Readout

@@ -77,7 +77,7 @@ module ime #(
   logic                  cand_first;
   logic                  cand_last;
   logic [7:0][51:0]      tile_sum;
-  logic [4:0]            tile_min_select;
+  logic [39:0]           tile_min_select;
   logic [7:0][24:0]      tile_min;
   logic                  tile_busy;
 
@@ -300,7 +300,7 @@ module ime #(
     .cand_first (cand_first),
     .cand_last  (cand_last),
     .sum_col    (tile_sum[0]),
-    .min_select (tile_min_select),
+    .min_select (tile_min_select[4:0]),
     .min_data   (tile_min[0]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[19:0]),
@@ -321,7 +321,7 @@ module ime #(
     .cand_first (cand_first),
     .cand_last  (cand_last),
     .sum_col    (tile_sum[1]),
-    .min_select (tile_min_select),
+    .min_select (tile_min_select[9:5]),
     .min_data   (tile_min[1]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[39:20]),
@@ -342,7 +342,7 @@ module ime #(
     .cand_first (cand_first),
     .cand_last  (cand_last),
     .sum_col    (tile_sum[2]),
-    .min_select (tile_min_select),
+    .min_select (tile_min_select[14:10]),
     .min_data   (tile_min[2]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[59:40]),
@@ -363,7 +363,7 @@ module ime #(
     .cand_first (cand_first),
     .cand_last  (cand_last),
     .sum_col    (tile_sum[3]),
-    .min_select (tile_min_select),
+    .min_select (tile_min_select[19:15]),
     .min_data   (tile_min[3]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[79:60]),
@@ -384,7 +384,7 @@ module ime #(
     .cand_first (cand_first),
     .cand_last  (cand_last),
     .sum_col    (tile_sum[4]),
-    .min_select (tile_min_select),
+    .min_select (tile_min_select[24:20]),
     .min_data   (tile_min[4]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[99:80]),
@@ -405,7 +405,7 @@ module ime #(
     .cand_first (cand_first),
     .cand_last  (cand_last),
     .sum_col    (tile_sum[5]),
-    .min_select (tile_min_select),
+    .min_select (tile_min_select[29:25]),
     .min_data   (tile_min[5]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[119:100]),
@@ -426,7 +426,7 @@ module ime #(
     .cand_first (cand_first),
     .cand_last  (cand_last),
     .sum_col    (tile_sum[6]),
-    .min_select (tile_min_select),
+    .min_select (tile_min_select[34:30]),
     .min_data   (tile_min[6]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[139:120]),
@@ -447,7 +447,7 @@ module ime #(
     .cand_first (cand_first),
     .cand_last  (cand_last),
     .sum_col    (tile_sum[7]),
-    .min_select (tile_min_select),
+    .min_select (tile_min_select[39:35]),
     .min_data   (tile_min[7]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[159:140]),

@@ -25,13 +25,15 @@ module ime_merge
   logic              block_sb;
   logic              blocked;
   logic              accept;
+  logic              raw_valid;
+  logic              raw_clk;
+  candidate_t        raw_candidate;
+  logic [415:0]      raw_sums;
   logic              first_valid;
+  logic              first_clk;
   candidate_t        first_candidate;
   logic [15:0][13:0] column_pair;
   logic [7:0][14:0]  slice_sum;
-  logic [15:0][13:0] column_pair_next;
-  logic [7:0][14:0]  slice_sum_next;
-  logic              first_clk;
   logic              second_valid;
   logic              second_clk;
   candidate_t        second_candidate;
@@ -40,7 +42,6 @@ module ime_merge
   logic [3:0][15:0]  width16;
   logic [3:0][15:0]  width32_half;
   logic [1:0][16:0]  width32;
-  logic [17:0]       width64;
 
   // Hold off tokens of an aborted superblock that were issued before the abort
   always_ff @(posedge clk) begin
@@ -64,47 +65,63 @@ module ime_merge
   assign blocked = (abort && abort_sb == tok_sb) || (block_count != 3'd0 && block_sb == tok_sb);
   assign accept = tok_valid && !blocked;
 
-  // Add north and south columns, and the four columns of each slice
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      for (int j = 0; j < 4; j++) begin
-        column_pair_next[4*c+j] = 14'(tile_sums[52*c+13*j +: 13]) + 14'(tile_sums[52*(c+4)+13*j +: 13]);
-      end
+  // Take the tile sums as they arrive, because they cross the spine from the tiles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      raw_valid <= 1'b0;
     end
-    for (int n = 0; n < 8; n++) begin
-      slice_sum_next[n] = 15'(tile_sums[52*n +: 13]) + 15'(tile_sums[52*n+13 +: 13]) + 15'(tile_sums[52*n+26 +: 13]) + 15'(tile_sums[52*n+39 +: 13]);
+    else begin
+      raw_valid <= accept;
     end
   end
 
-  // First stage
+  ime_clock_gate u_raw_gate (
+    .clk         (clk),
+    .enable      (accept | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (raw_clk)
+  );
+
+  always_ff @(posedge raw_clk) begin
+    raw_candidate.index <= tok_index;
+    raw_candidate.first <= tok_first;
+    raw_candidate.last <= tok_last;
+    raw_candidate.region <= tok_region;
+    raw_candidate.tag <= tok_tag;
+    raw_candidate.sb <= tok_sb;
+    raw_sums <= tile_sums;
+  end
+
+  // Add north and south columns, and the four columns of each slice
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
     end
     else begin
-      first_valid <= accept;
+      first_valid <= raw_valid && !(abort && abort_sb == raw_candidate.sb);
     end
   end
 
   ime_clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (accept | ~rst_n),
+    .enable      (raw_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (first_clk)
   );
 
   always_ff @(posedge first_clk) begin
-    first_candidate.index <= tok_index;
-    first_candidate.first <= tok_first;
-    first_candidate.last <= tok_last;
-    first_candidate.region <= tok_region;
-    first_candidate.tag <= tok_tag;
-    first_candidate.sb <= tok_sb;
-    column_pair <= column_pair_next;
-    slice_sum <= slice_sum_next;
+    first_candidate <= raw_candidate;
+    for (int c = 0; c < 4; c++) begin
+      for (int j = 0; j < 4; j++) begin
+        column_pair[4*c+j] <= 14'(raw_sums[52*c+13*j +: 13]) + 14'(raw_sums[52*(c+4)+13*j +: 13]);
+      end
+    end
+    for (int n = 0; n < 8; n++) begin
+      slice_sum[n] <= 15'(raw_sums[52*n +: 13]) + 15'(raw_sums[52*n+13 +: 13]) + 15'(raw_sums[52*n+26 +: 13]) + 15'(raw_sums[52*n+39 +: 13]);
+    end
   end
 
-  // Second stage, the merge output
+  // Shapes of the region, the merge output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second_valid <= 1'b0;
@@ -133,7 +150,6 @@ module ime_merge
     for (int h = 0; h < 2; h++) begin
       width32[h] <= 17'(slice_sum[2*h]) + 17'(slice_sum[2*h+1]) + 17'(slice_sum[2*h+4]) + 17'(slice_sum[2*h+5]);
     end
-    width64 <= 18'(slice_sum[0]) + 18'(slice_sum[1]) + 18'(slice_sum[2]) + 18'(slice_sum[3]) + 18'(slice_sum[4]) + 18'(slice_sum[5]) + 18'(slice_sum[6]) + 18'(slice_sum[7]);
   end
 
   // Half-height 32-wide shapes exist only at eight rows
@@ -157,6 +173,5 @@ module ime_merge
   assign merge_out.w16 = width16;
   assign merge_out.w32_half = width32_half;
   assign merge_out.w32 = width32;
-  assign merge_out.w64 = width64;
 
 endmodule

@@ -32,7 +32,6 @@ package ime_pkg;
     logic [3:0][15:0]  w16;
     logic [3:0][15:0]  w32_half;
     logic [1:0][16:0]  w32;
-    logic [17:0]       w64;
   } merge_out_t;
 
   // Snapshot entry
@@ -138,14 +137,11 @@ package ime_pkg;
   function automatic int slot_stage(int rows, int slot);
     int code;
     code = slot_shape(rows, slot);
+    // The plane adds the two halves of the 64x16 sum in its first stage
+    if (rows == 8 && code == 11) return 1;
     if (slot < region_minimum_count(rows)) return 0;
-    if (rows == 8) begin
-      if (code == 12) return 2;
-      if (code == 13 || code == 14 || code == 16 || code == 18) return 3;
-      return 4;
-    end
-    if (code == 6) return 2;
-    if (code == 7 || code == 8 || code == 12 || code == 13 || code == 18) return 3;
+    if (code == 12 || code == 13 || code == 18) return 3;
+    if (rows == 4 && (code == 6 || code == 7 || code == 8)) return 3;
     return 4;
   endfunction
 
@@ -174,14 +170,21 @@ package ime_pkg;
     return (rows == 8) ? region[0] : region[4];
   endfunction
 
-  // A slot takes candidates in the region in which its instances complete
+  // Regions in which a slot takes candidates
+  // The region row must have every bit of the mask set, and a shape 128 pixels wide must also be in the right column.
+  function automatic int slot_row_mask(int rows, int slot);
+    if (slot < region_minimum_count(rows)) return 0;
+    return (1 << shape_height_log(slot_shape(rows, slot))) / (2 * rows) - 1;
+  endfunction
+
+  function automatic bit slot_right_only(int rows, int slot);
+    return slot >= region_minimum_count(rows) && shape_width_log(slot_shape(rows, slot)) == 7;
+  endfunction
+
   function automatic logic slot_active(int rows, int slot, logic [4:0] region);
-    int code;
-    int steps;
-    code = slot_shape(rows, slot);
-    steps = (1 << shape_height_log(code)) / (2 * rows);
-    if (slot < region_minimum_count(rows)) return 1'b1;
-    return ((region_row(rows, region) & 4'(steps - 1)) == 4'(steps - 1)) && (shape_width_log(code) < 7 || region_right(rows, region));
+    logic [3:0] mask;
+    mask = 4'(slot_row_mask(rows, slot));
+    return (region_row(rows, region) & mask) == mask && (!slot_right_only(rows, slot) || region_right(rows, region));
   endfunction
 
   // Last slot of the region that takes candidates

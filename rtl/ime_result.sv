@@ -9,7 +9,7 @@ module ime_result
   input  logic         rst_n,
   input  logic         scan_en,
   input  plane_out_t   plane_out,
-  output logic [4:0]   tile_min_select,
+  output logic [39:0]  tile_min_select,
   input  logic [199:0] tile_min_data,
   output logic [63:0]  res_tdata,
   output logic         res_tlast,
@@ -327,12 +327,12 @@ module ime_result
   logic [2:0]        square;
   logic [1:0]        kind;
   logic [1:0]        piece;
-  logic [14:0]       tile_table [TILE_ENTRIES];
-  logic [14:0]       slot_table [MINIMA];
+  logic [14:0]       tile_table [32];
+  logic [14:0]       slot_table [128];
   logic [14:0]       square_table [8];
-  logic [MINIMA-1:0] slot_enabled;
-  logic [6:0]        last_slot_table [REGIONS];
-  logic [3:0]        square_count_table [REGIONS];
+  logic [127:0]      slot_enabled;
+  logic [6:0]        last_slot_table [32];
+  logic [3:0]        square_count_table [32];
   logic [6:0]        final_slot;
   logic [3:0]        squares;
   logic              right;
@@ -350,9 +350,11 @@ module ime_result
   logic              second_valid;
   item_t             second_item;
   logic              second_clk;
-  logic [21:0]       store_sad [STORE];
-  logic [24:0]       tile_data;
-  minimum_t          slot_data [MINIMA];
+  logic [21:0]       store_sad [32];
+  minimum_t          slot_data [128];
+  minimum_t          fetch_next;
+  minimum_t          fetched;
+  logic [7:0]        tile_hot;
   minimum_t          piece_next;
   logic              third_valid;
   item_t             third_item;
@@ -422,28 +424,47 @@ module ime_result
     end
   end
 
-  // Tables of the readout order
-  for (genvar e = 0; e < TILE_ENTRIES; e++) begin : g_tile_table
-    assign tile_table[e] = tile_entry(e);
+  for (genvar k = STORE; k < 32; k++) begin : g_store_unused
+    assign store_sad[k] = '0;
   end
 
-  for (genvar s = 0; s < MINIMA; s++) begin : g_slot_table
-    assign slot_table[s] = {5'(slot_shape(SOURCE_ROWS, s)), 5'(slot_x_offset(SOURCE_ROWS, s)), 5'(slot_y_offset(SOURCE_ROWS, s))};
-    assign slot_enabled[s] = slot_active(SOURCE_ROWS, s, region);
+  // Tables of the readout order
+  // The entries are parameters, so that simulators evaluate the table functions once at elaboration.
+  for (genvar e = 0; e < 32; e++) begin : g_tile_table
+    localparam logic [14:0] PLACE = (e < TILE_ENTRIES) ? tile_entry(e) : '0;
+    assign tile_table[e] = PLACE;
+  end
+
+  for (genvar s = 0; s < 128; s++) begin : g_slot_table
+    if (s < MINIMA) begin : g_slot
+      localparam logic [14:0] PLACE = {5'(slot_shape(SOURCE_ROWS, s)), 5'(slot_x_offset(SOURCE_ROWS, s)), 5'(slot_y_offset(SOURCE_ROWS, s))};
+      localparam logic [3:0] ROW_MASK = 4'(slot_row_mask(SOURCE_ROWS, s));
+      localparam bit RIGHT_ONLY = slot_right_only(SOURCE_ROWS, s);
+      assign slot_table[s] = PLACE;
+      assign slot_enabled[s] = (region_row(SOURCE_ROWS, region) & ROW_MASK) == ROW_MASK && (!RIGHT_ONLY || region_right(SOURCE_ROWS, region));
+    end
+    else begin : g_none
+      assign slot_table[s] = '0;
+      assign slot_enabled[s] = 1'b0;
+    end
   end
 
   for (genvar q = 0; q < 8; q++) begin : g_square_table
-    assign square_table[q] = square_entry(q);
+    localparam logic [14:0] PLACE = square_entry(q);
+    assign square_table[q] = PLACE;
     for (genvar r = 0; r < 8; r++) begin : g_role
       for (genvar c = 0; c < 2; c++) begin : g_column
-        assign source_table[q][r][c] = piece_source(q, r, c);
+        localparam logic [11:0] SOURCE = piece_source(q, r, c);
+        assign source_table[q][r][c] = SOURCE;
       end
     end
   end
 
-  for (genvar r = 0; r < REGIONS; r++) begin : g_region_table
-    assign last_slot_table[r] = 7'(last_slot(SOURCE_ROWS, r));
-    assign square_count_table[r] = 4'(square_count(SOURCE_ROWS, r));
+  for (genvar r = 0; r < 32; r++) begin : g_region_table
+    localparam logic [6:0] LAST = (r < REGIONS) ? 7'(last_slot(SOURCE_ROWS, r)) : '0;
+    localparam logic [3:0] SQUARES = (r < REGIONS) ? 4'(square_count(SOURCE_ROWS, r)) : '0;
+    assign last_slot_table[r] = LAST;
+    assign square_count_table[r] = SQUARES;
   end
 
   assign final_slot = last_slot_table[region];
@@ -586,13 +607,17 @@ module ime_result
     end
   end
 
-  // Tile entry to read, one cycle ahead of its item
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tile_min_select <= 5'd0;
-    end
-    else if (issue && item.source == FROM_TILE) begin
-      tile_min_select <= 5'(item.number);
+  // Entry to read, one cycle ahead of its item
+  // Each tile has a select register of its own, because one register cannot reach all eight tiles across the spine
+  // in a cycle.
+  for (genvar n = 0; n < 8; n++) begin : g_tile_select
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tile_min_select[5*n +: 5] <= 5'd0;
+      end
+      else if (issue && item.source == FROM_TILE && item.tile == 3'(n)) begin
+        tile_min_select[5*n +: 5] <= 5'(item.number);
+      end
     end
   end
 
@@ -621,7 +646,31 @@ module ime_result
     first_item <= item;
   end
 
-  // Tile data arrives in this stage
+  // Fetch slot and store entries while the tiles read theirs
+  for (genvar s = 0; s < 128; s++) begin : g_slot_data
+    if (s < MINIMA) begin : g_slot
+      assign slot_data[s] = plane_out.minima[s];
+    end
+    else begin : g_none
+      assign slot_data[s] = '0;
+    end
+  end
+
+  always_comb begin
+    case (first_item.source)
+      FROM_SLOT: begin
+        fetch_next = slot_data[first_item.number];
+      end
+      FROM_STORE: begin
+        fetch_next.sad = store_sad[5'(first_item.number)];
+        fetch_next.index = 10'd0;
+      end
+      default: begin
+        fetch_next = '0;
+      end
+    endcase
+  end
+
   ime_clock_gate u_second_gate (
     .clk         (clk),
     .enable      (first_valid | ~rst_n),
@@ -631,28 +680,21 @@ module ime_result
 
   always_ff @(posedge second_clk) begin
     second_item <= first_item;
+    fetched <= fetch_next;
+    for (int n = 0; n < 8; n++) begin
+      tile_hot[n] <= first_item.source == FROM_TILE && first_item.tile == 3'(n);
+    end
   end
 
-  for (genvar s = 0; s < MINIMA; s++) begin : g_slot_data
-    assign slot_data[s] = plane_out.minima[s];
-  end
-
-  assign tile_data = tile_min_data[25*second_item.tile +: 25];
-
+  // Add the tile data, which arrives late, through a one-hot select
   always_comb begin
-    case (second_item.source)
-      FROM_TILE: begin
-        piece_next.sad = 22'(tile_data[14:0]);
-        piece_next.index = tile_data[24:15];
+    piece_next = fetched;
+    for (int n = 0; n < 8; n++) begin
+      if (tile_hot[n]) begin
+        piece_next.sad = piece_next.sad | 22'(tile_min_data[25*n +: 15]);
+        piece_next.index = piece_next.index | tile_min_data[25*n+15 +: 10];
       end
-      FROM_SLOT: begin
-        piece_next = slot_data[second_item.number];
-      end
-      default: begin
-        piece_next.sad = store_sad[5'(second_item.number)];
-        piece_next.index = 10'd0;
-      end
-    endcase
+    end
   end
 
   // Fetch stage
