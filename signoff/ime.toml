@@ -1,4 +1,4 @@
-include = "signoff/ime.limits.toml"
+include = ["signoff/ime.limits.toml", "signoff/ime.power.toml", "signoff/ime.coverage.toml"]
 design = "design.json"
 patience = 3
 

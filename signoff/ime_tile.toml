@@ -1,4 +1,4 @@
-include = "signoff/ime_tile.limits.toml"
+include = ["signoff/ime_tile.limits.toml", "signoff/ime_tile.power.toml", "signoff/ime_tile.coverage.toml"]
 design = "designs/ime_tile.json"
 
 [files]

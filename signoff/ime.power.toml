@@ -1,0 +1,1 @@
+# Top power settings
