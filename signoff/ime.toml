@@ -2,10 +2,14 @@ include = ["signoff/ime.limits.toml", "signoff/ime.power.toml", "signoff/ime.cov
 design = "design.json"
 patience = 3
 
+# Routed views of the flow; -D final=FOLDER judges another copy
+[vars]
+final = "build/ime/final"
+
 [files]
 synth = "build/ime/synth/ime.v"
-def = "build/ime/final/ime.def"
-gds = "build/ime/final/ime.gds"
+def = "$final/ime.def"
+gds = "$final/ime.gds"
 
 [[mode]]
 name = "func"

@@ -1,10 +1,14 @@
 include = ["signoff/ime_tile.limits.toml", "signoff/ime_tile.power.toml", "signoff/ime_tile.coverage.toml"]
 design = "designs/ime_tile.json"
 
+# Routed views of the flow; -D final=FOLDER judges another copy
+[vars]
+final = "build/ime_tile/final"
+
 [files]
 synth = "build/ime_tile/synth/ime_tile.v"
-def = "build/ime_tile/final/ime_tile.def"
-gds = "build/ime_tile/final/ime_tile.gds"
+def = "$final/ime_tile.def"
+gds = "$final/ime_tile.gds"
 
 [[mode]]
 name = "func"
