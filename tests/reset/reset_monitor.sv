@@ -38,7 +38,7 @@ module reset_monitor #(
   localparam int REPORT_LIMIT = 12;
 
   logic [3:0] core_outputs;
-  logic [10:0] ctl_outputs;
+  logic [8:0] ctl_outputs;
 
   initial begin
     failures = 0;
