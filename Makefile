@@ -2,6 +2,8 @@
 
 include tools/flow.mk
 include model/model.mk
+include tools/reset_sim.mk
+include tools/scan_flush.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -90,10 +92,10 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_5_place_dp.odb
 	$$(call layout_step,$(1),do-3_place do-3_place.sdc)
 
 # Clock tree, routing and GDS
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb flow/cts_repair.tcl
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb flow/cts_repair.tcl $$($(1)_CTS)
 	$$(call layout_step,$(1),do-4_1_cts do-4_cts)
 
-$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_GRT)
 	$$(call layout_step,$(1),do-5_1_grt)
 
 $$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
@@ -134,6 +136,8 @@ ime_tile_BLACKBOXES :=
 ime_tile_FLOORPLAN := flow/ime_tile/pins.tcl flow/lane_order.txt flow/scan_swap.tcl
 ime_tile_MACROS :=
 ime_tile_LEFS :=
+ime_tile_CTS :=
+ime_tile_GRT :=
 
 ime_FILES := $(TOP_RTL)
 ime_VIEWS := $(SRAM_LIB) build/ime_tile/views/ime_tile_slow.lib
@@ -142,6 +146,8 @@ ime_FLOORPLAN := flow/ime/floorplan.tcl flow/lane_order.txt flow/port_order.txt 
   build/ime_tile/views/ime_tile.lef
 ime_MACROS :=
 ime_LEFS := $(SRAM_LEF) build/ime_tile/views/ime_tile.lef
+ime_CTS := flow/ime/post_cts.tcl flow/ime/macro_clocks.tcl
+ime_GRT := flow/ime/fastroute.tcl
 
 $(eval $(call level,ime_tile,tile))
 $(eval $(call level,ime,top))

@@ -55,8 +55,9 @@ covers it. Bench runs are named by their plusargs (see ``tb/README.rst``).
      - The synchronized reset opens every clock gate of its domain, and the
        minimum reset length covers the synchronizer, the gate latches and
        the pipeline.
-     - ``test=reset_core``, ``test=reset_both`` and ``test=hold``. The
-       four-state reset simulation is not written yet (``signoff/pending``).
+     - ``test=reset_core``, ``test=reset_both`` and ``test=hold``, and the
+       four-state reset simulation ``make reset-four-state`` on the RTL and
+       the synthesized netlists (``runs/reset_four_state.rst``).
    * - R6
      - After a core reset in mid-superblock the cache's next beat is taken
        as a fill column, and the offset never clears.

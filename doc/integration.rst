@@ -27,6 +27,12 @@ asserted at any time, in either order, and released in either order, because
 each is synchronized in its own domain and neither creates a command or an
 event in the other. Release them while both clocks run.
 
+At power-up every register is unknown, so hold both resets asserted until
+both clocks run, and release neither until both have been asserted. A domain
+that runs before its own reset has acted can send the other false commands or
+events, which the registers would then show in ``STATUS``, ``DONE_COUNT`` and
+``LAST_TAG``. After that first reset, either reset may be asserted alone.
+
 A reset of the core alone drops the superblocks in flight and all unsent
 results. Reset the fetch unit and the reference cache with it, or let them go
 on: the block resynchronizes on the next first beats whose tags agree, so it

@@ -488,6 +488,11 @@ An AXI4-Lite reset alone clears the registers and any transfer in flight on
 that port. The engine goes on, events during that reset are not counted, and
 no command is created by it.
 
+At power-up both resets must be asserted before either is released. A domain
+that runs before its first reset can create false commands or events in the
+other, so the statements above about one reset alone hold once both domains
+have been reset.
+
 The two clocks
 --------------
 

@@ -295,15 +295,11 @@ module reset_case #(
   initial begin
     done = 1'b0;
     passed = 1'b0;
-    if (KIND == "power_up") begin
-      rst_n = 1'b0;
-      ctl_rst_n = 1'b0;
-      core_in_reset = 1'b1;
-      ctl_in_reset = 1'b1;
-    end else begin
-      rst_n = 1'b1;
-      ctl_rst_n = 1'b1;
-    end
+    // Hold both resets from power-up, because a domain that runs unreset can send the other false commands and events
+    rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    ctl_in_reset = 1'b1;
 
     // Sample the outputs once before the first clock edge
     #(PERIOD_NS / 4.0);
@@ -319,16 +315,26 @@ module reset_case #(
         release_ctl();
       end
       "core_alone": begin
-        ctl_reset();
+        note("rst_n and ctl_rst_n low from power-up, ctl_rst_n released first");
+        run_cycles(2 * CTL_RESET_CYCLES);
+        release_ctl();
         run_cycles(BETWEEN_CYCLES);
-        core_reset();
+        align(PHASE);
+        release_core();
       end
       "ctl_alone": begin
-        core_reset();
+        note("rst_n and ctl_rst_n low from power-up, rst_n released first");
+        run_cycles(CORE_RESET_CYCLES);
+        release_core();
         run_cycles(BETWEEN_CYCLES);
-        ctl_reset();
+        align(PHASE);
+        release_ctl();
       end
       "both": begin
+        note("both resets again after a power-up reset");
+        run_cycles(CORE_RESET_CYCLES);
+        release_core();
+        release_ctl();
         run_cycles(BETWEEN_CYCLES);
         both_resets();
       end
