@@ -50,6 +50,7 @@ export GND_NETS_VOLTAGES =
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(DESIGN_DIR)/fastroute.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
@@ -61,6 +62,6 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
 # Clock tree and timing repair
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0

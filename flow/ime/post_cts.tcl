@@ -1,0 +1,4 @@
+# Top clock tree, then timing repair
+
+source $::env(PROJECT_ROOT)/flow/ime/macro_clocks.tcl
+source $::env(PROJECT_ROOT)/flow/cts_repair.tcl
