@@ -4,6 +4,7 @@ include tools/flow.mk
 include model/model.mk
 include tools/reset_sim.mk
 include tools/scan_flush.mk
+include tools/rows4.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:

@@ -38,9 +38,9 @@ covers it. Bench runs are named by their plusargs (see ``tb/README.rst``).
      - serious
      - At 4 rows the left half is walked before the right half, 456 bits a
        word.
-     - Unit simulations of the tile and the datapath at 4 rows. The whole
-       4-row build against the model is not run yet (``rows4_model`` in
-       ``signoff/pending``).
+     - ``make rows4-sim``: the 4-row RTL against the model's seed-2 case,
+       all 3,741 results; ``make rows4-synth``: both levels synthesized at 4
+       rows (run rows4-1, ``runs/rows4.rst``).
    * - R4
      - AV1 has no T-shaped partitions of 8x8 squares, so 1,364 partition
        results would be wrong.

@@ -20,3 +20,6 @@ top-7,ime,synthesis,,,,,,55199.3,,28464,9788 registers; newer top RTL
 top-7,ime,placed,0.4,0,2.33,,,75754.3,54.0,68472,SLVT 23.3% of the cells without taps
 top-7,ime,routed,-75.4,-9667,-20.3,3956,0,78012.8,55.6,93083,stock clock tree
 ci-1,ime_tile,routed (sign-off routing and slack),16.8,0,5.8,0,0,,,,make ci on a clean checkout; setup and hold from signoff's slack check
+rows4-1,ime_tile,synthesis,,,,,,1331.4,,8072,2577 registers; SOURCE_ROWS 4; worst slack -74.5 ps before repair
+rows4-1,ime,synthesis,,,,,,56514.8,,35553,12780 registers; SOURCE_ROWS 4; tiles timed by the 8-row tile view; worst slack -211.0 ps before repair
+rows4-1,ime,synthesis,,,,,,55406.2,,29038,10513 registers; SOURCE_ROWS 8 from the same RTL, for comparison

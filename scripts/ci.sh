@@ -34,6 +34,8 @@ TOP_PLACED=build/ime/flow/results/asap7/ime/base/3_place.def
 # Reference model and function checks, beside the flow
 (
   step model make model
+  step rows4_sim make rows4-sim
+  step reset_four_state make reset-four-state
   signoff_step tile_function signoff/ime_tile.toml --only lock,design,bench -j 4
   signoff_step top_function signoff/ime.toml --only lock,design,bench,mutants -j 6
 ) &
