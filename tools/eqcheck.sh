@@ -8,11 +8,22 @@ netlist=$3
 shift 3
 blackboxes=("$@")
 root=$(pwd)
+started=$(date +%s)
+
+# Stop on a missing netlist or synthesis stages, which the search needs
+stages=${EQ_STAGES:-build/$level/synth/stages}
+for input in "$netlist" "$stages/hints.lec"; do
+  if [ ! -f "$input" ]; then
+    echo "eqcheck $level: FAIL, $input is missing" >&2
+    exit 1
+  fi
+done
 
 # Work in the real folder, with the inputs one folder below, as the checker asks
-mkdir -p "build/$level/eq/in"
-work=$(realpath "build/$level/eq")
-rm -f "$work/in/"* "$work/report.json" "$work/eq.log"
+work_dir=${EQ_DIR:-build/$level/eq}
+mkdir -p "$work_dir/in"
+work=$(realpath "$work_dir")
+rm -rf "$work/in/"* "$work/report.json" "$work/eq.log" "$work/eq.out" "$work"/eqcheck.work.*
 
 # List the RTL and the slow-corner cell libraries
 mapfile -t files < <(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
@@ -54,6 +65,10 @@ if count != 1:
 open(sys.argv[2], 'w').write(text)
 PY
 
+# Copy the synthesis stages as hints; the checker proves every step it takes from them
+echo "eqcheck $level: hints from $stages"
+cp -r "$(realpath "$stages")" "$work/in/stages"
+
 # Write the job: scan held off, registers free to be merged or copied
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
@@ -69,8 +84,9 @@ coarse_cells: true
 clock: [$clocks]
 $( [ "${clocks#*,}" != "$clocks" ] && echo 'control_rule: off' )
 constants: {scan_en: 0}
-threads: 6
-budget_wall_s: 1800
+hints: ['in/stages']
+threads: ${FLOW_THREADS:-6}
+budget_wall_s: 600
 report_json: 'report.json'
 log_file: 'eq.log'
 JOB
@@ -78,8 +94,10 @@ JOB
 # Only exit 0 is a pass
 echo "eqcheck $level: proving"
 cd "$work"
-status=0
-eqcheck --config job.yaml > eq.out 2>&1 || status=$?
-grep -h "Verdict" eq.out || tail -5 eq.out
+set +e
+eqcheck --config job.yaml 2>&1 | tee eq.out | grep --line-buffered "search is at work\|Verdict"
+status=${PIPESTATUS[0]}
+set -e
 cd "$root"
-exit $status
+echo "eqcheck $level: exit $status after $(( $(date +%s) - started )) s"
+exit "$status"

@@ -24,5 +24,6 @@ layout_script = $(1) $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) $(2)
 write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -exit -no_splash $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
 
 # Equivalence of level $(1) from description $(2) with netlist $(3), black boxes $(4)
-# and the Liberty views $(5) of macros
-prove_equal = EQ_EXTRA_LIBS="$(5)" bash tools/eqcheck.sh $(1) $(2) $(3) $(4)
+# and the Liberty views $(5) of macros, guided by the level's synthesis stages
+prove_equal = EQ_EXTRA_LIBS="$(5)" EQ_STAGES=build/$(1)/synth/stages FLOW_THREADS=$(FLOW_THREADS) \
+  bash tools/eqcheck.sh $(1) $(2) $(3) $(4)
