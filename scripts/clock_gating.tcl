@@ -123,10 +123,17 @@ set ports {}
 set gates {}
 set errors {}
 set ungated {}
+set macros {}
 foreach clock_pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $clock_pin]
-  if {[get_property [get_lib_cells -of_objects $cell] is_clock_gate]} continue
+  set lib_cell [get_lib_cells -of_objects $cell]
+  if {[get_property $lib_cell is_clock_gate]} continue
   set name [get_full_name $cell]
+  if {[get_property $lib_cell is_macro] || [get_property $lib_cell is_memory]} {
+    lassign [trace $clock_pin] port passed
+    dict set macros $name [llength $passed]
+    continue
+  }
   set home [level $name]
   set group [expr {$home eq "" ? "top" : "tile"}]
   lassign [trace $clock_pin] port passed
@@ -159,6 +166,8 @@ set total [expr {[dict get $counts top,all] + [dict get $counts tile,all]}]
 if {!$total} {
   fail "no flops found"
 }
+set gated_macros [llength [lmap {name count} $macros { if {$count} { set name } else continue }]]
+puts "clock_gating: [dict size $macros] macros left out of the count, $gated_macros of them behind clock gates"
 puts "clock_gating: traced $total flops to the ports [join [lmap {port number} $ports { string cat "$port ($number)" }] {, }] through [dict size $gates] clock gates"
 
 # Report the shares
