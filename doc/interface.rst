@@ -161,7 +161,9 @@ Bits 4:1 are read only on a first beat, and may hold any value on the others.
 
 The source runs up to one region ahead of the reference. ``src_tready`` is 0
 while the engine holds a loaded region that the walk has not yet taken, and
-while the core is in reset.
+while the core is in reset. It is also 0 in the first cycle in which
+``src_tvalid`` is 1 after a cycle in which it was 0, so a stream that drops
+its valid loses one extra cycle when it resumes.
 
 Reference stream
 ----------------
@@ -193,7 +195,9 @@ row.
 
 ``ref_ready`` is 0 while the core is in reset, while the engine waits for the
 source of the next region, and while the last candidate of a region is held
-back for the result stream (see Flow control).
+back for the result stream (see Flow control). Like ``src_tready``, it is
+also 0 in the first cycle of ``ref_valid`` after a cycle without it, which
+costs nothing while the cache keeps ``ref_valid`` high.
 
 Alignment, errors and aborts
 ----------------------------

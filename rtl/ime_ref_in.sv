@@ -45,9 +45,13 @@ module ime_ref_in #(
   // Skid buffer, whose head feeds the walk
   assign accept = ref_valid & ref_ready;
   assign head_free = pop | ~head_valid;
-  assign head_load = head_free & (skid_valid | accept);
-  assign skid_load = ~head_free & accept;
   assign skid_valid_next = ~flush & ~head_free & (skid_valid | accept);
+
+  // The gates open on ref_ready, never on ref_valid: a gate's enable is due about 300 ps before the registers'
+  // clock, which a port's budget does not leave. Ready therefore rises one cycle after valid, and a register
+  // that is clocked without a beat holds nothing that its valid bit claims.
+  assign head_load = head_free & (skid_valid | ref_ready);
+  assign skid_load = ~head_free & ref_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -55,9 +59,9 @@ module ime_ref_in #(
       skid_valid <= 1'b0;
       ref_ready  <= 1'b0;
     end else begin
-      head_valid <= ~flush & (head_load | ~head_free);
+      head_valid <= ~flush & ((head_free & (skid_valid | accept)) | ~head_free);
       skid_valid <= skid_valid_next;
-      ref_ready  <= ~skid_valid_next;
+      ref_ready  <= ~skid_valid_next & ref_valid;
     end
   end
 

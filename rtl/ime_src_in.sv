@@ -121,12 +121,13 @@ module ime_src_in #(
     end
   end
 
-  // Ready closes as the last beat of a region is taken and opens with its swap
+  // Ready closes as the last beat of a region is taken and opens with its swap, a cycle after valid, so that
+  // the capture gate opens on ready alone
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       src_ready <= 1'b0;
     end else begin
-      src_ready <= ~(region_done | (full & ~swap & ~restart));
+      src_ready <= ~(region_done | (full & ~swap & ~restart)) & src_tvalid;
     end
   end
 
@@ -158,9 +159,10 @@ module ime_src_in #(
     end
   end
 
+  // Capture on every ready cycle; capture_write marks the beats that count
   ime_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (write | ~rst_n),
+    .enable      (src_ready | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
