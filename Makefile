@@ -5,6 +5,7 @@ include model/model.mk
 include tools/reset_sim.mk
 include tools/scan_flush.mk
 include tools/rows4.mk
+include tools/netlist_checks.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:

@@ -30,6 +30,10 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 # Power grid
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export PDN_STRAP_PITCH = 5.4
+# M5 straps at half the M6 pitch, which halves the way that the rails carry
+# each cell's current: at 5.4 um the tile dropped 0.38% of the supply at full
+# load against its 0.3%
+export PDN_M5_PITCH = 2.7
 export PDN_M5_OFFSET = 0.3
 export PDN_M5_WIDTH = 0.12
 export PDN_M5_SPACING = 0.072
