@@ -188,9 +188,14 @@ build/ime/placed/ime.v: $(ime_RESULTS)/3_place.odb flow/write_netlist.tcl
 	mkdir -p $(@D)
 	$(call layout_script,NETLIST_ODB=$< NETLIST_V=$@,flow/write_netlist.tcl) > $(@D)/write_netlist.log
 
-.PHONY: eqcheck-tile eqcheck-top
-eqcheck-tile: $(ime_tile_LAST)
+.PHONY: equivalence-tile equivalence-top
+equivalence-tile: $(ime_tile_LAST)
 	$(call prove_equal,ime_tile,designs/ime_tile.json,$<,,)
 
-eqcheck-top: $(ime_LAST)
+equivalence-top: $(ime_LAST)
 	$(call prove_equal,ime,design.json,$<,ime_tile,$(SRAM_LIB) $(TILE_VIEWS)/ime_tile_slow.lib)
+
+# Both levels from the sources to GDS, the sign-off command and the project's own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

@@ -2,9 +2,9 @@ Equivalence of the flow netlists
 ================================
 
 CI proves the last netlist of each level's flow equal to its RTL. For the
-tile that is the routed netlist (``make eqcheck-tile``), and for the top the
+tile that is the routed netlist (``make equivalence-tile``), and for the top the
 placed netlist that ``flow/write_netlist.tcl`` writes from ``3_place.odb``
-(``make eqcheck-top``), with the eight tiles and the eight bank macros as
+(``make equivalence-top``), with the eight tiles and the eight bank macros as
 black boxes compared at their pins. Both proofs hold ``scan_en`` at 0 and
 leave the scan outputs out of both sides. Every other input is free and no
 reset is assumed, so each power-up state of the netlist is shown to act as
@@ -28,7 +28,7 @@ the checker found the relation in 12 s on the same netlist, and it proves
 every step that it takes from them, so a wrong hint can cost time but never
 give a pass. With the hints the proof held without the named resets too, and
 that claim is the stronger one, so the job names no reset.
-``tools/eqcheck.sh`` now copies the level's stages into the job and fails at
+The equivalence script in ``tools/`` now copies the level's stages into the job and fails at
 once when they or the netlist are missing. Its time budget is 600 s.
 
 .. list-table::
@@ -83,11 +83,11 @@ once when they or the netlist are missing. Its time budget is 600 s.
      - equal
      - 10 s
 
-The last top row is ``make eqcheck-top`` on the placed top of commit
+The last top row is ``make equivalence-top`` on the placed top of commit
 72a3dc3 (netlist sha256 ``fdaae865257a``, 10,662 register bits against the
 RTL's 10,709, of which 47 are bits that nothing reads). It compared 109
 output bits and 4,568 pins of the boxes, and the whole target took 15 s. The
-checker's own lines are in ``tools/eqcheck_log.rst``.
+checker's own lines are kept with the tool layer in ``tools/``.
 
 Failing case
 ------------

@@ -43,9 +43,10 @@ function_pid=$!
 
 # Flow at full size: the tile to GDS and its views, the top through placement
 step tile_route make route-tile
-step tile_eqcheck make eqcheck-tile
+step tile_equivalence make equivalence-tile
 step tile_views make views-tile
 step top_place make place-top
+step top_equivalence make equivalence-top
 step floorplan make check-floorplan
 signoff_step tile_early signoff/ime_tile.toml --early "$TILE_PLACED" -j 4
 signoff_step top_early signoff/ime.toml --early "$TOP_PLACED" -j 4

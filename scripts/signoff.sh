@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Full sign-off: both levels to GDS, the sign-off command, the project's own checks
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff_run
+results=build/signoff_run/results.txt
+: > "$results"
+
+# Run one named step and record its outcome
+step() {
+  local name=$1
+  shift
+  echo "signoff: $name started at $(date +%T)"
+  if "$@" > "build/signoff_run/$name.log" 2>&1; then
+    echo "PASS $name" >> "$results"
+    echo "signoff: $name passed at $(date +%T)"
+  else
+    echo "FAIL $name" >> "$results"
+    echo "signoff: $name FAILED at $(date +%T); last lines of build/signoff_run/$name.log:"
+    tail -n 15 "build/signoff_run/$name.log"
+  fi
+}
+
+# Build both levels to GDS, the tile and its views first
+step build_tile make route-tile views-tile
+step build_top make route-top
+
+# Judge the tile whole, then the top, whose levels check reads the tile's run
+step signoff_tile signoff run signoff/ime_tile.toml -j 4
+step signoff_top signoff run signoff/ime.toml -j 4
+
+# Checks that the command does not make
+step scan_flush_tile make scan-flush-tile
+step scan_flush_top make scan-flush-top
+step reset_four_state make reset-four-state reset-four-state-netlist
+step rows4 make rows4-sim
+step flat_timing make flat-timing
+step slvt_share make slvt-share
+step clock_gating make clock-gating
+step power_ratios make power-ratios
+step ir_maps make ir-maps
+
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
+cat "$results"
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
