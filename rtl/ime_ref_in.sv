@@ -85,11 +85,9 @@ module ime_ref_in #(
 
   always_ff @(posedge head_clk) begin
     if (skid_valid) begin
-      head_data <= skid_data;
-      head_tag  <= skid_tag;
+      head_tag <= skid_tag;
     end else begin
-      head_data <= ref_data;
-      head_tag  <= ref_tag;
+      head_tag <= ref_tag;
     end
   end
 
@@ -109,8 +107,40 @@ module ime_ref_in #(
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= ref_data;
-    skid_tag  <= ref_tag;
+    skid_tag <= ref_tag;
+  end
+
+  // Lane registers, each behind gates of its own beside its lane's ports. One gate for all 512 bits spread its
+  // tree over the whole south edge, whose depth differed so much between corners that hold repair cost setup.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic head_lane_clk;
+    logic skid_lane_clk;
+
+    ime_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_load | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (head_lane_clk)
+    );
+
+    always_ff @(posedge head_lane_clk) begin
+      if (skid_valid) begin
+        head_data[128*lane +: 128] <= skid_data[128*lane +: 128];
+      end else begin
+        head_data[128*lane +: 128] <= ref_data[128*lane +: 128];
+      end
+    end
+
+    ime_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_load | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (skid_lane_clk)
+    );
+
+    always_ff @(posedge skid_lane_clk) begin
+      skid_data[128*lane +: 128] <= ref_data[128*lane +: 128];
+    end
   end
 
   // Step register, back to hold when no beat is taken
