@@ -100,7 +100,7 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb flow/cts_repair.tcl $$(
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_GRT)
 	$$(call layout_step,$(1),do-5_1_grt)
 
-$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_DRT)
 	$$(call layout_step,$(1),do-5_2_route)
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_2_route.odb
@@ -140,6 +140,7 @@ ime_tile_MACROS :=
 ime_tile_LEFS :=
 ime_tile_CTS :=
 ime_tile_GRT :=
+ime_tile_DRT :=
 
 ime_FILES := $(TOP_RTL)
 ime_VIEWS := $(SRAM_LIB) build/ime_tile/views/ime_tile_slow.lib
@@ -150,6 +151,7 @@ ime_MACROS :=
 ime_LEFS := $(SRAM_LEF) build/ime_tile/views/ime_tile.lef
 ime_CTS := flow/ime/post_cts.tcl flow/ime/macro_clocks.tcl
 ime_GRT := flow/ime/fastroute.tcl
+ime_DRT := flow/ime/route_repair.tcl
 
 $(eval $(call level,ime_tile,tile))
 $(eval $(call level,ime,top))

@@ -23,3 +23,6 @@ ci-1,ime_tile,routed (sign-off routing and slack),16.8,0,5.8,0,0,,,,make ci on a
 rows4-1,ime_tile,synthesis,,,,,,1331.4,,8072,2577 registers; SOURCE_ROWS 4; worst slack -74.5 ps before repair
 rows4-1,ime,synthesis,,,,,,56514.8,,35553,12780 registers; SOURCE_ROWS 4; tiles timed by the 8-row tile view; worst slack -211.0 ps before repair
 rows4-1,ime,synthesis,,,,,,55406.2,,29038,10513 registers; SOURCE_ROWS 8 from the same RTL, for comparison
+top-8,ime,routed,-75.7,-1348.5,-0.9,80,,,,,bank gates moved up the tree; upper-layer reserve 15%; worst ref_valid to the head gate enable
+top-9,ime,routed,-49.3,-6160.8,0.0,93,,78348.9,55.8,96102,stream gates open on ready; hold repair put 115 ps on each ref_data bit; TNS from the final report metrics
+top-10,ime,routed,-68.8,-3220.7,0.0,118,,78178.0,55.7,93784,reference lanes gated apart; bank macros 58 to 86 ps early; TNS from the final report metrics

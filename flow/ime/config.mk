@@ -61,7 +61,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
 # Clock tree and timing repair
+# The top's core is mostly free room around the tiles and macros, so repairs
+# may trade far more area for period than the default 1.2% of area for 1% of
+# period; with the default, the routed repair of run top-10 stopped with
+# misses because further steps cost more area than they gained
+export PNR_AREA_PER_PERIOD = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_repair.tcl
 export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
