@@ -145,7 +145,7 @@ ime_tile_DRT :=
 ime_FILES := $(TOP_RTL)
 ime_VIEWS := $(SRAM_LIB) build/ime_tile/views/ime_tile_slow.lib
 ime_BLACKBOXES := ime_tile
-ime_FLOORPLAN := flow/ime/floorplan.tcl flow/lane_order.txt flow/port_order.txt flow/scan_swap.tcl \
+ime_FLOORPLAN := flow/ime/floorplan.tcl flow/ime/post_floorplan.tcl flow/lane_order.txt flow/port_order.txt flow/scan_swap.tcl \
   build/ime_tile/views/ime_tile.lef
 ime_MACROS :=
 ime_LEFS := $(SRAM_LEF) build/ime_tile/views/ime_tile.lef

@@ -18,18 +18,22 @@ module ime_plane_minimum #(
   logic minimum_clk;
 
   // Take the first candidate of the region and every strictly smaller sum
-  assign load = update && (first || sum < sad);
+  assign load = first || sum < sad;
 
+  // The gate opens on every update and the compare selects the data, because a gate's enable is due about
+  // 100 ps before its registers' clock, which the 22-bit compare does not leave
   ime_clock_gate u_gate (
     .clk         (clk),
-    .enable      (load | ~rst_n),
+    .enable      (update | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (minimum_clk)
   );
 
   always_ff @(posedge minimum_clk) begin
-    sad <= sum;
-    best_index <= index;
+    if (load) begin
+      sad <= sum;
+      best_index <= index;
+    end
   end
 
 endmodule

@@ -34,7 +34,7 @@ export BANK_CHANNEL = 19.98
 export FOOTPRINT_TCL = $(DESIGN_DIR)/floorplan.tcl
 export LANE_ORDER = $(PROJECT_ROOT)/flow/lane_order.txt
 export PORT_ORDER = $(PROJECT_ROOT)/flow/port_order.txt
-export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/post_floorplan.tcl
 export MACRO_PLACE_HALO = 2.16 2.16
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
@@ -61,11 +61,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
 # Clock tree and timing repair
-# The top's core is mostly free room around the tiles and macros, so repairs
-# may trade far more area for period than the default 1.2% of area for 1% of
-# period; with the default, the routed repair of run top-10 stopped with
-# misses because further steps cost more area than they gained
-export PNR_AREA_PER_PERIOD = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_repair.tcl
