@@ -201,3 +201,11 @@ equivalence-top: $(ime_LAST)
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
+
+# Layout pictures of both routed levels, metal layers only (doc/images)
+.PHONY: pictures
+pictures: build/ime_tile/final/ime_tile.gds build/ime/final/ime.gds
+	PICTURE_LAYERS="30 40 50 60 235" PICTURE_GDS=build/ime_tile/final/ime_tile.gds PICTURE_PNG=doc/images/ime_tile.png \
+	  PICTURE_WIDTH=800 PICTURE_HEIGHT=420 $(PYTHON_EXE) flow/picture.py
+	PICTURE_LAYERS="30 40 50 235" PICTURE_GDS=build/ime/final/ime.gds PICTURE_PNG=doc/images/ime.png \
+	  PICTURE_WIDTH=800 PICTURE_HEIGHT=500 $(PYTHON_EXE) flow/picture.py

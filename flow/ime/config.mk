@@ -20,7 +20,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(TILE_VI
 export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/ime_tile/flow/results/asap7/ime_tile/base/6_final.gds
 
 # Bar the flops without a scan twin; the platform's list would bar the scan flops
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* \
+  BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
+# SLVT buffers and inverters are barred too: in run top-12 repair added 16,856
+# SLVT buffers on long wires, which took the routed top to 28.9% SLVT cells
+# against the specification's 25%
 
 # Floorplan
 # Two rows of four tiles with 10.8 um channels and margins, in a die of 475.2 x 297.0 um
