@@ -356,7 +356,13 @@ module ime_tb;
   logic [63:0] result_waiting_data;
   logic result_waiting_last;
   logic previous_rst_n = 1'b1;
+  logic previous_src_tvalid = 1'b0;
+  logic previous_ref_valid = 1'b0;
   bit result_ready = 1'b0;
+  bit result_paused = 1'b0;
+  bit tail_stalls = 1'b0;
+  int tail_length = 1;
+  longint tail_until = 0;
 
   function automatic void take_result(logic [63:0] data, logic last);
     superblock block;
@@ -397,6 +403,13 @@ module ime_tb;
     end
     expect_index++;
     block.results_seen = expect_index;
+
+    // Hold the second-last result of a region for one to eight cycles in turn
+    if (tail_stalls && expect_index < RESULTS
+        && expect_index == block.region_start[block.region_of_result(expect_index) + 1] - 2) begin
+      tail_until = cycle + tail_length;
+      tail_length = tail_length % 8 + 1;
+    end
     if (expect_index == RESULTS) begin
       block.finished = 1'b1;
       block.last_result_cycle = cycle;
@@ -421,6 +434,16 @@ module ime_tb;
       fail($sformatf("unknown handshake: src_tready %b ref_ready %b res_tvalid %b",
                      s_src_tready, s_ref_ready, s_res_tvalid));
     end
+
+    // Ready stays 0 in the first cycle of a valid
+    if (checking && s_rst_n && s_src_tvalid && !previous_src_tvalid && s_src_tready) begin
+      fail("src_tready in the first cycle of src_tvalid");
+    end
+    if (checking && s_rst_n && s_ref_valid && !previous_ref_valid && s_ref_ready) begin
+      fail("ref_ready in the first cycle of ref_valid");
+    end
+    previous_src_tvalid = s_src_tvalid;
+    previous_ref_valid = s_ref_valid;
 
     // A waiting result keeps its valid and data
     if (result_waiting && s_rst_n && previous_rst_n) begin
@@ -462,7 +485,7 @@ module ime_tb;
       hold_until = 0;
     end
 
-    result_ready = !(hold_armed || hold_until > cycle || chance(result_stall));
+    result_ready = !(result_paused || hold_armed || hold_until > cycle || tail_until > cycle || chance(result_stall));
   end
 
   // Apply the stream inputs that the edge decided
@@ -755,6 +778,14 @@ module ime_tb;
     block.aborts = aborts;
     block.draw(content, generator, mask);
     if (!aborts) block.compute();
+    expected.push_back(block);
+    return block;
+  endfunction
+
+  // Another superblock with the pixels and results of one already drawn
+  function automatic superblock copy_block(superblock original, logic [3:0] tag, bit aborts);
+    superblock block = original.copy(expected.size(), tag);
+    block.aborts = aborts;
     expected.push_back(block);
     return block;
   endfunction
@@ -1145,7 +1176,8 @@ module ime_tb;
     holds.push_back('{1, second_block.region_start[0], 1180});
     holds.push_back('{1, second_block.region_start[9], 1400});
     holds.push_back('{1, second_block.region_start[15], 1120});
-    note("hold: two superblocks, res_tready held at region boundaries");
+    tail_stalls = 1'b1;
+    note("hold: two superblocks, res_tready held at region boundaries and briefly before each region's last result");
     queue_block(first_block);
     queue_block(second_block);
     wait_finished(second_block);
@@ -1483,6 +1515,49 @@ module ime_tb;
     queue_reference(fourth_block, 0, REFERENCE_BEATS - 1, 64);
     wait_finished(fourth_block);
     expect_counts(ABORTED, "after the abort command");
+    clear_status();
+
+    region_end_aborts(second_block, fourth_block);
+  endtask
+
+  // Abort with a reference error in fill beats 3 to 7 of region 1, so the abort meets region 0's
+  // last candidate in each stage of the merge and in the partial plane. Each offset is used twice,
+  // and the odd count of offsets lets it meet both parities of the engine's superblock count. The
+  // results pause from the abort until the next superblock has nearly walked its region 0, so a
+  // readout that the abort should have stopped would then read that region's snapshot. The two
+  // contents alternate, so such a result differs.
+  localparam int ABORT_FIRST_OFFSET = 3;
+  localparam int ABORT_OFFSETS = 5;
+
+  task automatic region_end_aborts(superblock one, superblock other);
+    superblock blocks[$];
+    int attempts = 2 * ABORT_OFFSETS;
+
+    note($sformatf("error_ref: reference errors at fill beats %0d to %0d of region 1, each twice",
+                   ABORT_FIRST_OFFSET, ABORT_FIRST_OFFSET + ABORT_OFFSETS - 1));
+    for (int attempt = 0; attempt <= attempts; attempt++) begin
+      int offset = ABORT_FIRST_OFFSET + attempt % ABORT_OFFSETS;
+      superblock block = copy_block((attempt % 2) ? other : one, 4'(attempt + 1), 1'b1);
+      queue_source(block, 0, 3 * 64 - 1);
+
+      // Abort the last superblock with a lone first beat in region 1
+      if (attempt < attempts) begin
+        queue_reference(block, 0, REGION_REFERENCE_BEATS + offset - 1);
+      end else begin
+        queue_reference(block, 0, REGION_REFERENCE_BEATS + 19);
+        reference_queue.push_back(lone_reference_first(4'(attempt + 2), 0));
+      end
+      blocks.push_back(block);
+    end
+
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      wait_reference(blocks[attempt + 1].number, 0);
+      result_paused = 1'b1;
+      wait_reference(blocks[attempt + 1].number, REGION_REFERENCE_BEATS - 70);
+      result_paused = 1'b0;
+    end
+    wait_streams_empty();
+    expect_counts(REFERENCE_ERROR | ABORTED, "after the aborts at the end of region 0");
   endtask
 
   // Test: widest sums and equal sums
@@ -1562,7 +1637,7 @@ module ime_tb;
         run_error_src();
       end
       "error_ref": begin
-        cycle_limit = 60000;
+        cycle_limit = 80000;
         run_error_ref();
       end
       "extremes": begin

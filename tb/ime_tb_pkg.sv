@@ -400,6 +400,26 @@ package ime_tb_pkg;
       if (count != RESULTS) $fatal(1, "result order holds %0d entries, not %0d", count, RESULTS);
     endfunction
 
+    // Same pixels under another number and tag, with the results if they are computed
+    function superblock copy(int number, logic [3:0] tag);
+      superblock twin = new(number, tag);
+      twin.source = source;
+      twin.reference = reference;
+      if (computed) begin
+        twin.base = base;
+        twin.best = best;
+        twin.winner = winner;
+        twin.region_start = region_start;
+        for (int index = 0; index < RESULTS; index++) begin
+          /*verilator unroll_disable*/
+          twin.results[index] = results[index];
+          twin.results[index][54:51] = tag;
+        end
+        twin.computed = 1'b1;
+      end
+      return twin;
+    endfunction
+
     function int piece(int code, int x, int y);
       return best[base[code] + (y / SHAPE_HEIGHT[code]) * (128 / SHAPE_WIDTH[code]) + x / SHAPE_WIDTH[code]];
     endfunction
