@@ -2,6 +2,11 @@ include = ["signoff/ime.limits.toml", "signoff/ime.power.toml", "signoff/ime.cov
 design = "design.json"
 patience = 3
 
+# ctl_clk is clk divided by two outside the block, each of its rising edges on
+# a rising edge of clk, and the SDC times the two together; the registers
+# reach the core through toggles detected once, without synchronizers
+related_clocks = [["clk", "ctl_clk"]]
+
 # Routed views of the flow; -D final=FOLDER judges another copy
 [vars]
 final = "build/ime/final"
@@ -34,3 +39,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow; the RTL ties the scan outputs low"
+
+# Asynchronous resets, each synchronized in its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.rst_sync_n", "u_core_reset.stage"]
+reason = "rst_n asserts at once and is released through the two stages of ime_reset_sync on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_ctl_reset.rst_sync_n", "u_ctl_reset.stage"]
+reason = "ctl_rst_n asserts at once and is released through the two stages of ime_reset_sync on ctl_clk"
