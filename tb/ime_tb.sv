@@ -1520,14 +1520,14 @@ module ime_tb;
     region_end_aborts(second_block, fourth_block);
   endtask
 
-  // Abort with a reference error in fill beats 3 to 7 of region 1, so the abort meets region 0's
-  // last candidate in each stage of the merge and in the partial plane. Each offset is used twice,
-  // and the odd count of offsets lets it meet both parities of the engine's superblock count. The
-  // results pause from the abort until the next superblock has nearly walked its region 0, so a
-  // readout that the abort should have stopped would then read that region's snapshot. The two
-  // contents alternate, so such a result differs.
+  // Abort with a reference error in fill beats 3 to 13 of region 1, so the abort meets region 0's
+  // last candidate in each stage of the merge and the partial plane, and as its readout starts.
+  // Each offset is used twice, and the odd count of offsets lets it meet both parities of the
+  // engine's superblock count. The results pause from the abort until the next superblock has
+  // nearly walked its region 0, so a readout that the abort should have stopped would then read
+  // that region's snapshot. The two contents alternate, so such a result differs.
   localparam int ABORT_FIRST_OFFSET = 3;
-  localparam int ABORT_OFFSETS = 5;
+  localparam int ABORT_OFFSETS = 11;
 
   task automatic region_end_aborts(superblock one, superblock other);
     superblock blocks[$];
