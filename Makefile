@@ -209,3 +209,4 @@ pictures: build/ime_tile/final/ime_tile.gds build/ime/final/ime.gds
 	  PICTURE_WIDTH=800 PICTURE_HEIGHT=420 $(PYTHON_EXE) flow/picture.py
 	PICTURE_LAYERS="30 40 50 235" PICTURE_GDS=build/ime/final/ime.gds PICTURE_PNG=doc/images/ime.png \
 	  PICTURE_WIDTH=800 PICTURE_HEIGHT=500 $(PYTHON_EXE) flow/picture.py
+include scripts/power.mk
