@@ -338,3 +338,40 @@ The tile's port budgets follow from the spine: a top register reaches the
 farthest tile pin through about 100 um of buffered wire, about 190 ps after
 its clock at the slow corner, so tile inputs are given 300 ps. Tile outputs
 feed top registers beside the tile row and are given 450 ps.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit "Select the top's running minima by data,
+not by their clock gates". The last changes before it came from the first
+routed runs of the top (``runs/top_routing.rst``): the stream receivers' clock
+gates open on ready, each reference lane has its own gates, and the running
+minima of the plane select their data instead of gating their clocks. A
+later change to the RTL needs a reason from a report, a review or a failing
+test, named in its commit.
+
+The outlines at the freeze follow from the routed runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Die area
+     - Utilization
+     - Run
+   * - ``ime_tile``
+     - 105.30 x 53.73 um (1.96:1)
+     - 5,658 um2
+     - 67.4% of the core with taps, against the planned 68%
+     - the tile's routing of the freeze (flow report)
+   * - ``ime``
+     - 475.2 x 297.0 um (1.60:1), tiles in two rows with 10.8 um channels
+     - 141,134 um2
+     - 56.2% of the core, tiles and macros included
+     - top-13
+
+The tile's cell area after routing is 3,563 um2 (3,585 um2 with taps), so
+the core of 5,319 um2 is used as the plan's 68% asked. The top's outline is
+set by four tiles and their channels across and by the 1.6:1 ratio, not by
+its own cells, which fill 14% of the spine.

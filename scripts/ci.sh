@@ -36,8 +36,8 @@ TOP_PLACED=build/ime/flow/results/asap7/ime/base/3_place.def
   step model make model
   step rows4_sim make rows4-sim
   step reset_four_state make reset-four-state
-  signoff_step tile_function signoff/ime_tile.toml --only lock,design,bench -j 4
-  signoff_step top_function signoff/ime.toml --only lock,design,bench,mutants -j 6
+  signoff_step tile_function signoff/ime_tile.toml --only lock,design,bench,coverage -j 4
+  signoff_step top_function signoff/ime.toml --only lock,design,bench,coverage,mutants -j 6
 ) &
 function_pid=$!
 
@@ -48,6 +48,7 @@ step tile_views make views-tile
 step top_place make place-top
 step top_equivalence make equivalence-top
 step floorplan make check-floorplan
+step power_sources make check-power-sources
 signoff_step tile_early signoff/ime_tile.toml --early "$TILE_PLACED" -j 4
 signoff_step top_early signoff/ime.toml --early "$TOP_PLACED" -j 4
 signoff_step tile_routed signoff/ime_tile.toml --only routing,slack -j 4
