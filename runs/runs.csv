@@ -26,3 +26,8 @@ rows4-1,ime,synthesis,,,,,,55406.2,,29038,10513 registers; SOURCE_ROWS 8 from th
 top-8,ime,routed,-75.7,-1348.5,-0.9,80,,,,,bank gates moved up the tree; upper-layer reserve 15%; worst ref_valid to the head gate enable
 top-9,ime,routed,-49.3,-6160.8,0.0,93,,78348.9,55.8,96102,stream gates open on ready; hold repair put 115 ps on each ref_data bit; TNS from the final report metrics
 top-10,ime,routed,-68.8,-3220.7,0.0,118,,78178.0,55.7,93784,reference lanes gated apart; bank macros 58 to 86 ps early; TNS from the final report metrics
+top-11,ime,routed,-68.8,-3220.7,0.0,118,,78178.0,55.7,93784,as top-10 with a repair on the routed database; every round of that repair was undone
+top-12,ime,routed,-22.7,-84.4,0.0,89,,79097.8,56.4,99513,running minima select by data; price of area raised to 20; 28.9% SLVT logic cells
+top-13,ime,routed,-41.0,-732.3,0.0,112,,78792.2,56.2,99093,SLVT buffers and inverters barred (5.45% SLVT); whole sign-off run
+scan-1,ime,routed,-203.5,-7331.4,0.0,97,,78364.1,55.9,96822,experiment: scan_in at its functional budget in the flow; scan_in ports -77 ps instead of -475 ps; not kept
+top-14,ime,routed,-41.0,-736.2,0.0,112,,78792.2,56.2,99093,bump feed points on their own straps and M8/M9 straps to the die edge; power and IR run

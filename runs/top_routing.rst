@@ -102,17 +102,78 @@ the skid registers' clocks came 56 ps after the mean, and at the slow corner
 bit and setup then missed by 32 ps. Each reference lane now has its own head
 and skid gates beside its ports (top-10), and those paths meet.
 
+Runs top-11 to top-14
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow
+     - WNS (ps)
+     - TNS (ps)
+     - SLVT
+   * - top-11
+     - timing repair on the routed database (``flow/ime/route_repair.tcl``)
+     - 118
+     - -68.8
+     - -3,221
+     -
+   * - top-12
+     - running minima select their data (RTL); price of area 20
+     - 89
+     - -22.7
+     - -84
+     - 28.9%
+   * - top-13
+     - SLVT buffers and inverters barred
+     - 112
+     - -41.0
+     - -732
+     - 5.45%
+   * - scan-1
+     - experiment on top-13: ``scan_in`` at its functional budget in the flow
+     - 97
+     - -203.5
+     - -7,331
+     -
+   * - top-14
+     - bump feed points on their own straps, M8 and M9 straps to the die edge
+     - 112
+     - -41.0
+     - -736
+     -
+
+The repair on the routed database gained nothing in top-11. Its log named
+the cause::
+
+  [INFO RSZ-9933] Room was not short (51621 um^2 free, 487.7 % of the cells): further steps
+  gained less than they cost (rows marked x). At this slack 1 % of the period is worth 1.2 % of area.
+
+The top now sets ``set_opt_config -area_per_period 20`` at the floorplan
+(``flow/ime/post_floorplan.tcl``), which the database keeps. With the
+minima's compare moved out of their gates' enables, top-12 came within 23 ps
+with 11 failing ends, but its repair spent 16,856 SLVT buffers on long wires,
+28.9% of the logic cells against 25%. Barring SLVT buffers and inverters took
+top-13 to 5.45% SLVT and -41 ps (108 ends): the plane's adders from the
+lo word to the hi word (-41 ps, 21 ends), tile ``scan_out`` to the ports
+(-30 ps) and ``ref_data`` into the head registers (-14 ps).
+
+The whole sign-off of top-13 (``runs/signoff_top.rst``) then timed the
+``scan_in`` ports into the tiles' scan inputs at the functional budget of
+370 ps, which the flow gives only the shift rate. Run scan-1 gave them the
+functional budget in the flow as well: their miss fell from 475 ps to 77 ps,
+but the repair's effort went to them and the datapath lost 10 to 50 ps, so
+that change was not kept. The scan ports sit on the west and east edges, up
+to 230 um from the middle tile columns, which leaves little of 370 ps.
+
 Still open
 ----------
 
-* The tiles' ``scan_out`` ports in ``func`` mode, held to 370 ps: the tile's
-  clock-to-``scan_out`` is 350 ps (215 ps of it its own tree), and the wire
-  from the middle tile columns to the west and east edges takes 230 ps more.
-* The minimum units' clock-gate enables in ``ime_plane`` and the plane's
-  adders, -20 to -48 ps in top-10. Their gates also sit ahead of their
-  registers.
-* A timing repair on the routed database (``repair_routed_timing``, tried as
-  run eco-1 on top-10) gained nothing: every round was undone, and the log
-  said that further steps cost more area than they gained at the flow's
-  default price of area. The next run (top-11) raises that price, since the
-  top's core is mostly free room.
+* The tiles' ``scan_out`` ports in ``func`` mode, held to 370 ps (-30 ps in
+  top-13): the tile's clock-to-``scan_out`` is 350 ps (215 ps of it its own
+  tree), and the wire from the middle tile columns to the west and east
+  edges takes up to 230 ps more.
+* The plane's adders (lo word to hi word, tree sums), -41 ps in top-13.
+* The ``scan_in`` ports at the functional budget, above.
