@@ -33,9 +33,9 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offs
 # so that every bump lands on a strap of its own net
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 6.4 -pitch $pitch \
-  -offset [expr {$first_y - 4.8 - $core_y}] -extend_to_boundary
+  -offset [expr {$first_y - 4.8 - $core_y}]
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 6.4 -pitch $pitch \
-  -offset [expr {$first_x - 4.8 - $core_x}] -extend_to_boundary
+  -offset [expr {$first_x - 4.8 - $core_x}]
 
 # The via arrays keep the deck's cut spacing on V6 and V8
 add_pdn_connect -grid top -layers {M1 M2}
@@ -57,10 +57,11 @@ add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
-# Bump sources for the drop analysis: three points along the strap of the
-# bump's own net, under its 16 um pad. Each pair of M9 straps has VSS 4.8 um
-# west of the bump's centre and VDD 3.2 um east of it, and the straps run to
-# the die's edges, so that the points of the outer bump rows lie on them too.
+# Bump sources for the drop analysis: three points on the bump's own net
+# where its M9 and M8 straps cross, under the 16 um pad. Each pair of straps
+# has VSS 4.8 um west of (and below) the bump's centre and VDD 3.2 um east of
+# (and above) it. The M9 straps end at the outermost M8 strap of their net,
+# so the points keep to the crossing to lie on a strap in every bump row.
 set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
 puts $sources "# Bump feed points of ime, written by the power grid step"
 puts $sources "\[power\]"
@@ -71,8 +72,8 @@ foreach net {VDD VSS} {
       set own [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
       if {$own ne $net} continue
       set x [expr {$first_x + $column * $pitch + ($net eq "VDD" ? 3.2 : -4.8)}]
-      set y [expr {$first_y + $row * $pitch}]
-      foreach offset {-6.0 0.0 6.0} {
+      set y [expr {$first_y + $row * $pitch + ($net eq "VDD" ? 3.2 : -4.8)}]
+      foreach offset {-0.6 0.0 0.6} {
         lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
       }
     }
