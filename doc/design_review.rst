@@ -88,7 +88,8 @@ covers it. Bench runs are named by their plusargs (see ``tb/README.rst``).
      - 0.3% in the tile and 2.1% in the top at full-load power, bumps as
        points over their pads, M8 and M9 straps over the tile rows sized
        from the tile current.
-     - The top's IR run on its first grid, not run yet (``signoff/pending``).
+     - The top's IR run on its first routed grid (top-13, ``runs/ir.rst``):
+       5.56% at full load against 2.1%, open in ``signoff/pending``.
    * - R10
      - The cell ceiling is three times the estimate.
      - note

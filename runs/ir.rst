@@ -150,3 +150,24 @@ Notes
   ``0.69x1`` in a voltage column (exit 2, ``not a number``) and run
   tile-ir-old (exit 1, ``over the limit on VDD, VSS``).
 * Current density is not checked. ASAP7's LEF has no limits for it.
+
+Top with the grid step's feed points (R9)
+-----------------------------------------
+
+The grid step first wrote each bump's points beside its own net's strap, so
+signoff's drop check could not run on them. It now writes three points where
+the bump's M9 and M8 straps of its own net cross under the pad, and
+``make check-power-sources`` holds the committed points to the grid. Run
+top13-ir (``signoff run signoff/ime.toml --only power,ir -D
+final=build/snap_top13``, full-load window, 182.1 mW) is the IR run on the
+top's first routed grid that finding R9 asks for::
+
+  fail drop/VDD: 5.5629 % (at most 2.1), 38.9 mV at u_tile_5 (179.568, 38.253)
+  fail drop/VSS: 5.5237 % (at most 2.1), 38.7 mV at u_tile_0 (63.45, 263.763)
+
+At 1.25 times full load that is about 6.95% of 0.7 V, or 7.7% of 0.63 V,
+against 2.625%. The worst points are the tiles' supply pins, where the
+tiles' 117.5 mW enter the top's grid through M7 straps of 0.544 um at a
+10.8 um pitch, so the straps over the tile rows are the next change to the
+grid. The drop is an estimate, because the bank macros' power is the
+specification's estimate.
