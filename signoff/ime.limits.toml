@@ -93,3 +93,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_superblock_cycles"
 max = 17500
+
+# Block outline frozen with the RTL: about 1.6:1, four tiles a row with channels of at most 12 um (475.2 x 297.0 um)
+[[goal]]
+figure = "die_area_um2"
+max = 141200

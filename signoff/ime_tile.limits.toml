@@ -27,3 +27,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+# Tile outline frozen with the RTL: about 2:1 at 68% utilization (105.30 x 53.73 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5700
