@@ -17,19 +17,23 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 22.0 [get_clocks clk]
 set_clock_uncertainty -hold 8.0 [get_clocks clk]
 
-# Scan enable
-# Sign-off holds scan_en at its value in each mode. The layout flow sets no
-# mode and leaves scan_en free, so that hold on the shift paths is repaired
-# along with the functional paths.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# Scan enable and scan ports
+# Shift holds scan_en at 1. In func, sign-off leaves scan_en free as the
+# layout flow does, so that one set of constraints serves both and the flow's
+# hold repair covers the shift paths into every scan input.
+if {$mode eq "shift"} {
+  # Shift mode: scan_en is 1 for the whole of a shift (interface specification, scan)
+  set_case_analysis 1 [get_ports scan_en]
 } elseif {![info exists ::env(TIMING_VIEW)]} {
-  # scan_en and scan_in act only at the shift rate, where sign-off holds
-  # scan_en at 1, so the layout flow gives their paths 13 periods (10 ns) to
-  # set up; the hold check stays at the launch edge.
-  set_multicycle_path -setup -end 13 -from [get_ports {scan_en scan_in[*]}]
-  set_multicycle_path -hold -end 12 -from [get_ports {scan_en scan_in[*]}]
+  # Functional mode: scan_en is 0 in every functional cycle (interface specification,
+  # scan; the bench asserts it in every functional run), so no scan input is captured
+  # and scan_en never switches at the functional rate; hold stays checked
+  set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+  # Functional mode: nothing samples scan_out while scan_en is 0; hold stays checked
+  set_false_path -setup -to [get_ports {scan_out[*]}]
 }
+# The timing views keep every scan arc, since the top times its shift mode
+# through them and sets its own false paths in func.
 
 # Drivers and loads
 # The tile's timing views are written without drivers, because the clock
