@@ -43,7 +43,7 @@ set boxes {}
 if {[info exists ::env(SYNTH_BLACKBOXES)]} {
   foreach box $::env(SYNTH_BLACKBOXES) { lappend boxes -blackbox $box }
 }
-read_rtl -top $top {*}$boxes {*}$files
+read_rtl -top $top -arrays bits {*}$boxes {*}$files
 
 read_sdc -read_dir /opt/signoff $sdc
 
