@@ -68,8 +68,3 @@ reason = "the registers answer OKAY or SLVERR only, so bit 0 of every response i
 what = "unread_input"
 names = ["ctl_wdata[3]", "ctl_wdata[4]", "ctl_wdata[5]", "ctl_wdata[6]", "ctl_wdata[7]", "ctl_wdata[8]", "ctl_wdata[9]", "ctl_wdata[10]", "ctl_wdata[11]", "ctl_wdata[12]", "ctl_wdata[13]", "ctl_wdata[14]", "ctl_wdata[15]", "ctl_wdata[16]", "ctl_wdata[17]", "ctl_wdata[18]", "ctl_wdata[19]", "ctl_wdata[20]", "ctl_wdata[21]", "ctl_wdata[22]", "ctl_wdata[23]", "ctl_wdata[24]", "ctl_wdata[25]", "ctl_wdata[26]", "ctl_wdata[27]", "ctl_wdata[28]", "ctl_wdata[29]", "ctl_wdata[30]", "ctl_wdata[31]", "ctl_wstrb[1]", "ctl_wstrb[2]", "ctl_wstrb[3]"]
 reason = "the writable register bits are STATUS and COMMAND bits 2:0, all in byte lane 0, so the other data bits and strobes are not read"
-
-# Registers that the RTL check cannot pair by name
-[[retimed]]
-registers = ["u_plane.*", "u_result.*", "u_merge.*"]
-reason = "synthesis names the two-dimensional register arrays of the plane (quarter, column, strip_pair) and the result store apart from the RTL, and merges equal registers, so 3,843 registers do not pair by name; the project's equivalence proof of the placed top against the RTL, with registers free, ends EQUIVALENT (runs/equivalence.rst), and the final netlist equals the synthesized one by the equiv check"
