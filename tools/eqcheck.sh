@@ -46,7 +46,7 @@ done
 
 # Write the reference without the scan outputs, which the RTL ties low
 echo "eqcheck $level: writing the reference from $design"
-gatesyn ref --top "$level" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
+gatesyn ref --top "$level" --names slang "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
   -o "$work/in/ref.v" "${files[@]}" > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
 # Copy the netlist with the scan outputs turned into wires
