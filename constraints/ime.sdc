@@ -23,16 +23,15 @@ set_clock_uncertainty -setup 22.0 [all_clocks]
 set_clock_uncertainty -hold 8.0 [all_clocks]
 
 # Scan enable and scan ports
-# Shift holds scan_en at 1. In func, sign-off leaves scan_en free as the
-# layout flow does, so that one set of constraints serves both and the flow's
-# hold repair covers the shift paths into every scan input, the tiles' too.
-if {$mode eq "shift"} {
-  # Shift mode: scan_en is 1 for the whole of a shift (interface specification, scan)
-  set_case_analysis 1 [get_ports scan_en]
-} else {
+# Neither mode holds scan_en by case analysis. In shift, scan_en is timed at
+# the shift rate, as the tester drives it between shift and capture. In func,
+# sign-off leaves it free as the layout flow does, so that one set of
+# constraints serves both and the flow's hold repair covers the shift paths
+# into every scan input, the tiles' too.
+if {$mode ne "shift"} {
   # Functional mode: scan_en is 0 in every functional cycle (interface specification,
-  # scan; the bench asserts it in every functional run), so no scan input is captured,
-  # in the top or in a tile, and scan_en never switches at the functional rate; hold stays checked
+  # scan; the bench asserts it in every functional run), so no scan input is captured
+  # and scan_en never switches at the functional rate; hold stays checked
   set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
   # Functional mode: nothing samples scan_out while scan_en is 0; hold stays checked
   set_false_path -setup -to [get_ports {scan_out[*]}]
