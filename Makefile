@@ -184,11 +184,11 @@ ci:
 
 # Equivalence of each level's last flow netlist with the RTL
 ime_tile_LAST := build/ime_tile/final/ime_tile.v
-ime_LAST := build/ime/placed/ime.v
+ime_LAST := build/ime/final/ime.v
 
-build/ime/placed/ime.v: $(ime_RESULTS)/3_place.odb flow/write_netlist.tcl
-	mkdir -p $(@D)
-	$(call layout_script,NETLIST_ODB=$< NETLIST_V=$@,flow/write_netlist.tcl) > $(@D)/write_netlist.log
+# The netlists come with the GDS
+$(ime_tile_LAST): build/ime_tile/final/ime_tile.gds
+$(ime_LAST): build/ime/final/ime.gds
 
 .PHONY: equivalence-tile equivalence-top
 equivalence-tile: $(ime_tile_LAST)

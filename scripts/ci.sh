@@ -41,17 +41,18 @@ TOP_PLACED=build/ime/flow/results/asap7/ime/base/3_place.def
 ) &
 function_pid=$!
 
-# Flow at full size: the tile to GDS and its views, the top through placement
-step tile_route make route-tile
+# Flow at full size: both levels to GDS, the tile's views between them
+step tile_route make place-tile route-tile
 step tile_equivalence make equivalence-tile
 step tile_views make views-tile
-step top_place make place-top
+step top_route make place-top route-top
 step top_equivalence make equivalence-top
 step floorplan make check-floorplan
 step power_sources make check-power-sources
 signoff_step tile_early signoff/ime_tile.toml --early "$TILE_PLACED" -j 4
 signoff_step top_early signoff/ime.toml --early "$TOP_PLACED" -j 4
 signoff_step tile_routed signoff/ime_tile.toml --only routing,slack -j 4
+signoff_step top_routed signoff/ime.toml --only routing,slack -j 4
 
 wait "$function_pid"
 
