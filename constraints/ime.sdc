@@ -28,7 +28,7 @@ set_clock_uncertainty -hold 8.0 [all_clocks]
 # sign-off leaves it free as the layout flow does, so that one set of
 # constraints serves both and the flow's hold repair covers the shift paths
 # into every scan input, the tiles' too.
-if {$mode ne "shift"} {
+if {$mode ne "shift" && ![info exists ::env(TIMING_VIEW)]} {
   # Functional mode: scan_en is 0 in every functional cycle (interface specification,
   # scan; the bench asserts it in every functional run), so no scan input is captured
   # and scan_en never switches at the functional rate; hold stays checked
@@ -36,6 +36,8 @@ if {$mode ne "shift"} {
   # Functional mode: nothing samples scan_out while scan_en is 0; hold stays checked
   set_false_path -setup -to [get_ports {scan_out[*]}]
 }
+# The timing views keep every scan arc, since the chip times its shift mode
+# through them and sets its own false paths in func.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ctl_clk}]
