@@ -210,3 +210,6 @@ pictures: build/ime_tile/final/ime_tile.gds build/ime/final/ime.gds
 	PICTURE_LAYERS="30 40 50 235" PICTURE_GDS=build/ime/final/ime.gds PICTURE_PNG=doc/images/ime.png \
 	  PICTURE_WIDTH=800 PICTURE_HEIGHT=500 $(PYTHON_EXE) flow/picture.py
 include scripts/power.mk
+
+# Hand-off views of both routed levels (make handoff) and their read-back check (make check-handoff)
+include tools/handoff.mk
