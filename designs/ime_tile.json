@@ -26,41 +26,24 @@
     "sync": true
   },
   "bench": {
-    "top": "ime_tb",
+    "top": "ime_tile_tb",
     "files": [
-      "rtl/ime_pkg.sv",
-      "rtl/ime_clock_gate.sv",
-      "rtl/ime_reset_sync.sv",
-      "rtl/ime_toggle_send.sv",
-      "rtl/ime_toggle_receive.sv",
-      "rtl/ime_src_in.sv",
-      "rtl/ime_ref_in.sv",
-      "rtl/ime_seq.sv",
-      "rtl/ime_merge.sv",
-      "rtl/ime_plane_compress.sv",
-      "rtl/ime_plane_minimum.sv",
-      "rtl/ime_sram.sv",
-      "rtl/ime_plane.sv",
-      "rtl/ime_result.sv",
-      "rtl/ime_csr.sv",
-      "rtl/ime.sv",
       "tb/ime_tb_pkg.sv",
-      "tb/ime_tb.sv"
+      "tb/ime_tile_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_tile_0",
+    "data": [
+      "tests/cases/lfsr_seed1_r8.hex"
+    ],
     "plusargs": [
       "+test=full",
       "+test=half",
       "+test=idle",
-      "+test=stall +seed=1",
-      "+test=stall_tlast +seed=2",
-      "+test=hold",
-      "+test=reset_core",
-      "+test=reset_ctl",
-      "+test=reset_both +seed=3",
-      "+test=error_src",
-      "+test=error_ref",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=reset +seed=3",
+      "+test=reset +seed=4",
+      "+test=order",
       "+test=extremes"
     ]
   },

@@ -4,8 +4,8 @@
 [vars]
 workload = "full"
 
-# Activity of u_tile_0 over the window that the run prints; at full load that
-# is the second of two back-to-back superblocks
+# Activity over the window that the tile bench prints: at full load the second of two
+# back-to-back superblocks, at half load two periods of a superblock and an equal gap
 [power]
 workload = "test=${workload}"
 from_ns = "${workload}_start_ns"
