@@ -143,6 +143,7 @@ module ime_tile_tb;
   logic [14:0] snapshot_sad[ENTRIES];
   logic [9:0] snapshot_index[ENTRIES];
   logic [24:0] data_model = '0;
+  logic [4:0] select_model = '0;
   bit token_valid, token_first, token_last;
   bit difference_valid, difference_first, difference_last;
   bit atom_valid, atom_first, atom_last;
@@ -151,8 +152,8 @@ module ime_tile_tb;
   int reset_edges = 0;
   bit checking = 1'b0;
   int snapshots = 0;
-  longint sums_checked = 0;
-  longint reads_checked = 0;
+  longint cycles_compared = 0;
+  int case_compared = 0;
 
   // Reference case of the first superblock of the full run
   bit case_known = 1'b0;
@@ -170,6 +171,7 @@ module ime_tile_tb;
 
     // Readout, from the snapshot before the edge
     data_model <= (min_select < 5'(ENTRIES)) ? {snapshot_index[min_select], snapshot_sad[min_select]} : '0;
+    select_model <= min_select;
 
     // Running minima and snapshot
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -279,11 +281,10 @@ module ime_tile_tb;
     if (checking) begin
       logic [51:0] sums;
       sums = model_sums();
-      sums_checked++;
-      reads_checked++;
+      cycles_compared++;
       if (sum_col !== sums) fail($sformatf("sum_col %013h, expected %013h", sum_col, sums));
       if (min_data !== data_model) begin
-        fail($sformatf("min_select %0d: min_data index %0d sad %0d, expected index %0d sad %0d", min_select,
+        fail($sformatf("min_select %0d: min_data index %0d sad %0d, expected index %0d sad %0d", select_model,
                        min_data[24:15], min_data[14:0], data_model[24:15], data_model[14:0]));
       end
     end
@@ -322,6 +323,7 @@ module ime_tile_tb;
 
   function automatic void compare_case(int region);
     for (int entry = 0; entry < ENTRIES; entry++) begin
+      case_compared++;
       if (int'(snapshot_sad[entry]) != case_sad[region][entry] || int'(snapshot_index[entry]) != case_index[region][entry]) begin
         fail($sformatf("region %0d entry %0d: snapshot index %0d sad %0d, reference model index %0d sad %0d", region,
                        entry, snapshot_index[entry], snapshot_sad[entry], case_index[region][entry],
@@ -495,6 +497,8 @@ module ime_tile_tb;
     $display("FIGURE full_end_ns %0d", longint'($realtime));
     for (int offset = 0; offset < 40; offset++) idle_cycle(offset, -1, null);
     if (snapshots != 2 * REGIONS) fail($sformatf("%0d region snapshots, expected %0d", snapshots, 2 * REGIONS));
+    if (case_compared != REGIONS * ENTRIES) fail($sformatf("%0d entries compared with the case", case_compared));
+    $display("[cycle %0d] full: %0d snapshot entries compared with the reference model's case", cycle, case_compared);
   endtask
 
   // Test: a superblock and an idle gap as long, twice, window over both periods
@@ -763,8 +767,8 @@ module ime_tile_tb;
 
     quiet();
     repeat (6) next_cycle();
-    $display("[cycle %0d] %0d cycles compared, %0d region snapshots, %0d errors", cycle, sums_checked, snapshots, errors);
-    if (sums_checked == 0) fail("no cycle was compared");
+    $display("[cycle %0d] %0d cycles compared, %0d region snapshots, %0d errors", cycle, cycles_compared, snapshots, errors);
+    if (cycles_compared == 0) fail("no cycle was compared");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
