@@ -2,12 +2,12 @@ Coverage at both levels
 =======================
 
 The sign-off command's coverage check counts the lines and branches of the RTL
-that the bench's twelve runs reach, and needs 90% of each. The tile is counted
-where it stands, through the top's bench, with the tile bench
-(``tb/ime_tile_tb.sv``) as an extra bench. The runs were::
+that the bench's runs reach, and needs 90% of each. The tile's main bench is
+the tile bench (``tb/ime_tile_tb.sv``), with the top's bench, which counts the
+tile where it stands, as its extra bench. The runs were::
 
    signoff run signoff/ime.toml --only coverage --out build/coverage/cov_ime -j 2
-   signoff run signoff/ime_tile.toml --only coverage --out build/coverage/cov_ime_tile -j 2
+   signoff run signoff/ime_tile.toml --only design,bench,coverage,mutants -j 4 --out build/signoff/tile_mut
 
 Results
 -------
@@ -37,8 +37,11 @@ the bench of commit 83a0bba and the two exclusions below.
      - 100% (96 of 96)
      - 100% (25 of 25)
 
-The tile reaches 100% by the top's bench alone, which is what a release
-counts. At the top, the last run's report gives these items (paths shortened)::
+The tile's last figures come from the run with the tile bench of commit
+0326c3c as main bench, and the check notes that the tile bench alone
+reaches 100% of lines and of branches, which is what a release counts. The
+earlier tile runs, with the top's bench as main bench, also reached 100% by
+that bench alone. At the top, the last run's report gives these items (paths shortened)::
 
    lines: 99.633 % (at least 90), 814 of 817 covered; not rtl/ime_csr.sv:205,
           rtl/ime_csr.sv:206, rtl/ime_csr.sv:207

@@ -2,12 +2,15 @@ Mutants at both levels
 ======================
 
 The sign-off command's mutants check draws 30 mutants over all modules and 20
-more in control logic, and the benches must catch 26 and 14 of them. The tile
-is mutated where it stands, in all eight copies, and run through the top's
-bench and the tile bench. The runs were::
+more in control logic, and the benches must catch 26 and 14 of them. The
+tile's main bench is now the tile bench (``tb/ime_tile_tb.sv``), which drives
+one tile at its own ports, and the top's bench, which tests the eight copies
+where they stand, is its extra bench. A release counts the main bench alone.
+The runs were::
 
    signoff run signoff/ime.toml --only mutants --out build/coverage/mut_ime -j 4
-   signoff run signoff/ime_tile.toml --only mutants --out build/coverage/mut_ime_tile -j 4
+   signoff run signoff/ime_tile.toml --only design,bench,coverage,mutants -j 4 --out build/signoff/tile_mut
+   signoff run signoff/ime_tile.toml --only mutants --seed 2 -j 4 --out build/signoff/tile_mut_seed2
 
 The draw follows each expression's text, so the RTL changes between these runs
 moved some mutants. The table gives every run that decided something; the
@@ -64,13 +67,33 @@ commands above are those of the last two.
      - 24 (fails)
      - 17
      - 7, 9, 10, 16, 24, 28 (all); 96, 99, 106 (control)
+   * - ``ime_tile``
+     - 6225edb
+     - tile bench of 0326c3c as main bench, top's bench as extra
+     - 30 (30 by the tile bench alone)
+     - 20 (20 by the tile bench alone)
+     - none
+   * - ``ime_tile``, ``--seed 2``
+     - 6225edb
+     - tile bench of 4fa17c3 as main bench, top's bench as extra
+     - 30 (30 by the tile bench alone)
+     - 20 (20 by the tile bench alone)
+     - none
 
 The top passes both bars (855 s on four threads for the last run). The tile
-misses the bar over all modules by two mutants, and by three (23 of 30) at a
-release, which counts the top's bench alone. No input that keeps to the tile's
-protocol (every region starts with a fill and a first candidate, and only
-entries 0 to 20 are read) can tell any survivor left at the tile from the
-design, so better tests cannot close the gap.
+passes both with every mutant caught, in its own draw and in a second draw
+(``--seed 2``), and the check notes that the tile bench alone catches 100% of
+each, which is the figure a release judges. The run of 0326c3c took 4 min
+22 s on four threads with the bench and coverage checks, most of it to build
+the top's bench. On the bench of 4fa17c3 (the same tests, with shorter
+messages), a run of ``--only mutants`` took 2 min 15 s, and a run of design,
+bench, coverage and mutants with the tile bench alone, from a configuration
+without the extra bench, took 1 min 5 s and also caught 30 and 20.
+
+The run itself ends in FAIL on one item: ``signoff/pending`` still holds the
+row ``ime_tile:mutants``, under which nothing fails any more, and the check
+asks for the row to be removed. With the row taken out of a working copy the
+same checks passed.
 
 Top survivors and the tests that answer them
 --------------------------------------------
@@ -139,41 +162,65 @@ Numbers are those of the draw in which the mutant survived.
        every taken beat before the tile shifts it in, so its value in reset is
        never used.
 
-Tile survivors
---------------
+Tile survivors and the tests that answer them
+---------------------------------------------
 
-Survivor 4 (shadow row 7's gate always open) is caught by the tile bench,
-which writes row 7 before the other rows. The top's source receiver always
-writes row 7 last before a swap, so the top's bench cannot catch it.
+The earlier tile runs left the mutants below alive, because nothing judged
+the tile's outputs between candidates, in reset or at the padding codes. The
+plan's tile section now defines both outputs in every cycle, with the loads
+that every register makes in reset, and the tile bench compares ``sum_col``
+and ``min_data`` with a register model of the tile in every cycle. The
+mutants runs start every register at all ones (``+verilator+rand+reset+1``),
+so a register whose gate stays closed in reset keeps that value through the
+17-cycle start reset and shows at once. The messages below are those of the
+run of 0326c3c.
 
 .. list-table::
    :header-rows: 1
 
-   * - Survivor
+   * - Mutant
      - Change
-     - Why no test catches it
+     - Caught by
    * - 7
      - bit 23 of the readout's padding entry 22 inverted
-     - The top selects entries 0 to 20 only. The plan does not define the
-       padding entries, so the tile bench does not read them.
+     - ``+test=order`` reads all 32 codes: ``min_select 22: min_data index
+       256 sad 0, expected index 0 sad 0``
    * - 9, 106 (control)
      - a tile minimum's gate stays closed in reset
-     - Every region starts with a first candidate that reloads the minimum.
+     - ``+test=order``: the minimum keeps its start value through the reset,
+       and the snapshot takes it: ``min_select 17: min_data index 1023 sad
+       16383, expected index 318 sad 6099``
    * - 10
      - the window's gate stays closed in reset
-     - A fill of 16 steps replaces the whole window before the first candidate.
-   * - 16, 24, 28, 96 (control), 99 (control)
-     - the difference, atom and token stages' gates, open on every cycle out
-       of reset or closed in reset
-     - Each stage's registers are read only under its valid bit, which has
-       its own reset, so no output changes under any input.
-
-These mutants sit in the reset terms of gate enables (the plan's rule that
-every gate is open while ``rst_n`` is 0) and in the padding of the readout.
-The command's proof, which works on each mutant's own logic cone, finds them
-different and they count as survivors. Meeting the tile's bar needs a change
-outside the bench, such as RTL without the reset terms that nothing reads,
-and until then the miss stays in ``signoff/pending`` with this reason.
+     - ``+test=order``: the window does not move in reset, so the sums that
+       the stages take in reset differ: ``sum_col 77419e2f60bd8, expected
+       401ac29458b16`` at cycle 16
+   * - 16
+     - the difference stage's gate always open
+     - ``+test=reset +seed=3``: a step without a candidate before a reset
+       changes the stage, whose content the atom stage takes at the reset's
+       first edge: ``sum_col`` wrong at cycle 149
+   * - 22
+     - bit 9 of minimum 16's index stuck at 0 where the minimum holds
+     - ``+test=extremes``: equal sums keep the first index, ``min_data
+       index 511 sad 16320, expected index 1023 sad 16320``
+   * - 24, 99 (control)
+     - the atom or difference stage's gate open out of reset and, in reset,
+       only on its valid bit
+     - ``+test=order``: the stage holds in reset, and ``sum_col`` is wrong
+       at cycle 16
+   * - 28
+     - the token gate open out of reset and, in reset, only on
+       ``cand_valid``
+     - ``+test=order``: the token's index does not take ``cand_index`` in
+       reset, and the snapshot's index after the start reset differs:
+       ``min_data index 1023 sad 972, expected index 384 sad 972``
+   * - 96 (control)
+     - the atom stage's gate always open
+     - ``+test=reset +seed=3``: after a reset the stage reloads from the
+       difference stage while no candidate is in flight, and a second reset
+       a few cycles later passes that value to the shape stage: ``sum_col``
+       wrong at cycle 258
 
 How the new tests were seen to fail
 -----------------------------------
@@ -185,8 +232,66 @@ queue mutant (98) hangs ``+test=hold`` until its watchdog. ``mutants.csv``
 names the run that caught each. Without a mutant every run passes, as the
 check requires.
 
+The ``scan_en`` assertion
+-------------------------
+
+The tile bench asserts at every rising edge that ``scan_en`` is 0, which is
+the ground on which the constraints drop the functional paths from the scan
+ports. ``+scan_fault=N`` drives ``scan_en`` to 1 in cycle ``N`` of any run. It
+was run once by hand on the bench of 0326c3c, built with Verilator as
+``tb/README.rst`` shows::
+
+   obj_dir/Vime_tile_tb +test=random +seed=1 +scan_fault=200 +period_ns=0.7407
+
+   [cycle 17] random: 20000 cycles of random traffic
+   [148000] %Error: ime_tile_tb.sv:113: Assertion failed in ime_tile_tb.scan_held: scan_en is 1 in a functional cycle
+   %Error: tb/ime_tile_tb.sv:113: Verilog $stop
+
+The run stopped with exit status 1. No run in ``designs/ime_tile.json`` sets
+the plusarg.
+
+The new main bench on the netlists and in the power check
+---------------------------------------------------------
+
+Because the tile bench is now the main bench, the gatesim and power checks
+run it too. Both were run on bench 0326c3c with the tile's synthesized and
+routed netlists as they stood in the shared build folder (synthesized
+netlist of 23:10, routed views of 23:02, read and not rebuilt)::
+
+   signoff run signoff/ime_tile.toml --only gatesim -j 4 --out build/signoff/tile_gatesim
+   signoff run signoff/ime_tile.toml --only power -D workload=WORKLOAD -j 4 --out build/signoff/tile_power_WORKLOAD
+
+gatesim passed 18 of 18 items, each of the nine runs on both netlists from
+three random starts and from all ones (1 min 54 s). The power check gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Window
+     - Tile bench (mW)
+     - ``u_tile_0`` in the top's bench, earlier (mW)
+   * - full
+     - 12,498 to 24,978 ns
+     - 15.163
+     - 14.689
+   * - half
+     - 19 to 49,936 ns
+     - 7.859 (51.8% of full)
+     - 9.862
+   * - idle
+     - 18 to 2,978 ns
+     - 0.345 (2.3% of full)
+     - 0.0307
+
+The tile bench's idle keeps the tile's clock running, where the top stops
+it, so its idle figure holds the tile's clock tree. The tile's recorded
+figures in ``runs/signoff.csv`` and the tile power that the top adds up
+were made with the top's bench and are now more than 2% away.
+
 What was not run
 ----------------
 
 * Mutants of the 4-row build.
-* A second draw with another ``--seed``.
+* A second draw with another ``--seed`` for the top. The tile's second draw
+  is in the table.
