@@ -255,8 +255,9 @@ The new main bench on the netlists and in the power check
 
 Because the tile bench is now the main bench, the gatesim and power checks
 run it too. Both were run on bench 0326c3c with the tile's synthesized and
-routed netlists as they stood in the shared build folder (synthesized
-netlist of 23:10, routed views of 23:02, read and not rebuilt)::
+routed netlists as they stood in the main build folder on 2026-12-23
+(synthesized netlist of 23:10, routed views of 23:02, read and not
+rebuilt)::
 
    signoff run signoff/ime_tile.toml --only gatesim -j 4 --out build/signoff/tile_gatesim
    signoff run signoff/ime_tile.toml --only power -D workload=WORKLOAD -j 4 --out build/signoff/tile_power_WORKLOAD
