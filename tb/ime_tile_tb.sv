@@ -131,7 +131,7 @@ module ime_tile_tb;
     return pixels & {16{mask}};
   endfunction
 
-  // Model of every register of the tile, clocked with it
+  // Model every register of the tile, clocked with it
   logic [7:0] shadow[ROWS][16];
   logic [7:0] active[ROWS][16];
   logic [7:0] window[ROWS][16];
@@ -155,7 +155,7 @@ module ime_tile_tb;
   longint cycles_compared = 0;
   int case_compared = 0;
 
-  // Reference case of the first superblock of the full run
+  // Reference model's case for the first superblock of the full run
   bit case_known = 1'b0;
   logic [63:0] case_words[RESULTS];
   int case_sad[REGIONS][ENTRIES];
@@ -169,11 +169,11 @@ module ime_tile_tb;
     bit reset = !rst_n;
     logic [7:0] moved[ROWS][16];
 
-    // Readout, from the snapshot before the edge
+    // Read out the snapshot as it stood before the edge
     data_model <= (min_select < 5'(ENTRIES)) ? {snapshot_index[min_select], snapshot_sad[min_select]} : '0;
     select_model <= min_select;
 
-    // Running minima and snapshot
+    // Update the running minima and the snapshot
     for (int entry = 0; entry < ENTRIES; entry++) begin
       bit take = shape_valid && (shape_first || shape[entry] < minimum_sad[entry]);
       if ((shape_valid && shape_last) || reset) begin
@@ -190,7 +190,7 @@ module ime_tile_tb;
       snapshots++;
     end
 
-    // Shape sums
+    // Add up the shape sums
     if (atom_valid || reset) begin
       for (int row = 0; row < 2; row++) begin
         for (int column = 0; column < 4; column++) shape[4 * row + column] = 15'(atom[row][column]);
@@ -209,7 +209,7 @@ module ime_tile_tb;
     end
     shape_valid = !reset && atom_valid;
 
-    // Atom sums
+    // Add up the atoms
     if (difference_valid || reset) begin
       for (int row = 0; row < 2; row++) begin
         for (int column = 0; column < 4; column++) begin
@@ -226,7 +226,7 @@ module ime_tile_tb;
     end
     atom_valid = !reset && difference_valid;
 
-    // Absolute differences of the active slice and the window
+    // Take the absolute differences of the active slice and the window
     if (token_valid || reset) begin
       for (int y = 0; y < ROWS; y++) begin
         for (int x = 0; x < 16; x++) begin
@@ -239,7 +239,7 @@ module ime_tile_tb;
     end
     difference_valid = !reset && token_valid;
 
-    // Candidate token
+    // Load the candidate token
     if (cand_valid || reset) begin
       token_index = cand_index;
       token_first = !reset && cand_first;
@@ -247,7 +247,7 @@ module ime_tile_tb;
     end
     token_valid = !reset && cand_valid;
 
-    // Window; in reset a hold moves it as up does
+    // Step the window; in reset a hold moves it as up does
     if (ref_step != STEP_HOLD || reset) begin
       for (int y = 0; y < ROWS; y++) begin
         for (int x = 0; x < 16; x++) begin
@@ -261,7 +261,7 @@ module ime_tile_tb;
       window = moved;
     end
 
-    // Active slice, then shadow rows; in reset every row takes src_pixels
+    // Swap, then write the shadow rows; in reset every row takes src_pixels
     if (src_swap || reset) active = shadow;
     for (int y = 0; y < ROWS; y++) begin
       if (reset || (src_write && src_row == 3'(y))) begin
@@ -269,14 +269,14 @@ module ime_tile_tb;
       end
     end
 
-    // Every register is known after the start reset
+    // Start comparing once the start reset has loaded every register
     if (reset) reset_edges++;
     if (reset_edges >= START_RESET) checking = 1'b1;
   endtask
 
   always @(posedge clk) model_edge();
 
-  // Outputs, compared in the middle of every cycle
+  // Compare both outputs in the middle of every cycle
   always @(negedge clk) begin
     if (checking) begin
       logic [51:0] sums;
@@ -290,7 +290,7 @@ module ime_tile_tb;
     end
   end
 
-  // Model against the reference model's results for tile 0
+  // Load tile 0's results from the reference model's case
   task automatic load_case();
     $readmemh("tests/cases/lfsr_seed1_r8.hex", case_words);
     for (int region = 0; region < REGIONS; region++) begin
@@ -332,7 +332,7 @@ module ime_tile_tb;
     end
   endfunction
 
-  // Quiet inputs, held as they are
+  // Drop every request and hold the data inputs
   task automatic quiet();
     src_write = 1'b0;
     src_swap = 1'b0;
@@ -342,7 +342,7 @@ module ime_tile_tb;
     cand_last = 1'b0;
   endtask
 
-  // Reset for some cycles with random inputs, which the tile partly loads
+  // Hold reset for some cycles with random inputs, which the tile partly loads
   task automatic reset_pulse(int length);
     rst_n = 1'b0;
     repeat (length) begin
@@ -363,7 +363,7 @@ module ime_tile_tb;
     quiet();
   endtask
 
-  // Start: a reset long enough to load every register
+  // Reset long enough to load every register
   task automatic start_up();
     $display("[cycle %0d] start reset, %0d cycles", cycle, START_RESET + 1);
     #(period_ns / 4.0);
@@ -379,7 +379,7 @@ module ime_tile_tb;
     cand_index = '0;
   endtask
 
-  // Superblock walk of tile 0: the top's order of steps, candidates, writes and reads
+  // Walk tile 0 of a superblock in the top's order of steps, candidates, writes and reads
   function automatic logic [127:0] column_pixels(superblock block, int x, int y);
     logic [127:0] pixels;
     for (int p = 0; p < 16; p++) pixels[8 * p +: 8] = block.reference_pixel(x, y + p);
@@ -398,7 +398,7 @@ module ime_tile_tb;
     return pixels;
   endfunction
 
-  // One cycle of a region walk: at offset 0 the swap, rows of the next region, and the last snapshot read
+  // Drive one cycle of a region walk: the swap at offset 0, rows of the next region, reads of the last snapshot
   task automatic walk_cycle(superblock block, int region, int offset, superblock next_block, int next_region,
                             bit read);
     int x0 = region_x0(region);
@@ -444,8 +444,8 @@ module ime_tile_tb;
     next_cycle();
   endtask
 
-  // Idle cycles after a superblock: the last region's snapshot is read as in a walk, and the next
-  // superblock's first region is written before it starts
+  // Idle after a superblock, reading the last snapshot as a walk does and writing the next
+  // superblock's first region before it starts
   task automatic idle_cycle(int read_offset, int write_offset, superblock next_block);
     quiet();
     if (next_block != null && write_offset >= 2 && write_offset < 34 && write_offset % 4 == 2) begin
@@ -469,7 +469,7 @@ module ime_tile_tb;
     next_cycle();
   endtask
 
-  // A whole superblock; the next block's first region is written during the last region
+  // Walk a whole superblock, writing the next block's first region during the last one
   task automatic walk_superblock(superblock block, superblock next_block, bit read_first);
     for (int region = 0; region < REGIONS; region++) begin
       superblock rows_from = (region < REGIONS - 1) ? block : next_block;
