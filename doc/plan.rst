@@ -95,6 +95,120 @@ Ports
 That is 401 pins. They all sit on the south edge of the tile, in the order
 of ``flow/lane_order.txt``, which both levels read.
 
+The tile samples every input at each rising edge of ``clk``. ``cand_index``,
+``cand_first`` and ``cand_last`` are read only when ``cand_valid`` is 1, and
+``cand_index`` also in reset. ``src_pixels`` is read only with ``src_write``
+and in reset, and ``ref_pixels`` only on a step and in reset. In functional
+operation ``scan_en`` and ``scan_in`` are 0.
+
+Outputs
+~~~~~~~
+
+``sum_col`` and ``min_data`` have no valid bit. Both are registers and have
+a defined value in every cycle once the tile has been reset, between
+candidates as well as on them. In this section, "after edge ``e``" means from
+edge ``e`` up to the next rising edge.
+
+``sum_col`` is driven from the shape stage, which loads only at edge ``w+3``
+of a candidate and in reset. After edge ``w+3`` of candidate ``k`` it holds
+the column sums of ``k``, and it keeps them through any number of cycles
+without a candidate, until the next candidate reaches the stage. With one
+candidate a cycle it loads at every edge.
+
+The running minima load at edge ``w+4`` of a candidate. Minimum ``i`` takes
+the candidate's SAD and walk index when the candidate has ``cand_first`` or
+its SAD is strictly smaller, so among equal sums the earlier candidate stays.
+At edge ``w+4`` of a candidate with ``cand_last`` the snapshot takes the
+minima with that candidate's update included. The snapshot changes at no
+other edge out of reset. A region without a ``cand_first`` candidate
+continues the minima of the one before, and every candidate with
+``cand_last`` takes a snapshot.
+
+``min_data`` is the readout register and loads at every edge, in reset too.
+After edge ``e`` it holds the snapshot entry that ``min_select`` named at
+``e``, as the snapshot stood before ``e``. A snapshot taken at edge ``e`` is
+therefore read from edge ``e+1`` on. With ``min_select`` and the snapshot
+unchanged, ``min_data`` holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``min_select``
+     - Entry
+     - SAD bits
+   * - 0 to 7
+     - 4x4, in raster order
+     - 11:0
+   * - 8 to 11
+     - 4x8, left to right
+     - 12:0
+   * - 12 to 15
+     - 8x4, in raster order
+     - 12:0
+   * - 16, 17
+     - 8x8, left and right
+     - 13:0
+   * - 18, 19
+     - 16x4, top and bottom
+     - 13:0
+   * - 20
+     - 16x8
+     - 14:0
+   * - 21 to 31
+     - padding
+     - none
+
+The SAD bits above the ones listed are 0. The padding codes 21 to 31 return
+0 in all 25 bits. At ``R = 4`` there are seven entries (four 4x4, two 8x4
+and one 16x4, codes 0 to 6) and codes 7 to 31 are padding.
+
+``scan_out`` is 0 in the RTL, because the chains are stitched in the layout.
+In the netlist each bit is the last flop of its chain, whose value in
+functional operation this plan does not define, so a functional testbench
+does not judge it.
+
+Reset
+~~~~~
+
+At an edge where ``rst_n`` is 0 every clock gate in the tile is open. The
+valid bits and the first and last flags clear, and every other register
+loads as if its stage carried a candidate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - At an edge in reset
+   * - shadow rows
+     - all eight take ``src_pixels``, whatever ``src_write`` and ``src_row`` are
+   * - active slice
+     - takes the shadow as it stood before the edge, whatever ``src_swap`` is
+   * - window
+     - makes the step that ``ref_step`` names, with hold taken as up
+   * - candidate token
+     - the index takes ``cand_index``; ``cand_valid``, ``cand_first`` and ``cand_last`` are ignored
+   * - difference, atom and shape stages
+     - each takes the result of the stage before it, with its index
+   * - running minima
+     - each takes the SAD and index held in the shape stage
+   * - snapshot
+     - takes the running minima as they stood before the edge; where the shape stage held a candidate (only at the first edge of a reset), takes the minima with that candidate's update, as at ``cand_last``
+   * - readout
+     - as at every edge
+
+Both outputs therefore keep changing during a reset. After a reset in the
+middle of a region, ``sum_col`` holds the last sums that the shape stage took
+in reset until the first candidate after the reset reaches it. The snapshot
+holds what it took at the last edge in reset, which comes from the stages'
+contents and the inputs during the reset, and ``min_data`` reads it until the
+next ``cand_last``. Neither is a result. The top starts every region with a
+fill and a ``cand_first`` candidate after a reset, so nothing loaded in reset
+reaches a result.
+
+At power-up the registers hold no known value. A reset of at least 14 edges
+with ``ref_step`` at hold loads every register from the inputs, so both
+outputs are known from the edge after it on.
+
 Window steps
 ~~~~~~~~~~~~
 
