@@ -36,7 +36,7 @@ TOP_PLACED=build/ime/flow/results/asap7/ime/base/3_place.def
   step model make model
   step rows4_sim make rows4-sim
   step reset_four_state make reset-four-state
-  signoff_step tile_function signoff/ime_tile.toml --only lock,design,bench,coverage -j 4
+  signoff_step tile_function signoff/ime_tile.toml --only lock,design,bench,coverage,mutants -j 4
   signoff_step top_function signoff/ime.toml --only lock,design,bench,coverage,mutants -j 6
 ) &
 function_pid=$!
