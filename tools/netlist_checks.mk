@@ -46,3 +46,14 @@ clock-gating:
 	$(call netlist_check,GATING_TOP_V=$(CHECK_TOP_DIR)/ime.v GATING_TILE_V=$(CHECK_TILE_DIR)/ime_tile.v \
 	  GATING_SRAM_LIB=$(SRAM_LIB) GATING_LIBS="$(call cell_libs,SS)" GATING_OUT=$(NETLIST_CHECKS_OUT)/clock_gating, \
 	  scripts/clock_gating.tcl) 2>&1 | tee $(NETLIST_CHECKS_OUT)/clock_gating.log; exit $${PIPESTATUS[0]}
+
+# Cells of each layout stage of a level by class (CLASS_LEVEL=ime or ime_tile)
+CLASS_LEVEL ?= ime
+CLASS_STAGES ?= 3_place 4_cts 5_1_grt 6_final
+.PHONY: cell-classes
+cell-classes:
+	@for stage in $(CLASS_STAGES); do \
+	  printf '%s ' $$stage; \
+	  CLASS_ODB=build/$(CLASS_LEVEL)/flow/results/asap7/$(CLASS_LEVEL)/base/$$stage.odb \
+	    $(LAYPNR) -exit -no_splash scripts/cell_classes.tcl 2>&1 | grep '^cell_classes:' || exit 1; \
+	done
