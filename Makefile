@@ -135,23 +135,24 @@ endef
 ime_tile_FILES := $(TILE_RTL)
 ime_tile_VIEWS :=
 ime_tile_BLACKBOXES :=
-ime_tile_FLOORPLAN := flow/ime_tile/pins.tcl flow/lane_order.txt flow/scan_swap.tcl
+ime_tile_FLOORPLAN := flow/ime_tile/pins.tcl flow/lane_order.txt flow/scan_swap.tcl \
+  flow/ime_tile/post_floorplan.tcl tools/hooks/repair_aim.tcl
 ime_tile_MACROS :=
 ime_tile_LEFS :=
-ime_tile_CTS :=
-ime_tile_GRT :=
+ime_tile_CTS := tools/hooks/hold_repair.tcl
+ime_tile_GRT := tools/hooks/hold_repair.tcl
 ime_tile_DRT :=
 
 ime_FILES := $(TOP_RTL)
 ime_VIEWS := $(SRAM_LIB) build/ime_tile/views/ime_tile_slow.lib
 ime_BLACKBOXES := ime_tile
-ime_FLOORPLAN := flow/ime/floorplan.tcl flow/ime/post_floorplan.tcl flow/lane_order.txt flow/port_order.txt flow/scan_swap.tcl \
+ime_FLOORPLAN := flow/ime/floorplan.tcl flow/ime/post_floorplan.tcl tools/hooks/repair_aim.tcl flow/lane_order.txt flow/port_order.txt flow/scan_swap.tcl \
   build/ime_tile/views/ime_tile.lef
 ime_MACROS :=
 ime_LEFS := $(SRAM_LEF) build/ime_tile/views/ime_tile.lef
-ime_CTS := flow/ime/post_cts.tcl flow/ime/macro_clocks.tcl
-ime_GRT := flow/ime/fastroute.tcl
-ime_DRT := flow/ime/route_repair.tcl
+ime_CTS := flow/ime/post_cts.tcl flow/ime/macro_clocks.tcl tools/hooks/clock_tree.tcl tools/hooks/hold_repair.tcl
+ime_GRT := flow/ime/fastroute.tcl tools/hooks/hold_repair.tcl
+ime_DRT := tools/hooks/route_repair.tcl
 
 $(eval $(call level,ime_tile,tile))
 $(eval $(call level,ime,top))

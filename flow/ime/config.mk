@@ -65,8 +65,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
 # Clock tree and timing repair
+export MIN_CLK_ROUTING_LAYER = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
-export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/hooks/hold_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/hooks/route_repair.tcl
 export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0

@@ -1,5 +1,5 @@
 # Top clock tree, then timing repair
 
+source $::env(PROJECT_ROOT)/tools/hooks/clock_tree.tcl
 source $::env(PROJECT_ROOT)/flow/ime/macro_clocks.tcl
-set_opt_config -area_per_period 20
 source $::env(PROJECT_ROOT)/flow/cts_repair.tcl

@@ -25,7 +25,7 @@ export DIE_AREA = 0 0 105.30 53.73
 export CORE_AREA = 1.08 1.08 104.22 52.65
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
 export LANE_ORDER = $(PROJECT_ROOT)/flow/lane_order.txt
-export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/post_floorplan.tcl
 
 # Power grid
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
@@ -50,7 +50,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
 # Clock tree and timing repair
+export MIN_CLK_ROUTING_LAYER = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/hooks/hold_repair.tcl
 export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0

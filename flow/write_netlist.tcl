@@ -1,4 +1,0 @@
-# Netlist of a saved layout stage
-
-read_db $::env(NETLIST_ODB)
-write_verilog $::env(NETLIST_V)
