@@ -1,84 +1,506 @@
-Nadorite-IME integration notes
+Nadorite-IME integration guide
 ==============================
 
-Nadorite-IME sits between the fetch unit, which sends the source superblock,
-and the reference cache, which sends the search area. Its results go to the
-mode decision. This page tells you how to clock, reset and feed the block.
-The stream formats and the registers are in the interface specification.
+Nadorite-IME is a hard block, ``ime``, of 475.2 x 297.0 um. It holds eight
+hardened tiles (``ime_tile``, 105.30 x 53.73 um each) in two rows of four and
+eight ``fakeram7_256x256`` bank macros in the spine between the rows. It sits
+between the fetch unit, which sends the source superblock, and the reference
+cache, which sends the search area, and its results go to the mode decision.
+You program it over AXI4-Lite. The stream formats, the result format and the
+registers are given in the interface specification, and the layout in the
+plan (Floorplan).
+
+Ports
+-----
+
+Every functional port sits on M5 along the south edge. The scan ports sit on
+M4 along the west and east edges, and the north edge has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+   * - source stream (AXI4-Stream)
+     - ``src_tdata[127:0]``, ``src_tuser[4:0]``, ``src_tlast``,
+       ``src_tvalid`` in, ``src_tready`` out
+     - ``clk``
+   * - reference stream (valid/ready)
+     - ``ref_data[511:0]``, ``ref_first``, ``ref_tag[3:0]``, ``ref_valid``
+       in, ``ref_ready`` out
+     - ``clk``
+   * - result stream (AXI4-Stream)
+     - ``res_tready`` in, ``res_tdata[63:0]``, ``res_tlast``, ``res_tvalid``
+       out
+     - ``clk``
+   * - control (AXI4-Lite)
+     - ``ctl_aw*``, ``ctl_w*``, ``ctl_b*``, ``ctl_ar*``, ``ctl_r*``, 8-bit
+       addresses and 32-bit data
+     - ``ctl_clk``
+   * - clocks
+     - ``clk``, ``ctl_clk``
+     -
+   * - resets
+     - ``rst_n``, ``ctl_rst_n``, active low
+     - asynchronous assertion
+   * - scan
+     - ``scan_en``, ``scan_in[199:0]`` in, ``scan_out[199:0]`` out
+     - ``clk`` and ``ctl_clk``
+
+Port order
+~~~~~~~~~~
+
+The south edge follows the reference cache's lane order, which is frozen
+with the RTL. ``flow/orders.tcl`` writes it into ``flow/port_order.txt``, and
+``flow/ime/floorplan.tcl`` spreads each group evenly over its stretch of the
+edge. Each reference lane ``c`` (``ref_data[128c+127:128c]``) lies under tile
+column ``c``, the column whose tiles search with that lane. Lanes 1 and 2 and
+the middle group share the stretch under the two middle columns. Within a
+group the ports run west to east in the order listed, each bus from bit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports, west to east
+     - x (um)
+     - Pitch (um)
+   * - lane 0
+     - ``ref_data[0]`` to ``ref_data[127]``
+     - 11.2 to 115.7
+     - 0.82
+   * - lane 1
+     - ``ref_data[128]`` to ``ref_data[255]``
+     - 127.1 to 176.6
+     - 0.39
+   * - source
+     - ``src_tdata``, ``src_tuser``, ``src_tlast``, ``src_tvalid``,
+       ``src_tready``
+     - 177.0 to 229.6
+     - 0.39
+   * - reference control
+     - ``ref_first``, ``ref_tag``, ``ref_valid``, ``ref_ready``
+     - 230.0 to 232.3
+     - 0.39
+   * - clocks and resets
+     - ``clk``, ``rst_n``, ``ctl_clk``, ``ctl_rst_n``
+     - 232.7 to 233.9
+     - 0.39
+   * - result
+     - ``res_tdata``, ``res_tlast``, ``res_tvalid``, ``res_tready``
+     - 234.3 to 260.0
+     - 0.39
+   * - control
+     - write address, write data, write response, read address and read
+       data channels, each bus ahead of its handshake
+     - 260.4 to 298.2
+     - 0.39
+   * - lane 2
+     - ``ref_data[256]`` to ``ref_data[383]``
+     - 298.6 to 348.1
+     - 0.39
+   * - lane 3
+     - ``ref_data[384]`` to ``ref_data[511]``
+     - 359.5 to 464.0
+     - 0.82
+
+The places are the pin centres of the routed top (``build/ime/final/ime.def``)
+and match the hand-off LEF. The west edge carries ``scan_en`` and 200 scan
+ports, and the east edge 200, from y = 11.5 to 290.9 um at a 1.40 um pitch
+(see Scan). The tile's 401 pins follow ``flow/lane_order.txt`` along its
+south edge. You need that order only if you rebuild the top.
+
+Port budgets
+~~~~~~~~~~~~
+
+The constraints (``constraints/ime.sdc``) give each interface one delay for
+its inputs and outputs, which your side may use. The minimum delay of every
+port is 0. Each delay counts from the clock as it reaches the block's
+registers, because the constraints take a register nearest the mean clock
+arrival as the reference point. Balance the chip's clock so that your
+registers at these ports are clocked with the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Delay in and out (ps)
+     - Share of the period
+     - Left to the block (ps)
+   * - source stream
+     - ``clk``, 740.7 ps
+     - 300
+     - 40.5%
+     - 440.7
+   * - reference stream
+     - ``clk``
+     - 370
+     - 50.0%
+     - 370.7
+   * - result stream
+     - ``clk``
+     - 330
+     - 44.6%
+     - 410.7
+   * - control
+     - ``ctl_clk``, 1,481.4 ps
+     - 800
+     - 54.0%
+     - 681.4
+   * - scan, ``func`` mode
+     - ``clk``
+     - 370, hold only
+     - 50.0%
+     -
+   * - every port, ``shift`` mode
+     - both clocks at 10 ns
+     - 2,000
+     - 20%
+     - 8,000
+
+The block was closed with a ``BUFx2_ASAP7_75t_R`` driving each input, a
+``BUFx4_ASAP7_75t_R`` driving each clock and 5 fF on each output. In ``func``
+the constraints check no setup from ``scan_en`` and ``scan_in`` and none to
+``scan_out``, because ``scan_en`` is 0 in every functional cycle. Hold stays
+checked on them. The resets have no input delay. Each is bounded by one
+period of its own clock from the port to its synchronizer and has no hold
+check.
 
 Clocks
 ------
 
-Drive ``clk`` at 1.35 GHz (740.7 ps) and ``ctl_clk`` at half that frequency
-from the same source, divided outside the block. Every rising edge of
-``ctl_clk`` must meet a rising edge of ``clk`` at the block's pins, within the
-clock uncertainty of 22 ps for setup and 8 ps for hold. The block is timed
-with the two clocks as synchronous, so the AXI4-Lite registers reach the core
-without synchronizers. Which ``clk`` edge is the shared one does not matter.
+.. list-table::
+   :header-rows: 1
 
-In scan shift both clocks run at 100 MHz and ``scan_en`` is 1.
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Registers
+   * - ``clk``
+     - 1.35 GHz (740.7 ps)
+     - 100 MHz
+     - everything but the AXI4-Lite registers
+   * - ``ctl_clk``
+     - 675 MHz (1,481.4 ps)
+     - 100 MHz
+     - AXI4-Lite registers (``ime_csr``)
+
+Derive ``ctl_clk`` from ``clk`` by dividing by 2 outside the block. The
+constraints define both clocks with a rising edge at time 0, so every rising
+edge of ``ctl_clk`` meets a rising edge of ``clk`` at the pins, and they time
+the two as one synchronous pair without synchronizers. Which ``clk`` edge
+meets ``ctl_clk`` does not matter to the block. The uncertainty is 22 ps for
+setup and 8 ps for hold on every clock and between the two, with 5% on-chip
+variation. Any skew that you add between the two pins comes out of that
+margin. In ``shift`` both clocks run at 100 MHz in phase.
 
 Resets
 ------
 
-Each clock has its own reset pin. Assert ``rst_n`` for at least 8 ``clk``
-cycles and ``ctl_rst_n`` for at least 4 ``ctl_clk`` cycles. Both may be
-asserted at any time, in either order, and released in either order, because
-each is synchronized in its own domain and neither creates a command or an
-event in the other. Release them while both clocks run.
+Each clock has its own reset. A reset asserts at once and is released in its
+own clock through two synchronizer stages. While a domain is in reset its
+ports accept nothing.
 
-At power-up every register is unknown, so hold both resets asserted until
-both clocks run, and release neither until both have been asserted. A domain
-that runs before its own reset has acted can send the other false commands or
-events, which the registers would then show in ``STATUS``, ``DONE_COUNT`` and
-``LAST_TAG``. After that first reset, either reset may be asserted alone.
+.. list-table::
+   :header-rows: 1
 
-A reset of the core alone drops the superblocks in flight and all unsent
-results. Reset the fetch unit and the reference cache with it, or let them go
-on: the block resynchronizes on the next first beats whose tags agree, so it
-never pairs one superblock's source with another's reference.
+   * - Reset
+     - Minimum low time
+     - What it does alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles (5.93 ns)
+     - Drops every superblock in flight and all unsent results, without an
+       error. The registers keep their values and ``STATUS.core_reset``
+       reads 1. ``src_tready``, ``ref_ready`` and ``res_tvalid`` are 0.
+   * - ``ctl_rst_n``
+     - 4 ``ctl_clk`` cycles (5.93 ns)
+     - Clears the registers and any AXI4-Lite transfer in flight. The engine
+       goes on, and events during the reset are not counted. The AXI4-Lite
+       readies and valids are 0.
 
-Feeding the block
------------------
+At power-up every register is unknown. Assert both resets, start both
+clocks, and release neither reset until both have been asserted for their
+minimum lengths. A domain that runs
+before its own first reset can send the other false commands or events,
+which would show in ``STATUS``, ``DONE_COUNT`` and ``LAST_TAG``. After that
+first reset you may assert either reset alone, at any time and in either
+order, because a reset of one domain creates no command or event in the
+other. Each port may accept a transfer in the first cycle after its reset is
+released.
 
-The fetch unit must send the source of a superblock as 1,024 beats, region by
-region in walk order, with ``src_tuser[0]`` and the superblock's tag on the
-first beat and ``src_tlast`` on the last. The reference cache must send the
-reference beats of the same superblock in the order of the interface
-specification, with ``ref_first`` and the same tag on the first beat. Use a
-new tag for each superblock (a count modulo 16 serves): the block compares
-tags to align the two streams after a reset or an error.
+A core reset does not reach the fetch unit or the reference cache. You can
+reset them with the core or let them go on. The block drops beats until the
+next first beats whose tags agree, and it never pairs one superblock's source
+with another's reference.
 
-The source may run ahead of the reference. The block takes the source of the
-next region while it walks the current one, so the fetch unit should keep its
-stream valid to avoid stalls at region boundaries. The reference cache
-should keep ``ref_valid`` high through a superblock: at one beat per cycle a
-superblock takes 16,864 cycles, against a budget of 17,500 cycles for 8K at 30
-frames a second.
+Operation
+---------
 
-Taking results
---------------
+Send the source of a superblock as 1,024 beats, region by region in walk
+order, with ``src_tuser[0]`` and the superblock's tag on the first beat and
+``src_tlast`` on the last. The reference cache sends the same superblock's
+reference beats in the order of the interface specification, with
+``ref_first`` and the same tag on the first beat. Use a new tag for each
+superblock (a count modulo 16 will do).
+
+The source may run one region ahead of the reference. Keep the source stream
+valid to avoid stalls at region boundaries, and keep ``ref_valid`` high
+through a superblock. At one reference beat per cycle a superblock takes
+16,864 cycles, against the specification's 17,500. Each stream's ready is 0
+in the first cycle of valid after a cycle without it. A stream that drops its
+valid therefore loses one cycle when it resumes.
 
 Hold ``res_tready`` high to take the results at the block's rate. A region
-gives at most 260 results, spread over the next region's 1,054 cycles, so one
-beat in four suffices on average. If you stop the result stream, the block
-finishes the walk of the current region and then waits at the region's last
-candidate: no result is lost.
-
-Errors
-------
+gives at most 260 results over the next region's 1,054 cycles, so one beat in
+four suffices on average. If you stop the result stream, the block finishes
+the current region's walk and then waits at the region's last candidate, and
+no result is lost.
 
 A misplaced marker on either stream aborts the superblock in progress, sets
-``STATUS.src_error`` or ``STATUS.ref_error`` and ``STATUS.aborted``, and
-makes both receivers look for first beats with equal tags. You see a prefix
-of the aborted superblock's results without ``res_tlast``. Read
-``DONE_COUNT`` and ``LAST_TAG`` to see which superblocks completed. Write 1
-to ``COMMAND.abort`` to drop the current superblock yourself, for example
-after a seek in the stream.
+``STATUS.src_error`` or ``STATUS.ref_error`` and ``STATUS.aborted``, and you
+see a prefix of that superblock's results without ``res_tlast``. Read
+``DONE_COUNT`` and ``LAST_TAG`` to see which superblocks completed. Write 1 to
+``COMMAND.abort`` to drop the current superblock yourself, for example after
+a seek in the stream.
+
+Scan
+----
+
+Scan is full, with muxed scan flops, and each chain holds flops of one clock
+and edge. There are 200 chains. Chain ``20n + j`` is chain ``j`` of tile
+``n``, and chains 160 to 199 are the top's own. The lengths below are those
+of the chain files that the routed levels' stitching wrote
+(``scan_chains.txt`` in ``build/ime_tile/flow/results/asap7/ime_tile/base``
+and ``build/ime/flow/results/asap7/ime/base``).
+The longest chain holds 276 flops, against a limit of 300.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - Length (flops)
+     - Inverts
+   * - ``20n + j``, ``j`` = 9 or 19
+     - tile ``n``
+     - ``clk``
+     - 276
+     - no
+   * - ``20n + j``, other ``j``
+     - tile ``n``
+     - ``clk``
+     - 275
+     - yes
+   * - 160, 169, 179, 190
+     - top
+     - ``clk``
+     - 266
+     - no
+   * - the other 35 of 160 to 199
+     - top
+     - ``clk``
+     - 267
+     - yes
+   * - 180
+     - top
+     - ``ctl_clk``
+     - 100
+     - no
+
+Each tile holds 5,502 scan flops in its 20 chains and the top 10,509 in its
+40, for 54,525 in the block. A chain inverts when its length is odd, because
+each link joins a flop's inverted output to the next scan input through
+buffers only (scan flush record, ``runs/scan_flush.rst``).
+
+Each chain's ``scan_in`` and ``scan_out`` sit side by side, beside the tile
+or the part of the spine whose flops the chain holds. From south to north the
+edges carry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Chains, south to north
+   * - west
+     - tile 4 (80 to 99), ``scan_en``, tile 5 (100 to 119), top 160 to 179,
+       tile 0 (0 to 19), tile 1 (20 to 39)
+   * - east
+     - tile 7 (140 to 159), tile 6 (120 to 139), top 180 to 199, tile 3 (60 to
+       79), tile 2 (40 to 59)
+
+To shift, hold ``scan_en`` at 1 for the whole shift and run both clocks at
+100 MHz in phase. Every clock gate of the block is open while ``scan_en`` is
+1. In every functional cycle ``scan_en`` must be 0. The constraints time
+``scan_en`` only at the shift rate, in ``shift`` mode. Switch it only while
+the clocks run at 100 MHz. Capture at 1.35 GHz after a change of ``scan_en`` is
+not timed. The scan flush of both routed levels shifted random patterns
+through every chain with ``scan_en`` at 1, the resets released and all other
+inputs at 0, and passed 20 of 20 chains in the tile and 200 of 200 in the
+top (``runs/scan_flush.rst``). No test patterns have been generated, and the
+stuck-at coverage is not yet measured.
+
+Supply
+------
+
+The block is fed from a bump array over its whole area. The bumps stand at a
+50 um pitch in 10 columns and 6 rows, centred on the die, at x = 12.6 + 50i um
+and y = 23.5 + 50j um (``i`` = 0 to 9, ``j`` = 0 to 5). Bump ``(i, j)`` is VDD
+when ``i + j`` is even and VSS when it is odd, like a chessboard. The bump at
+(12.6, 23.5) is VDD, and there are 30 of each. The grid is drawn for
+these places (``flow/ime/pdn.tcl``). Place the block unmirrored, with its
+origin on your bump grid at that offset. A mirrored block would put each
+VDD bump where its grid expects VSS.
+
+The floorplan gives the block no supply pins, because sign-off feeds its
+grid at the bumps. The hand-off LEF therefore gets them on its M9 straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Net
+     - Pins
+   * - ``ime.lef``
+     - VDD
+     - ten M9 straps, 1.6 um wide, x = 15.0 + 50i to 16.6 + 50i um, y = 25.9
+       to 277.5 um
+   * - ``ime.lef``
+     - VSS
+     - ten M9 straps, 1.6 um wide, x = 7.0 + 50i to 8.6 + 50i um, y = 17.9 to
+       269.5 um
+   * - ``ime_tile.lef``
+     - VDD, VSS
+     - ten horizontal M6 straps each, 0.288 um wide, from x = 1.08 to
+       104.2 um and 5.4 um apart
+
+The figures come from the hand-off of ``runs/handoff.rst``.
+
+Power grid
+~~~~~~~~~~
+
+The top's grid is being redesigned, and this is the grid of the present
+``flow/ime/pdn.tcl``. The cell rows have followpin rails on M1 and M2. Straps
+of each net run on M5 (0.12 um), M6 (0.288 um) and M7 (0.544 um) at a 10.8 um
+pitch. M8 and M9 carry one 1.6 um strap of each net under every row and
+column of bumps, VSS 4.8 um before and VDD 3.2 um after the bump's centre.
+The tiles' M6 supply pins meet the M7 straps. Over each bank macro, M5 and M6
+straps at 5.4 um join the macro's M4 pins to M7.
+
+Static IR drop is recorded in ``runs/ir.rst``. Its latest top run (top13-ir)
+dropped 5.56% of the supply on VDD at full load against the top's share of
+2.1%. The top's grid does not yet meet the specification.
+
+Power
+-----
+
+The power figures are those of the sign-off power check on the routed
+netlists with extracted parasitics (``runs/power.rst``). They are taken at TT
+(0.7 V, 25 C) with zero-delay activity from the testbench, and they count the
+block's standard cells without the bank macros, as the specification's ratios
+ask. The block's figure is the top's own cells plus eight times the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Runs
+     - Block cells (mW)
+     - Of full load
+     - Limit
+   * - full load, two back-to-back superblocks
+     - tile-full, top10-full
+     - 160.41
+     -
+     -
+   * - half rate
+     - tile-half, top10-half
+     - 107.91
+     - 67.27%
+     - 60%
+   * - idle, clocks running
+     - tile-idle, top10-idle
+     - 2.880
+     - 1.80%
+     - 15%
+
+The half-rate window holds two superblocks in three superblock times, which
+is two thirds of the full rate. Its 67.27% is therefore an upper bound, and
+the half-rate figure itself is not yet measured. Taken as linear between idle
+and full load, it would be about 50.9%, an estimate.
+
+With the bank macros, run top10-full gives 177.87 mW for the whole block at
+full load. The figures are to be updated with the next power runs.
 
 Hand-off views
 --------------
 
-The hand-off contains, for each level, the GDS, the LEF, Liberty for the
-slow, typical and fast corners, the netlist, the SPEF and the SDC of each
-mode. The tile's views are needed only to rebuild the top.
+``make handoff`` writes the views of both levels into ``build/handoff/ime``
+and ``build/handoff/ime_tile`` from the routed databases, and ``make
+check-handoff`` reads each back against the DEF and the netlist
+(``runs/handoff.rst``). You need the tile's views only to rebuild the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Corners or modes
+   * - layout
+     - ``LEVEL.gds``
+     -
+   * - abstract
+     - ``LEVEL.lef``
+     -
+   * - netlist, with the scan chains
+     - ``LEVEL.v``
+     -
+   * - timing
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+   * - parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - one file a corner
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - one file a mode
+
+Each Liberty view is written in a session of its own corner, with only that
+corner's libraries, from a copy of the constraints without their
+``set_driving_cell`` lines. The views leave the port's source latency out of
+their arcs. ASAP7's extraction rules hold one model, so the three SPEF files
+of a level are the same. The SDC files are written on the routed database at
+the slow corner. The top's GDS holds an empty ``fakeram7_256x256`` cell,
+because the kit has no layout for the bank macros. The chip's DRC and LVS
+need a layout of the macro in its place.
+
+In the recorded hand-off the tile passed all 16 checks and the top 13 of 16.
+The top's three Liberty views had no setup check on ``scan_en`` and
+``scan_in``. The constraints now keep those arcs in the timing views, but no
+hand-off has been built and checked from them yet.
+
+Estimates
+~~~~~~~~~
+
+These figures rest on estimates and not on a model of the real part:
+
+* The bank macros' Liberty view is typical only (TT, 0.7 V, 25 C), and every
+  corner uses it. The constraints derate its delays by 10% either way.
+* The bank macros' power is the specification's estimate (3.0 mW when enabled
+  every cycle, 0.15 mW when disabled), weighted by the macros' enable duty at
+  full load and added on top of their Liberty power, which counts the macros
+  twice and errs high. It enters the whole block's 177.87 mW and the IR
+  drop, and it is not part of the ratios.
+* Every tile in the top's power and IR runs draws the power of ``u_tile_0``.
+
+Not yet measured
+----------------
+
+* Power at the slow corner (SS, 0.63 V, 100 C), and the half-rate ratio.
+* Stuck-at test coverage.
+* Current density in the grid, for which ASAP7's LEF gives no limits.
+* A hand-off built from the present constraints.
+
+The block is not signed off. The open items stand in ``signoff/pending``.
