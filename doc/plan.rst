@@ -389,9 +389,11 @@ Clocks, resets and modes
      - 1,481.4 ps
      - ``ime_csr``
 
-The two clocks are timed as synchronous, so the registers reach the core
-without synchronizers. Commands and events cross as toggles. While either
-domain is in reset, the receiving side loads its copy of each toggle from the
+``ctl_clk`` is ``clk`` divided by 2 outside the block. The constraints give
+both clocks a rising edge at time 0, so each rising edge of ``ctl_clk`` meets
+a rising edge of ``clk`` at the pins, and they time the two as synchronous.
+The registers therefore reach the core without synchronizers. Commands and
+events cross as toggles. While either domain is in reset, the receiving side loads its copy of each toggle from the
 live toggle and acts on nothing, so a reset of one domain creates no command
 or event in the other. Each domain's synchronized reset is passed to the
 other as a level for this.
@@ -404,6 +406,120 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1, every
 clock gate is open and both clocks run at 100 MHz. Scan is full, with muxed
 scan flops. No chain holds more than 300 flops or mixes the two clocks. The
 tile has 20 chains, and the top 40 chains of its own.
+
+Clock tree
+~~~~~~~~~~
+
+Each level builds its tree after placement, with clock nets on M5 and above.
+In the tile one tree drives all 5,502 flops. Its timing views carry that
+tree as the insertion delay of ``clk``, which at the slow corner is 175.0 to
+238.9 ps (early) and 222.9 to 287.4 ps (late) for a rising edge, over the
+range of input slews.
+
+At the top each tile's ``clk`` pin is a sink of the ``clk`` tree behind its
+own clock gate, and the tree builder balances the tile through its view's
+insertion delay, so that the tile's flops are clocked with the top's
+registers. After the build, ``tools/hooks/clock_tree.tcl`` evens the tree out
+by skew alone, aiming at 20 ps, because the builder balances the gated
+branches only coarsely. ``flow/ime/macro_clocks.tcl`` then hangs each bank
+macro's clock gate on the tree net one level up, and again, until the
+macro's clock pin is at least 55 ps ahead of the mean arrival of the core
+registers. That covers the macros' hold without hold buffers and gives their
+read paths the time. Timing repair follows (``flow/cts_repair.tcl``).
+
+The present routed top gives these figures, estimated from the placement.
+They are the tree builder's summary and the evening out's last round in the
+clock-tree log (``build/ime/flow/logs/asap7/ime/base/4_1_cts.log``), and the
+mean arrival that ``flow/ime/macro_clocks.tcl`` prints there (FLW-0950):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``clk``
+     - ``ctl_clk``
+   * - sinks
+     - 10,427
+     - 102
+   * - buffers added
+     - 1,086
+     - 24
+   * - levels of the tree
+     - 6 to 13
+     - 4 to 5
+   * - latency after the build
+     - 290.3 to 526.2 ps
+     - 161.8 to 164.7 ps
+   * - skew after the build
+     - 236.0 ps
+     - 2.9 ps
+   * - largest slew at a register
+     - 38.1 ps
+     - 28.4 ps
+   * - skew after evening out
+     - 76.4 ps
+     - 14.3 ps
+   * - mean arrival of the core registers
+     - 534.8 ps over 10,414 registers
+     -
+
+Evening out changed five clock cells and left the skew of ``clk`` at 76.4 ps,
+above its 20 ps aim, and the log warns of it. The two trees are not balanced
+with each other, and where paths join the two clocks the log estimates
+393.0 ps between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank macro
+     - Levels up
+     - Clock pin before (ps)
+     - After (ps)
+     - Ahead of the mean (ps)
+   * - ``g_bank[0].u_lo``
+     - 3
+     - 529.8
+     - 444.9
+     - 90.0
+   * - ``g_bank[0].u_hi``
+     - 2
+     - 525.5
+     - 478.0
+     - 56.8
+   * - ``g_bank[1].u_lo``
+     - 3
+     - 551.1
+     - 446.7
+     - 88.1
+   * - ``g_bank[1].u_hi``
+     - 3
+     - 542.3
+     - 441.1
+     - 93.7
+   * - ``g_bank[2].u_lo``
+     - 3
+     - 553.2
+     - 455.4
+     - 79.4
+   * - ``g_bank[2].u_hi``
+     - 3
+     - 550.0
+     - 450.0
+     - 84.8
+   * - ``g_bank[3].u_lo``
+     - 3
+     - 534.5
+     - 452.7
+     - 82.1
+   * - ``g_bank[3].u_hi``
+     - 3
+     - 530.5
+     - 450.7
+     - 84.2
+
+The figures are the FLW-0953 lines of the same log. One level moved a pin by
+24 to 35 ps on average, so seven macros end 79 to 94 ps ahead, well past the
+55 ps that the script asks for.
 
 Budgets
 -------
@@ -435,18 +551,121 @@ Floorplan
 
 The first synthesis gave 17,319 tile cells (5,502 flops) and 28,464 top
 cells, well under the estimates, so the outlines follow the synthesized
-area. The tile's routed area is its synthesized 2,864 um2 plus 401 um2 for
-the scan flops and about 10% for the tree and repair, 3,591 um2. At 68% that
-needs 5,281 um2, so the tile is 105.30 x 53.73 um (1.96:1) and routes at
-67.8%. Its 401 pins sit on M5 along the south edge, and its supply pins are
-the M6 straps.
+area.
 
-The top is 475.2 x 297.0 um (1.60:1). The tiles stand in two rows of four
-with 10.8 um channels, the north row R0 and the south row MX, so both rows'
-pins face the 173 um spine. Each bank pair stands under its tile column in
-the middle of the spine, with the two macros' pin edges facing a 20 um
-channel. Functional ports are on the south edge in the order of
-``flow/port_order.txt``, and scan ports on the west and east edges.
+Tile outline
+~~~~~~~~~~~~
+
+The tile's routed area was taken as its synthesized 2,864 um2 plus 401 um2
+for the scan flops and about 10% for the tree and repair, 3,591 um2. At 68%
+that needs 5,281 um2, so the tile is 105.30 x 53.73 um (1.96:1). The core is
+inset by four rows (1.08 um) on every side, which leaves 103.14 x 51.57 um,
+or 5,318.9 um2. Placement aims at a density of 0.72. In the tile's present
+routed run the cells take 3,524 um2, 66% of the core (the flow's final
+report in ``build/ime_tile``).
+
+The 401 pins sit on M5 along the south edge, in the order of
+``flow/lane_order.txt``. Each of the 16 pixel columns has its eight source
+bits, its eight reference bits, three or four bits of a column sum and the
+scan chains of its stripe of the tile, and the 53 control pins stand between
+columns 7 and 8. Its supply pins are the M6 straps. Signals are routed on M2
+to M6 and clock nets on M5 and M6.
+
+Top outline
+~~~~~~~~~~~
+
+The width is set by the tile row and the height by the 1.6:1 ratio:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Across
+     - um
+     - Up
+     - um
+   * - west margin
+     - 10.8
+     - south margin
+     - 10.8
+   * - four tiles
+     - 421.2
+     - south tile row
+     - 53.73
+   * - three channels
+     - 32.4
+     - spine
+     - 173.34
+   * - east margin
+     - 10.8
+     - north tile row
+     - 53.73
+   * -
+     -
+     - north margin
+     - 5.4
+   * - die width
+     - 475.2
+     - die height, 475.2 / 1.6
+     - 297.0
+
+The core is inset by two rows (0.54 um), which leaves 474.12 x 295.92 um, or
+140,301.6 um2. The channels of 10.8 um keep within the specification's
+12 um.
+
+The tiles stand in two rows of four. The north row (``u_tile_0`` to
+``u_tile_3``) is placed R0 at y = 237.87 um with its pin edge facing south,
+and the south row (``u_tile_4`` to ``u_tile_7``) is mirrored (MX) at
+y = 10.8 um with its pin edge facing north, so both rows' pins face the spine
+between y = 64.53 and 237.87 um. Tile column ``c`` starts at x = 10.80,
+126.91, 243.02 and 359.14 um. The placer puts the tiles' pins on their
+tracks, which widens each channel to 10.81 um.
+
+Each bank pair stands in the middle of the spine under its tile column. A
+macro is 33.25 x 84.0 um and stands at y = 109.2 to 193.2 um, 44.67 um clear
+of each tile row. The ``lo`` macro is mirrored (MY) west of the column's
+centre and ``hi`` is placed R0 east of it, so that their pin edges face a
+19.98 um channel on the centre line. Every macro has a halo of 2.16 um for
+placement and for the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Column centre (um)
+     - ``lo``, x (um)
+     - ``hi``, x (um)
+   * - 0
+     - 63.45
+     - 20.21 to 53.46
+     - 73.44 to 106.69
+   * - 1
+     - 179.55
+     - 136.31 to 169.56
+     - 189.54 to 222.79
+   * - 2
+     - 295.65
+     - 252.41 to 285.66
+     - 305.64 to 338.89
+   * - 3
+     - 411.75
+     - 368.51 to 401.76
+     - 421.74 to 454.99
+
+The functional ports sit on M5 along the south edge in the order of
+``flow/port_order.txt``. Reference lanes 0 and 3 lie under their tile
+columns, at a 0.82 um pitch, and lanes 1 and 2 share the stretch under the
+two middle columns with the source, result and AXI4-Lite ports, at 0.39 um.
+The scan ports and ``scan_en`` sit on M4 along the west and east edges
+beside the tiles whose chains they serve, and the north edge has no port.
+The integration guide gives the places of every group.
+
+Placement aims at a density of 0.55. The top's own cells take 9.2% of the
+free core area at global placement, and in the present routed run the top
+uses 75,172 um2, 53.6% of the core, of which the tiles and macros take
+67,606 um2 (the flow's final report in ``build/ime``). Signals are routed on
+M2 to M7 and clock nets on M5 to M7, and M8 and M9 carry the grid. Global
+routing keeps 25% of the tracks in reserve on M2 and M3, where the cells' and
+macros' pins take tracks, and 15% on M4 to M7 (``flow/ime/fastroute.tcl``).
 
 The tile's port budgets follow from the spine: a top register reaches the
 farthest tile pin through about 100 um of buffered wire, about 190 ps after
