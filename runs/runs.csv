@@ -31,3 +31,7 @@ top-12,ime,routed,-22.7,-84.4,0.0,89,,79097.8,56.4,99513,running minima select b
 top-13,ime,routed,-41.0,-732.3,0.0,112,,78792.2,56.2,99093,SLVT buffers and inverters barred (5.45% SLVT); whole sign-off run
 scan-1,ime,routed,-203.5,-7331.4,0.0,97,,78364.1,55.9,96822,experiment: scan_in at its functional budget in the flow; scan_in ports -77 ps instead of -475 ps; not kept
 top-14,ime,routed,-41.0,-736.2,0.0,112,,78792.2,56.2,99093,bump feed points on their own straps and M8/M9 straps to the die edge; power and IR run
+top-15,ime,routed,5.1,0,,,0,,,97565,constraints with one set for the flow and sign-off and array bits named as the RTL check reads them; flow as before
+top-16,ime,routed,17.7,0,,,0,,,95321,clock nets routed on M5 and above
+top-17,ime,routed,10.6,0,6.0,61,0,75171,54,60598,repair hooks: no crosstalk terms or noise cures; hold padding only where missed; tree evened out by skew; routed repair against the routed tree's mean arrival (runs/cells.rst)
+tile-17,ime_tile,routed,20.5,0,,,0,,,20956,the tile of top-17 with the same repair hooks; 1502 hold buffers
