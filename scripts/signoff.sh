@@ -25,9 +25,10 @@ step() {
 step build_tile make route-tile views-tile
 step build_top make route-top
 
-# Judge the tile whole, then the top, whose levels check reads the tile's run
-step signoff_tile signoff run signoff/ime_tile.toml -j 4
-step signoff_top signoff run signoff/ime.toml -j 4
+# Judge the tile whole, then the top, whose levels check reads the tile's
+# run; each run records its figures in runs/signoff.csv
+step signoff_tile signoff run signoff/ime_tile.toml -j 4 --record
+step signoff_top signoff run signoff/ime.toml -j 4 --record
 
 # Checks that the command does not make
 step scan_flush_tile make scan-flush-tile
@@ -39,6 +40,7 @@ step slvt_share make slvt-share
 step clock_gating make clock-gating
 step power_ratios make power-ratios
 step ir_maps make ir-maps
+step handoff make handoff check-handoff
 
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
