@@ -48,6 +48,13 @@ export MACRO_ROWS_HALO_Y = 2.16
 # points that the grid step writes, so the flow's own drop analysis is off.
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export BUMP_PITCH = 50.0
+export BUMP_PAD = 16.0
+export PDN_STRAP_PITCH = 5.4
+export PDN_MESH_PITCH = 6.25
+export PDN_MESH_WIDTH = 1.6
+export PDN_M7_PITCH = 10.8
+export PDN_M7_WIDTH = 0.544
+export PDN_FEED_STEP = 2.0
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
 

@@ -16,28 +16,44 @@ set die_height [expr {double([$die dy]) / $dbu}]
 
 # Bump array centred on the die, VDD and VSS alternating like a chessboard
 set pitch $::env(BUMP_PITCH)
+set pad $::env(BUMP_PAD)
 set columns [expr {int(round($die_width / $pitch))}]
 set rows [expr {int(round($die_height / $pitch))}]
 set first_x [expr {($die_width - ($columns - 1) * $pitch) / 2}]
 set first_y [expr {($die_height - ($rows - 1) * $pitch) / 2}]
 
+# Mesh of M8 and M9: a VDD and a VSS strap in every mesh pitch, VDD a
+# quarter pitch below (west of) each bump row (column) and VSS a quarter
+# pitch above (east of) it. The mesh pitch divides the bump pitch, so every
+# pad covers the same straps of its own net.
+set mesh_pitch $::env(PDN_MESH_PITCH)
+set mesh_width $::env(PDN_MESH_WIDTH)
+if {abs($pitch / $mesh_pitch - round($pitch / $mesh_pitch)) > 1e-6} {
+  utl::error FLW 960 "mesh pitch $mesh_pitch does not divide the bump pitch $pitch"
+}
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set vdd_x [expr {fmod($first_x - $mesh_pitch / 4 - $core_x, $mesh_pitch)}]
+set vdd_y [expr {fmod($first_y - $mesh_pitch / 4 - $core_y, $mesh_pitch)}]
+
 # Rails and straps of the standard cells
-define_pdn_grid -name top -voltage_domains CORE
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+set strap_pitch $::env(PDN_STRAP_PITCH)
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 
-# Mesh over the whole block: M7 over the tiles' M6 pins, and M8 and M9 in
-# pairs under each row and column of bumps, 4 um either side of the centre,
-# so that every bump lands on a strap of its own net
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 6.4 -pitch $pitch \
-  -offset [expr {$first_y - 4.8 - $core_y}]
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 6.4 -pitch $pitch \
-  -offset [expr {$first_x - 4.8 - $core_x}]
+# M7 over the whole block, over the tiles' M6 pins too, then the mesh
+set m7_width $::env(PDN_M7_WIDTH)
+set m7_pitch $::env(PDN_M7_PITCH)
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $vdd_y
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $vdd_x
 
-# The via arrays keep the deck's cut spacing on V6 and V8
+# Via arrays at the deck's cut pitches on V6 and V8
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -57,24 +73,30 @@ add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
-# Bump sources for the drop analysis: three points on the bump's own net
-# where its M9 and M8 straps cross, under the 16 um pad. Each pair of straps
-# has VSS 4.8 um west of (and below) the bump's centre and VDD 3.2 um east of
-# (and above) it. The M9 straps end at the outermost M8 strap of their net,
-# so the points keep to the crossing to lie on a strap in every bump row.
+# Write the bump feed points for the drop analysis: on every M9 strap of the
+# bump's own net whose centre line lies under the pad, one point in the
+# middle of each PDN_FEED_STEP of the pad's length
+set step $::env(PDN_FEED_STEP)
+set pieces [expr {int(round($pad / $step))}]
 set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
 puts $sources "# Bump feed points of ime, written by the power grid step"
 puts $sources "\[power\]"
 foreach net {VDD VSS} {
+  set shift [expr {$net eq "VDD" ? 0.0 : $mesh_pitch / 2}]
   set points {}
   for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
       set own [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
       if {$own ne $net} continue
-      set x [expr {$first_x + $column * $pitch + ($net eq "VDD" ? 3.2 : -4.8)}]
-      set y [expr {$first_y + $row * $pitch + ($net eq "VDD" ? 3.2 : -4.8)}]
-      foreach offset {-0.6 0.0 0.6} {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+      set x0 [expr {$first_x + $column * $pitch}]
+      set y0 [expr {$first_y + $row * $pitch}]
+      set first [expr {$core_x + $vdd_x + $shift}]
+      set strap [expr {$first + ceil(($x0 - $pad / 2 - $first) / $mesh_pitch) * $mesh_pitch}]
+      for {} {$strap < $x0 + $pad / 2} {set strap [expr {$strap + $mesh_pitch}]} {
+        for {set piece 0} {$piece < $pieces} {incr piece} {
+          set y [expr {$y0 - $pad / 2 + ($piece + 0.5) * $step}]
+          lappend points [format {["M9", %.3f, %.3f]} $strap $y]
+        }
       }
     }
   }
