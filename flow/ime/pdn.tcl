@@ -39,11 +39,10 @@ set vdd_y [expr {fmod($first_y - $mesh_pitch / 4 - $core_y, $mesh_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-set strap_pitch $::env(PDN_STRAP_PITCH)
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_stripe -grid top -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.513
 
-# M7 over the whole block, over the tiles' M6 pins too, then the mesh
+# M7 outside the tiles, then the mesh over everything
 set m7_width $::env(PDN_M7_WIDTH)
 set m7_pitch $::env(PDN_M7_PITCH)
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
@@ -61,9 +60,17 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Tiles: their M6 pins meet the M7 straps
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells ime_tile -halo {1.08 1.08 1.08 1.08}
+# Tiles: M7 over each tile is laid out from the tile, with a VDD and a VSS
+# strap 0.5 um either side of its centre line. The sign-off check feeds a
+# tile's whole current into its M6 pins on that line.
+set tile_width [expr {double([[[ord::get_db] findMaster ime_tile] getWidth]) / $dbu}]
+set tile_m7_pitch $::env(PDN_TILE_M7_PITCH)
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells ime_tile -halo {1.08 1.08 1.08 1.08} \
+  -starts_with POWER
+add_pdn_stripe -grid tiles -layer M7 -width $m7_width -spacing [expr {1.0 - $m7_width}] -pitch $tile_m7_pitch \
+  -offset [expr {fmod($tile_width / 2 - 0.5, $tile_m7_pitch)}]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M7 M8}
 
 # Bank macros: straps over their M4 pins up to M7
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram7_256x256 -halo {2.16 2.16 2.16 2.16}
