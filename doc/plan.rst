@@ -672,6 +672,177 @@ farthest tile pin through about 100 um of buffered wire, about 190 ps after
 its clock at the slow corner, so tile inputs are given 300 ps. Tile outputs
 feed top registers beside the tile row and are given 450 ps.
 
+Power grid
+----------
+
+The top is fed from a bump array at a 50 um pitch, centred on the die, with
+VDD and VSS alternating like a chessboard: 10 x 6 bumps, 30 of each net, each
+with a 16 um pad. Signals stop at M7, so M8 and M9 carry only power. The grid
+is sized from the top's share of the drop, 2.1% at full-load power, which is
+14.7 mV of the 0.7 V at which the sign-off check takes power and drop. The
+tile's own 0.3% comes on top.
+
+Current
+~~~~~~~
+
+At full load the block draws about 173 mW. The routed top-13 gave 182.1 mW,
+which held the bank macros' power (about 9 mW) twice, and run ir-grid-2 of
+``runs/ir_grid.rst`` gives 173.7 mW. Each rail so carries about 247 mA, or
+8.2 mA a bump on average. The current is not even. A tile
+draws 14.69 mW, 21.0 mA over its 5,658 um2 (3.7 uA/um2), four and a half
+times the spine's average. Each bump of one net serves 5,000 um2, and the
+bumps of the first and last rows stand over the tile rows with about 70% of
+their share in tiles, so they carry about 12.5 mA. A bump whose whole share
+were tile would carry 18.6 mA.
+
+Resistances
+~~~~~~~~~~~
+
+The technology LEF gives no resistance. The sign-off check sets each layer's
+resistance from the kit's figures, and its drop script lists them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Sheet (ohm/sq)
+     - Vias below it (ohm a cut)
+   * - M1, M2 (rails, 18 nm)
+     - 1.27, 0.83
+     - V1 17.2
+   * - M5 (0.12 um straps)
+     - 0.46
+     - V2, V3 17.2, V4 11.8
+   * - M6 (0.288 um)
+     - 0.38
+     - V5 11.8
+   * - M7 (0.544 um)
+     - 0.40
+     - V6 8.2
+   * - M8, M9 (1.5 um)
+     - 0.40
+     - V7 8.2, V8 6.3
+
+The budget
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Share at full load
+     - Estimate
+   * - M9
+     - 0.30%
+     - 0.19%
+   * - M8
+     - 0.30%
+     - 0.19%
+   * - V8 and V7 arrays
+     - 0.02%
+     - under 0.01%
+   * - M7, with each tile's current on its centre line as the check feeds it
+     - 0.40%
+     - 0.37%
+   * - Spine: M6, M5, V2 to V6 and the rails
+     - 0.70%
+     - 0.69%
+   * - Reserve for current hot spots
+     - 0.38%
+     -
+   * - Top
+     - 2.10%
+     -
+
+M8 and M9 mesh
+~~~~~~~~~~~~~~
+
+The current of a bump spreads from its pad over the bump's share of the
+area. For a feed of radius a in a sheet of resistance R, each feed serving an
+area A with an even load, the drop to the farthest point is about::
+
+  dV = I R (ln(r / a) - 1/2) / (2 pi),  with r = sqrt(A / pi)
+
+With A = 5,000 um2 (r = 39.9 um) and the 16 um pad (a = 9.0 um) that is
+dV = 0.158 I R. M9 carries the current along y and M8 along x, and with
+equal shares of each layer the pair acts as one sheet of 0.4 / d ohm a square,
+where d is the share of each layer that a net takes. For 0.6% (4.2 mV) at
+12.5 mA, d must be at least 19%.
+
+Each layer has a VDD and a VSS strap, 1.5 um wide, in every 5.0 um, so each
+net takes 30% and the mesh drops about 2.6 mV (0.38%), or 3.9 mV at
+18.6 mA. The straps stay under the 1.6 um that the sign-off deck has been
+seen to pass, the gap of 1.0 um is the spacing of wide M8 and M9, and 5.0 um
+divides the bump pitch by ten. The VDD straps lie a quarter of the mesh
+pitch below (west of) each bump row (column) and the VSS straps a quarter
+above (east of) it, so every pad covers three whole straps of its own net.
+The earlier grid had one 1.6 um strap of each net in 50 um (3.2%, 12.5 ohm
+a square), which by the same estimate drops 25 mV in the mesh alone.
+
+M7
+~~
+
+M7 joins M8 to the tiles' M6 pins (5.4 um apart) and to the spine's M6
+straps. Signal routing needs M7, about a tenth of its capacity in the global
+route of the top. M7 keeps a VDD and a VSS strap of 0.544 um in every
+10.8 um, which take 20 of the 169 tracks there (12%) and leave 149 free.
+With a VDD strap of M8 every 5.0 um, no M6 crossing lies more than 2.5 um
+along M7 from an M8 crossing.
+
+The sign-off check loads a tile at one point of each of its ten M6 pins of
+a net, on the tile's centre line, 2.1 mA each. Over the tiles M7 is
+therefore laid out from the tile, at the same 10.8 um pitch, with a VDD and
+a VSS strap 0.5 um either side of the centre line. From each point the
+current then takes 0.5 um of M6, a 28-cut V6 array (0.6 mV) and at most
+2.5 um of M7 to M8 (about 1.9 mV), 2.6 mV in all. Spread over the pins as a
+tile really draws it, 21.0 mA over about 100 crossings, M7 adds at most
+0.4 mV. Between two M7 straps the tile's own M6 pins carry the current for
+up to 5.4 um, about 0.4 mV (0.06%) if M6 alone carried it, a drop that
+neither level's check sees. The tile's grid needs no change for it.
+Halving the M7 pitch over the whole block gained 0.1% and cost 16% of M7's
+capacity, so it is not used.
+
+Spine
+~~~~~
+
+The top's own cells draw about 47 mW over 8,756 um2 of cells, 7.7 uA for
+each um2 of cell, and the densest 10.8 um square of the placed top is 62%
+full (4.8 uA/um2). The rails (M1 and M2 in parallel, 28 ohm/um) run between
+M5 straps, each M5 strap runs between M6 straps, and M6 runs 10.8 um between
+M7 straps. With M5 and M6 at 10.8 um those parts add to about 9 mV (1.3%),
+two thirds of it in the two-cut V5 arrays and the 0.12 um M5 straps. M6 is
+the busiest signal layer (31% at global route), and halving its pitch
+doubled the global route's overflow, so M6 stays at 10.8 um. M5 carries a
+tenth of its capacity in signals, so its straps stand at 5.4 um, which
+halves the current of each V5 array and M5 strap. Wider M5 straps were
+tried and dropped, because their via stacks down to the rails block M3 and
+raised the overflow on M2 to M4. That gives about 0.3 mV in the rails, 0.3
+mV in their via stacks, 1.5 mV in M5, 1.6 mV in V5, 1.0 mV in M6 and 0.2 mV
+in V6, 4.8 mV (0.69%) in all.
+
+Vias and feed points
+~~~~~~~~~~~~~~~~~~~~
+
+Every crossing of two straps of one net has a full via array, with a
+0.078 um cut pitch on V6 (the deck's V6 spacing) and 0.114 um on V8: 28 cuts
+on V6 under a 0.544 um M7 strap, and more than a hundred on V7 and V8. Away
+from the tiles' centre lines each array drops well under 0.1 mV.
+
+The sign-off check feeds each net at points given in
+``signoff/ime.power.toml``. The grid step writes them with the grid, and
+``make check-power-sources`` fails when they differ from the committed ones.
+Under each pad there is a point every 2 um along each of the three M9 straps
+of the pad's net, 24 points a bump and 720 a net, so the points cover the
+16 um pad.
+
+Result
+~~~~~~
+
+Run ir-grid-2 of ``runs/ir_grid.rst`` drops 1.82% on VDD and 1.73% on VSS at
+full load, 2.53% of 0.63 V at 1.25 times full load. The worst point is a row
+of cells around a clock leaf buffer in the spine. The tiles read at most
+8.4 mV (1.2%).
+
 RTL freeze
 ----------
 
