@@ -132,3 +132,87 @@ covers it. Bench runs are named by their plusargs (see ``tb/README.rst``).
      - A marker error in either stream aborts the superblock in progress,
        and both receivers seek first beats with equal tags.
      - ``test=error_src`` and ``test=error_ref``.
+
+Power grid
+----------
+
+The power-grid section of the plan was reviewed against the requirements
+alone, by recomputing each step of its derivation. Items G5, G12 and G13
+checked out and are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The edge-row bumps carry about 14 mA, not 12.5 mA.
+     - minor
+     - The plan uses 14 mA; the mesh then needs 21% of each layer and has
+       30%.
+     - Sign-off's drop check on the routed top.
+   * - G2
+     - The area a bump serves assumes a 500 x 300 um array, and the plan
+       gave no outline.
+     - minor
+     - The plan states the die (475.2 x 297.0 um) and that edge bumps serve
+       less.
+     - none needed
+   * - G3
+     - The budget was written against 0.7 V. Against 0.63 V, 3% at 1.25
+       times full load is 18.9 mV, and the check's 2.1% at full load
+       scales to 2.92% of 0.63 V.
+     - serious
+     - The plan takes the limit against 0.63 V and gives the top 2.625% and
+       the tile 0.375% at 1.25 times full load; the project's IR maps hold
+       each level to that.
+     - ``make ir-maps`` (``runs/ir.rst``).
+   * - G4
+     - The tile's 0.3% share is not derived, and by the spine's figures a
+       similar grid would drop about 0.5% in the tile.
+     - serious
+     - The plan states that the tile's share rests on its measured drop,
+       not on a derivation.
+     - The tile's own drop check and ``make ir-maps`` (0.323% of 0.375%).
+   * - G6
+     - The feed points cover an equivalent radius of 7.2 um, not 9.0 um,
+       which gives 4.8 mV at 18.6 mA, over the mesh's 4.2 mV share.
+     - minor
+     - The plan gives the case and rests it on the measured drop.
+     - Sign-off's drop check; the tiles read at most 8.4 mV.
+   * - G7
+     - The 0.5 um of M6 from a tile's load point to the M7 pair is not
+       counted (0.6 to 1.4 mV).
+     - minor
+     - Not changed; measured.
+     - Sign-off's drop check.
+   * - G8
+     - The spine's share rests on the densest average, not on the worst
+       cluster, and the measured worst point is a clock leaf cluster.
+     - minor
+     - Not changed; the margin at 1.25 times full load is small
+       (2.53% of 2.625%).
+     - ``make ir-maps``.
+   * - G9
+     - The V7 cut pitch and the tile's M6 pin width are not stated.
+     - minor
+     - Not changed; the via drops are negligible either way.
+     - The deck's DRC in the whole sign-off run.
+   * - G10
+     - Current density is not checked.
+     - minor
+     - Not changed: the ASAP7 technology LEF gives no current-density
+       limit to check against. Listed as unchecked.
+     - none
+   * - G11
+     - The bank macros' 9 mW is not derived from the specification's
+       3.0 mW enabled and 0.15 mW disabled at their duty.
+     - minor
+     - At their duties (30.4% and 24.3%) the eight macros take 7.44 mW;
+       their Liberty view gives 9.30 mW at full load and the check counts
+       that, 1.86 mW high (``signoff/ime.power.toml``).
+     - Sign-off's power check.

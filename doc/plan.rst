@@ -682,6 +682,15 @@ is sized from the top's share of the drop, 2.1% at full-load power, which is
 14.7 mV of the 0.7 V at which the sign-off check takes power and drop. The
 tile's own 0.3% comes on top.
 
+The specification allows 3% a rail at 1.25 times full-load power. This plan
+takes that against the slow corner's 0.63 V, the stricter reading: 18.9 mV
+in all, 16.5 mV (2.625%) for the top and 2.4 mV (0.375%) for the tile. At
+full load and against 0.7 V the top's part is 13.2 mV, 1.89%, which is
+tighter than the check's 2.1%, so the project's IR maps (``make ir-maps``)
+hold each level to its share at 1.25 times full load against 0.63 V. The
+tile's share is held by its own measured drop (0.323% of its 0.375%), not
+derived here.
+
 Current
 ~~~~~~~
 
@@ -690,9 +699,11 @@ which held the bank macros' power (about 9 mW) twice, and run ir-grid-2 of
 ``runs/ir_grid.rst`` gives 173.7 mW. Each rail so carries about 247 mA, or
 8.2 mA a bump on average. The current is not even. A tile
 draws 14.69 mW, 21.0 mA over its 5,658 um2 (3.7 uA/um2), four and a half
-times the spine's average. Each bump of one net serves 5,000 um2, and the
-bumps of the first and last rows stand over the tile rows with about 70% of
-their share in tiles, so they carry about 12.5 mA. A bump whose whole share
+times the spine's average. Each bump of one net serves 5,000 um2 of the
+500 x 300 um array, which overhangs the 475.2 x 297.0 um die, so the edge
+bumps serve a little less. The bumps of the first and last rows stand over
+the tile rows with about 70% of their share in tiles, so they carry about
+14 mA. A bump whose whole share
 were tile would carry 18.6 mA.
 
 Resistances
@@ -767,11 +778,15 @@ With A = 5,000 um2 (r = 39.9 um) and the 16 um pad (a = 9.0 um) that is
 dV = 0.158 I R. M9 carries the current along y and M8 along x, and with
 equal shares of each layer the pair acts as one sheet of 0.4 / d ohm a square,
 where d is the share of each layer that a net takes. For 0.6% (4.2 mV) at
-12.5 mA, d must be at least 19%.
+14 mA, d must be at least 21%.
 
 Each layer has a VDD and a VSS strap, 1.5 um wide, in every 5.0 um, so each
-net takes 30% and the mesh drops about 2.6 mV (0.38%), or 3.9 mV at
-18.6 mA. The straps stay under the 1.6 um that the sign-off deck has been
+net takes 30% and the mesh drops about 3.0 mV (0.42%), or 3.9 mV at
+18.6 mA. The feed points cover about 14 x 11.5 um of the pad, an equivalent
+radius of 7.2 um rather than 9.0 um. The factor is then 0.193, which gives
+3.6 mV at 14 mA but 4.8 mV at 18.6 mA, over the 4.2 mV share. A bump over a
+tile's centre line can carry that much, since the check loads the tile
+there, so that case rests on the measured drop. The straps stay under the 1.6 um that the sign-off deck has been
 seen to pass, the gap of 1.0 um is the spacing of wide M8 and M9, and 5.0 um
 divides the bump pitch by ten. The VDD straps lie a quarter of the mesh
 pitch below (west of) each bump row (column) and the VSS straps a quarter
