@@ -955,27 +955,44 @@ module ime_tb;
     span = second_block.last_result_cycle - first_block.last_result_cycle;
     $display("FIGURE superblock_cycles %0d", span);
     if (span > CYCLE_BOUND) fail($sformatf("superblocks end %0d cycles apart, above the bound of %0d", span, CYCLE_BOUND));
+
+    // The half-rate test paces its superblocks on this period
+    if (span != REFERENCE_BEATS) begin
+      fail($sformatf("superblocks end %0d cycles apart, not one reference beat per cycle (%0d)", span, REFERENCE_BEATS));
+    end
     expect_counts(0, "after two superblocks");
   endtask
 
-  // Test: a superblock, an idle gap of the same length, another superblock
+  // Test: superblocks at half the full rate. At full rate the engine takes one reference beat
+  // per cycle, so a superblock starts every REFERENCE_BEATS cycles. Here each starts
+  // 2 x REFERENCE_BEATS cycles after the one before, from an idle engine, so both take the
+  // same time and the window from one completion to the next is exactly one period.
+  localparam int HALF_PERIOD = 2 * REFERENCE_BEATS;
+
   task automatic run_half();
     superblock first_block;
     superblock second_block;
-    longint length;
+    longint start;
+    longint span;
 
     first_block = new_block(CONTENT_LFSR, 8'hFF, 4'd2, 1'b0);
     second_block = new_block(CONTENT_LFSR, 8'hFF, 4'd3, 1'b0);
-    note("half: a superblock, an idle gap as long, and another");
-    $display("FIGURE half_start_ns %0d", longint'($realtime));
+    note($sformatf("half: a superblock every %0d cycles, idle in between", HALF_PERIOD));
+    start = cycle;
     queue_block(first_block);
     wait_finished(first_block);
-    length = first_block.last_result_cycle - reference_first_cycle[0];
-    note($sformatf("first superblock took %0d cycles, idling as long", length));
-    settle(int'(length));
+    $display("FIGURE half_start_ns %0d", longint'($realtime));
+
+    // Start the second superblock one period after the first
+    while (cycle < start + HALF_PERIOD) @(posedge clk);
+    #(period_ns / 4.0);
+    note("half: second superblock starts");
     queue_block(second_block);
     wait_finished(second_block);
     $display("FIGURE half_end_ns %0d", longint'($realtime));
+    span = second_block.last_result_cycle - first_block.last_result_cycle;
+    $display("FIGURE half_period_cycles %0d", span);
+    if (span != HALF_PERIOD) fail($sformatf("superblocks end %0d cycles apart, not %0d", span, HALF_PERIOD));
     expect_counts(0, "after two superblocks");
   endtask
 
