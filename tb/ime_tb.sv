@@ -153,6 +153,25 @@ module ime_tb;
     return permille > 0 && (next_random(bench_random) % 1000) < permille;
   endfunction
 
+  // Check scan_en at every clock. The functional constraints declare the setup paths from
+  // scan_en and scan_in, and to scan_out, false because scan_en is 0 in every functional cycle.
+  always @(posedge clk) begin
+    if (scan_en !== 1'b0) fail($sformatf("scan_en is %b in a functional run", scan_en));
+  end
+
+  // Raise scan_en for one cycle at +scan_en_cycle=N, to see the check above fail
+  initial begin
+    longint scan_en_cycle;
+    if ($value$plusargs("scan_en_cycle=%d", scan_en_cycle)) begin
+      while (cycle < scan_en_cycle) @(posedge clk);
+      #(drive_delay);
+      scan_en = 1'b1;
+      @(posedge clk);
+      #(drive_delay);
+      scan_en = 1'b0;
+    end
+  end
+
   always @(posedge clk) begin
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test, cycle_limit));
