@@ -1,46 +1,85 @@
 #!/usr/bin/env python3
-"""Idle and half-rate power against full load"""
+"""Idle and half-rate standard-cell power against full load"""
 
 import argparse
 import csv
 import json
 import math
+import re
 import sys
+import tomllib
 from pathlib import Path
 
 WORKLOADS = ("full", "half", "idle")
 LIMITS = {"idle": 0.15, "half": 0.60}
 TILE = "ime_tile"
 TOP = "ime"
-MACROS = {TILE, "fakeram7_256x256"}
+
+# The half-rate pattern repeats every two full-rate superblock periods
+HALF_WINDOW = 2.0
+WINDOW_TOLERANCE = 0.002
 
 
 class Missing(Exception):
     pass
 
 
-def read_report(folder, problems):
-    """Return the figures of the power check, and note a check that did not pass."""
+def number(value, what):
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+        raise Missing(f"{what} is not a number: {value!r}")
+    return float(value)
+
+
+def level_design(level):
+    """Return the design description that signoff/LEVEL.toml names, with its bench and macros."""
+    config = Path("signoff") / f"{level}.toml"
+    try:
+        design_path = Path(tomllib.loads(config.read_text())["design"])
+        design = json.loads(design_path.read_text())
+        bench = design["bench"]
+        runs = [" ".join(entry.split()) for entry in bench["plusargs"]]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Missing(f"{config}: cannot read its design description and bench ({error})") from None
+    for workload in WORKLOADS:
+        if f"+test={workload}" not in runs:
+            raise Missing(f"{level}: the bench {bench['top']} named by {config} has no run +test={workload}")
+    where = f" as {bench['instance']}" if bench.get("instance") else ""
+    print(f"power ratios: {level}: bench {bench['top']}{where} ({design_path}) has the runs "
+          f"{', '.join('+test=' + workload for workload in WORKLOADS)}", flush=True)
+    return set(design.get("macros") or [])
+
+
+def read_report(folder, workload):
+    """Return the power check's figures, run name and corner; fail on anything but a pass."""
     path = folder / "report.json"
     if not path.is_file():
         raise Missing(f"{path} is missing")
     try:
-        report = json.loads(path.read_text())
-        check = report["checks"]["power"]
-    except (ValueError, KeyError):
-        raise Missing(f"{path} holds no power check") from None
+        check = json.loads(path.read_text())["checks"]["power"]
+        figures = {name: entry["value"] for name, entry in check["figures"].items()}
+        items = {item["name"]: item for item in check["items"]}
+    except (ValueError, KeyError, TypeError):
+        raise Missing(f"{path} holds no readable power check") from None
     if check.get("status") != "pass":
-        failing = [item["text"] for item in check.get("items", []) if item.get("status") != "pass"]
-        problems.append(f"{path}: the power check says {check.get('status')}: {'; '.join(failing)}")
-    figures = {name: entry.get("value") for name, entry in check.get("figures", {}).items()}
-    for name in ("power_mw", "macro_power_mw", "workload_ns"):
-        value = figures.get(name)
-        if not isinstance(value, (int, float)) or not math.isfinite(value):
-            raise Missing(f"{path}: no figure {name}")
-    return figures
+        failing = [item.get("text", "") for item in items.values() if item.get("status") != "pass"]
+        raise Missing(f"{path}: the power check says {check.get('status')}: {'; '.join(failing)}")
+    for name in ("power_mw", "macro_power_mw", "pad_power_mw", "workload_ns"):
+        figures[name] = number(figures.get(name), f"{path}: figure {name}")
+
+    # Name of the run and corner, from the item that states the total
+    match = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", items.get("total", {}).get("text", ""))
+    if not match:
+        raise Missing(f"{path}: no run, mode and corner in the power check's total")
+    run, mode, corner = match.groups()
+    if f"test={workload}" not in run.split(","):
+        raise Missing(f"{path}: the run is {run}, not the {workload} workload")
+    window = next((note for note in check.get("notes", []) if note.startswith("activity is counted")), None)
+    if window is None:
+        raise Missing(f"{path}: the power check names no activity window")
+    return figures, f"run {run}, mode {mode}, corner {corner}, {window}"
 
 
-def read_instances(folder):
+def read_instances(folder, macros):
     """Sum the standard cells' power in mW and count the copies of each macro."""
     path = folder / "power" / "instances.tsv"
     if not path.is_file():
@@ -51,36 +90,31 @@ def read_instances(folder):
         reader = csv.DictReader(handle, delimiter="\t")
         if reader.fieldnames is None or not {"instance", "cell", "total_w"} <= set(reader.fieldnames):
             raise Missing(f"{path}: unexpected header {reader.fieldnames}")
-        for number, row in enumerate(reader, start=2):
+        for line, row in enumerate(reader, start=2):
             try:
                 power_mw = float(row["total_w"]) * 1000
             except (TypeError, ValueError):
-                raise Missing(f"{path}:{number}: no number in total_w") from None
-            if row["cell"] in MACROS:
+                raise Missing(f"{path}:{line}: no number in total_w") from None
+            if not math.isfinite(power_mw):
+                raise Missing(f"{path}:{line}: total_w is {row['total_w']}")
+            if row["cell"] in macros:
                 copies[row["cell"]] = copies.get(row["cell"], 0) + 1
             else:
                 cells_mw += power_mw
     return cells_mw, copies
 
 
-def tile_cells(folder, problems):
-    figures = read_report(folder, problems)
-    if figures["macro_power_mw"] != 0:
-        raise Missing(f"{folder}: the tile reports {figures['macro_power_mw']} mW of macros, but has none")
-    return figures["power_mw"], figures
-
-
-def top_cells(folder, problems):
-    """The top's own cells: its power less the macros, checked against the instance list."""
-    figures = read_report(folder, problems)
-    cells_mw, copies = read_instances(folder)
-    own_mw = figures["power_mw"] - figures["macro_power_mw"]
-    if abs(own_mw - cells_mw) > 0.001 * max(own_mw, 1e-3) + 1e-4:
-        raise Missing(f"{folder}: own cells give {cells_mw:.4f} mW in the instance list "
-                      f"against {own_mw:.4f} mW in the report")
-    if copies.get(TILE, 0) == 0:
-        raise Missing(f"{folder}: no {TILE} instance in the instance list")
-    return own_mw, copies[TILE], figures
+def standard_cells(folder, workload, macros):
+    """Standard-cell power of one level: the total less macros and pads, checked against the instances."""
+    figures, source = read_report(folder, workload)
+    cells_mw = figures["power_mw"] - figures["macro_power_mw"] - figures["pad_power_mw"]
+    listed_mw, copies = read_instances(folder, macros)
+    if abs(cells_mw - listed_mw) > 0.001 * max(cells_mw, 1e-3) + 1e-4:
+        raise Missing(f"{folder}: standard cells give {listed_mw:.4f} mW in the instance list "
+                      f"against {cells_mw:.4f} mW in the report")
+    if not macros and figures["macro_power_mw"] != 0:
+        raise Missing(f"{folder}: {figures['macro_power_mw']} mW of macros in a level without macros")
+    return cells_mw, copies, figures, source
 
 
 def main():
@@ -89,19 +123,38 @@ def main():
     arguments = parser.parse_args()
 
     block = {}
-    problems = []
+    windows = {TILE: {}, TOP: {}}
     try:
+        tile_macros = level_design(TILE)
+        top_macros = level_design(TOP)
+        if TILE not in top_macros:
+            raise Missing(f"design.json does not list {TILE} among the top's macros")
         for workload in WORKLOADS:
             print(f"power ratios: reading the {workload} runs", flush=True)
-            tile_mw, tile_figures = tile_cells(arguments.build / TILE / workload, problems)
-            own_mw, copies, top_figures = top_cells(arguments.build / TOP / workload, problems)
-            block[workload] = own_mw + copies * tile_mw
-            print(f"power ratios: {workload}: tile cells {tile_mw:.4f} mW over {tile_figures['workload_ns']:.0f} ns, "
-                  f"top's own cells {own_mw:.4f} mW over {top_figures['workload_ns']:.0f} ns, "
-                  f"block cells {own_mw:.4f} + {copies} x {tile_mw:.4f} = {block[workload]:.4f} mW "
-                  f"(left out: {top_figures['macro_power_mw']:.4f} mW of {copies} tile copies and the bank macros)", flush=True)
+            tile_mw, _, tile_figures, tile_source = standard_cells(arguments.build / TILE / workload, workload, tile_macros)
+            own_mw, copies, top_figures, top_source = standard_cells(arguments.build / TOP / workload, workload, top_macros)
+            tiles = copies.get(TILE, 0)
+            if tiles == 0:
+                raise Missing(f"{arguments.build / TOP / workload}: no {TILE} instance in the instance list")
+            windows[TILE][workload] = tile_figures["workload_ns"]
+            windows[TOP][workload] = top_figures["workload_ns"]
+            block[workload] = own_mw + tiles * tile_mw
+            banks = ", ".join(f"{count} {cell}" for cell, count in sorted(copies.items()) if cell != TILE)
+            print(f"power ratios: {workload}: tile {tile_source}", flush=True)
+            print(f"power ratios: {workload}: top {top_source}", flush=True)
+            print(f"power ratios: {workload}: block cells {own_mw:.4f} mW of the top + {tiles} x {tile_mw:.4f} mW "
+                  f"of a tile = {block[workload]:.4f} mW; counted apart: {top_figures['macro_power_mw']:.4f} mW "
+                  f"of macros at the top ({tiles} {TILE}, {banks or 'no banks'})", flush=True)
+
+        # Every window must hold whole periods of its pattern
+        for level, spans in windows.items():
+            ratio = spans["half"] / spans["full"]
+            if abs(ratio - HALF_WINDOW) > WINDOW_TOLERANCE * HALF_WINDOW:
+                raise Missing(f"{level}: the half window is {spans['half']:.0f} ns, {ratio:.4f} times the full "
+                              f"window of {spans['full']:.0f} ns, not one period of the half-rate pattern")
     except Missing as error:
         print(f"power ratios: {error}")
+        print("power ratios: FAIL, a figure is missing or unreadable")
         return 2
 
     if block["full"] <= 0:
@@ -116,11 +169,6 @@ def main():
               f"{ratio * 100:.2f}%, {verdict} the limit of {limit * 100:.0f}%")
         if ratio > limit:
             status = 1
-    for problem in problems:
-        print(f"power ratios: {problem}")
-    if problems:
-        print("power ratios: FAIL, a power check did not pass")
-        return 2
     print(f"power ratios: {'PASS' if status == 0 else 'FAIL'}")
     return status
 
