@@ -15,8 +15,9 @@ LIMITS = {"idle": 0.15, "half": 0.60}
 TILE = "ime_tile"
 TOP = "ime"
 
-# The half-rate pattern repeats every two full-rate superblock periods
-HALF_WINDOW = 2.0
+# The full window is one superblock period at full rate, and the half-rate
+# pattern repeats every two such periods
+HALF_PERIOD = 2.0
 WINDOW_TOLERANCE = 0.002
 
 
@@ -146,12 +147,14 @@ def main():
                   f"of a tile = {block[workload]:.4f} mW; counted apart: {top_figures['macro_power_mw']:.4f} mW "
                   f"of macros at the top ({tiles} {TILE}, {banks or 'no banks'})", flush=True)
 
-        # Every window must hold whole periods of its pattern
+        # Check that every half window holds whole periods of its pattern
         for level, spans in windows.items():
-            ratio = spans["half"] / spans["full"]
-            if abs(ratio - HALF_WINDOW) > WINDOW_TOLERANCE * HALF_WINDOW:
-                raise Missing(f"{level}: the half window is {spans['half']:.0f} ns, {ratio:.4f} times the full "
-                              f"window of {spans['full']:.0f} ns, not one period of the half-rate pattern")
+            periods = spans["half"] / (HALF_PERIOD * spans["full"])
+            if round(periods) < 1 or abs(periods - round(periods)) > WINDOW_TOLERANCE * periods:
+                raise Missing(f"{level}: the half window is {spans['half']:.0f} ns, {periods:.4f} periods of the "
+                              f"half-rate pattern by the full window of {spans['full']:.0f} ns, not a whole number")
+            count = round(periods)
+            print(f"power ratios: {level}: the half window holds {count} half-rate period{'s' * (count > 1)}", flush=True)
     except Missing as error:
         print(f"power ratios: {error}")
         print("power ratios: FAIL, a figure is missing or unreadable")
