@@ -2,6 +2,7 @@
 
 POWER_BUILD := build/power
 POWER_WORKLOADS := full half idle
+POWER_LEVELS ?= ime_tile ime
 # The maps need matplotlib and numpy
 POWER_PYTHON ?= python3
 POWER_JOBS ?= 2
@@ -22,10 +23,11 @@ power_run = signoff run signoff/$(1).toml --only $(2) -j $(POWER_JOBS) --out $(P
   -D workload=$(3) -D final=$(POWER_FINAL_$(1))
 
 # Every run goes ahead when one fails, so that all figures are printed, and
-# the target fails at the end
+# the target fails at the end. POWER_LEVELS=ime runs the top alone and reads
+# the tile's last runs, which the script holds to one layout.
 power-ratios:
 	@status=0; \
-	$(foreach level,ime_tile ime,$(foreach workload,$(POWER_WORKLOADS), \
+	$(foreach level,$(POWER_LEVELS),$(foreach workload,$(POWER_WORKLOADS), \
 	echo "power-ratios: $(level), workload $(workload)"; \
 	$(call power_run,$(level),power,$(workload),$(workload)) \
 	  || { echo "power-ratios: the run of $(level) on $(workload) FAILED"; status=1; }; )) \

@@ -56,11 +56,16 @@ def read_report(folder, workload):
     if not path.is_file():
         raise Missing(f"{path} is missing")
     try:
-        check = json.loads(path.read_text())["checks"]["power"]
+        report = json.loads(path.read_text())
+        check = report["checks"]["power"]
         figures = {name: entry["value"] for name, entry in check["figures"].items()}
         items = {item["name"]: item for item in check["items"]}
-    except (ValueError, KeyError, TypeError):
+        layouts = {name: digest for name, digest in report["inputs"].items() if name.endswith(".def")}
+    except (ValueError, KeyError, TypeError, AttributeError):
         raise Missing(f"{path} holds no readable power check") from None
+    if len(layouts) != 1:
+        raise Missing(f"{path}: the run names {len(layouts)} layouts, not one")
+    layout, digest = layouts.popitem()
     if check.get("status") != "pass":
         failing = [item.get("text", "") for item in items.values() if item.get("status") != "pass"]
         raise Missing(f"{path}: the power check says {check.get('status')}: {'; '.join(failing)}")
@@ -77,7 +82,7 @@ def read_report(folder, workload):
     window = next((note for note in check.get("notes", []) if note.startswith("activity is counted")), None)
     if window is None:
         raise Missing(f"{path}: the power check names no activity window")
-    return figures, f"run {run}, mode {mode}, corner {corner}, {window}"
+    return figures, f"run {run}, mode {mode}, corner {corner}, {window}", f"{layout} (sha256 {digest[:16]})"
 
 
 def read_instances(folder, macros):
@@ -107,7 +112,7 @@ def read_instances(folder, macros):
 
 def standard_cells(folder, workload, macros):
     """Standard-cell power of one level: the total less macros and pads, checked against the instances."""
-    figures, source = read_report(folder, workload)
+    figures, source, layout = read_report(folder, workload)
     cells_mw = figures["power_mw"] - figures["macro_power_mw"] - figures["pad_power_mw"]
     listed_mw, copies = read_instances(folder, macros)
     if abs(cells_mw - listed_mw) > 0.001 * max(cells_mw, 1e-3) + 1e-4:
@@ -115,7 +120,7 @@ def standard_cells(folder, workload, macros):
                       f"against {cells_mw:.4f} mW in the report")
     if not macros and figures["macro_power_mw"] != 0:
         raise Missing(f"{folder}: {figures['macro_power_mw']} mW of macros in a level without macros")
-    return cells_mw, copies, figures, source
+    return cells_mw, copies, figures, source, layout
 
 
 def main():
@@ -125,6 +130,7 @@ def main():
 
     block = {}
     windows = {TILE: {}, TOP: {}}
+    layouts = {TILE: set(), TOP: set()}
     try:
         tile_macros = level_design(TILE)
         top_macros = level_design(TOP)
@@ -132,8 +138,12 @@ def main():
             raise Missing(f"design.json does not list {TILE} among the top's macros")
         for workload in WORKLOADS:
             print(f"power ratios: reading the {workload} runs", flush=True)
-            tile_mw, _, tile_figures, tile_source = standard_cells(arguments.build / TILE / workload, workload, tile_macros)
-            own_mw, copies, top_figures, top_source = standard_cells(arguments.build / TOP / workload, workload, top_macros)
+            tile_mw, _, tile_figures, tile_source, tile_layout = standard_cells(
+                arguments.build / TILE / workload, workload, tile_macros)
+            own_mw, copies, top_figures, top_source, top_layout = standard_cells(
+                arguments.build / TOP / workload, workload, top_macros)
+            layouts[TILE].add(tile_layout)
+            layouts[TOP].add(top_layout)
             tiles = copies.get(TILE, 0)
             if tiles == 0:
                 raise Missing(f"{arguments.build / TOP / workload}: no {TILE} instance in the instance list")
@@ -146,6 +156,12 @@ def main():
             print(f"power ratios: {workload}: block cells {own_mw:.4f} mW of the top + {tiles} x {tile_mw:.4f} mW "
                   f"of a tile = {block[workload]:.4f} mW; counted apart: {top_figures['macro_power_mw']:.4f} mW "
                   f"of macros at the top ({tiles} {TILE}, {banks or 'no banks'})", flush=True)
+
+        # Check that the three workloads of a level ran on one layout
+        for level, names in layouts.items():
+            if len(names) != 1:
+                raise Missing(f"{level}: the workloads ran on different layouts: {', '.join(sorted(names))}")
+            print(f"power ratios: {level}: every workload ran on {next(iter(names))}", flush=True)
 
         # Check that every half window holds whole periods of its pattern
         for level, spans in windows.items():
