@@ -7,55 +7,76 @@ The activity is a zero-delay simulation of that netlist under one testbench
 run, so glitches are left out. The run is chosen by the variable
 ``workload`` in ``signoff/ime.power.toml`` and ``signoff/ime_tile.power.toml``
 (``-D workload=full``, ``half`` or ``idle``), and activity is counted only
-between the two figures that the run prints:
+between the two figures ``WORKLOAD_start_ns`` and ``WORKLOAD_end_ns`` that
+the run prints. Each level uses the bench that its design description names:
+``ime_tb`` for the top and ``ime_tile_tb`` for the tile.
 
 .. list-table::
    :header-rows: 1
 
    * - Workload
-     - Bench run
-     - Window
+     - Top window (``ime_tb``)
+     - Tile window (``ime_tile_tb``)
    * - full
-     - ``+test=full``
-     - ``full_start_ns`` to ``full_end_ns``, the second of two back-to-back
-       superblocks (12,479 ns)
+     - from the first completion to the second of two back-to-back
+       superblocks, 16,864 cycles (12,479 ns)
+     - the second of two back-to-back superblocks, 16,864 cycles (12,480 ns)
    * - half
-     - ``+test=half``
-     - ``half_start_ns`` to ``half_end_ns``, a superblock, an idle gap as
-       long and another superblock (38,345 ns)
+     - from the first completion to the second, where the second superblock
+       starts 33,728 cycles after the first: one period of the half-rate
+       pattern, 33,728 cycles (24,958 ns)
+     - two periods of a superblock and an idle gap as long, 67,456 cycles
+       (49,917 ns)
    * - idle
-     - ``+test=idle``
-     - ``idle_start_ns`` to ``idle_end_ns``, 4,000 cycles with the clocks
-       running and nothing sent (2,960 ns)
+     - 4,000 cycles with the clocks running and nothing sent (2,960 ns)
+     - 4,000 cycles with every input held (2,960 ns)
 
-The tile is tested where it stands, through the top's testbench, and its
-activity is that of ``u_tile_0``. All eight tiles are counted at that one
-copy's power.
+At full rate the engine takes one reference beat per cycle, so back-to-back
+superblocks end 16,864 cycles apart, which ``+test=full`` checks. Half rate is
+one superblock every 33,728 cycles, and ``+test=half`` fails unless its two
+superblocks end exactly that far apart. Every window therefore holds whole
+periods of its pattern. The benches run ``clk`` at 0.740 ns, because their
+time precision is 1 ps, and the check accepts that against 0.7407 ns.
 
 ``make power-ratios`` runs the three workloads at each level into
 ``build/power/LEVEL/WORKLOAD`` and then ``scripts/power_ratios.py``.
+``POWER_FINAL_ime_tile`` and ``POWER_FINAL_ime`` name the routed folders, and
+``POWER_LEVELS=ime`` runs the top alone against the tile's last runs.
 
 How the block's figure is added up
 ----------------------------------
 
 At the top, the tiles and bank macros are macros of the layout. The top's
 ``power/instances.tsv`` lists each tile at 0 W and each bank macro at its
-Liberty power, and the check then adds ``power.macro_mw`` to each copy.
-``macro_power_mw`` holds all of that, so ``power_mw - macro_power_mw`` is the
-power of the top's own standard cells. The script checks this against the
-sum of the non-macro rows of ``instances.tsv`` (within 0.1%). The block's
-standard-cell power of a workload is the top's own cells plus eight times the
-tile run's ``power_mw`` on the same workload. The tile has no macro. The bank
-macros are left out of the ratios, as the targets ask.
+Liberty power, and the check then adds ``power.macro_mw`` to each copy
+(14.69 mW a tile, 1.02 mW a bank macro). ``macro_power_mw`` holds all of
+that. The standard-cell power of a level is therefore ``power_mw`` less
+``macro_power_mw`` and ``pad_power_mw``, and the script checks it against the
+sum of the rows of ``instances.tsv`` whose cell is not among the level's
+macros in its design description (within 0.1%). The tile has no macros. The
+block's standard-cell power of a workload is the top's own cells plus eight
+times the tile's, so the tiles count once, at their own run's power, and the
+bank macros not at all.
+
+The script fails (exit 2) when a report or instance list is missing, when a
+figure is not a number, when a power check did not pass, when a report names
+another run than its workload or no window, when a level's bench has no
+full, half or idle run, when the three runs of a level read different layouts,
+and when a half window does not hold a whole number of half-rate periods
+(twice the full window). It exits 1 when a ratio is over its limit.
 
 Results
 -------
 
-Runs tile-full, tile-half and tile-idle used the tile routed with M5 straps
-at 2.7 um (DEF sha256 ``8b97e1fd...``), and top10-full, top10-half and
-top10-idle the routed top-10 (``build/ime/final``, copied to
-``build/power/top10``, DEF sha256 ``e855143f...``). The testbench was the
-working copy of the time, with uncommitted edits to ``tb/ime_tb.sv``.
+Round r4 (``full``, ``half`` and ``idle`` at each level) read the routed
+tile (``ime_tile.def`` sha256 ``f8d42505232a1733``) and the routed top after
+the repair against the routed tree's mean clock arrival (``ime.def`` sha256
+``0c662c8b302fcf0f``). The layouts were copied from the main checkout's build
+into ``build/power/routed``, the tile with the repository at commit d4ad35e
+and the top at commit 0d8eb9d. The top bench was that of commit 316f365
+(``tb/ime_tb.sv`` sha256 ``559bd66630c950b2``), the tile bench that of commit
+6dc36fc (``tb/ime_tile_tb.sv`` sha256 ``eeb08b40ef5d``). Every activity run
+ended in ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -67,92 +88,116 @@ working copy of the time, with uncommitted edits to ``tb/ime_tb.sv``.
      - Of full load
      - Limit
    * - full
-     - 14.689
-     - 42.896
-     - 160.41
+     - 15.163
+     - 36.052
+     - 157.35
      -
      -
    * - half
-     - 9.862
-     - 29.017
-     - 107.91
-     - 67.27%
+     - 7.859
+     - 19.682
+     - 82.55
+     - 52.46%
      - 60%
    * - idle
-     - 0.0307
-     - 2.634
-     - 2.880
-     - 1.80%
+     - 0.345
+     - 2.373
+     - 5.130
+     - 3.26%
      - 15%
 
-The script prints, for example::
+The script printed::
 
-  power ratios: idle / full = 2.8795 / 160.4082 mW = 1.80%, within the limit of 15%
-  power ratios: half / full = 107.9125 / 160.4082 mW = 67.27%, OVER the limit of 60%
+  power ratios: ime_tile: the half window holds 2 half-rate periods
+  power ratios: ime: the half window holds 1 half-rate period
+  power ratios: idle / full = 5.1302 / 157.3520 mW = 3.26%, within the limit of 15%
+  power ratios: half / full = 82.5512 / 157.3520 mW = 52.46%, within the limit of 60%
+  power ratios: PASS
 
-At idle the tile shows no internal or switching power, so its clock is
-stopped at the top and it draws only leakage. The top's own 2.63 mW is mostly
-its clock tree (1.83 mW).
+Half rate draws a little more than half of full load because the clock
+trees keep running between superblocks (top 4.40 mW of clock power against
+6.81 mW at full load) and the leakage stays the same (1.10 mW at the top).
 
-The half run is not at half rate. Its window holds two superblocks of about
-17,270 cycles each in 51,815 cycles, which is two thirds of the full rate, so
-67.27% is an upper bound on the half-rate figure, not a measurement of it.
-With power taken as linear in the rate between idle and full load, half rate
-would draw 2.88 + 0.75 x (107.91 - 2.88) = 81.6 mW, or 50.9% of full load.
-That figure is an estimate. A window of one superblock and its gap, for
-example a figure printed by ``+test=half`` when the second superblock
-starts, would measure it.
+The tile bench's idle run keeps the tile's clock running, so the tile draws
+0.345 mW, of which 0.267 mW is its clock. Inside the top the tile's clock is
+stopped at idle, and the tile then drew 0.028 mW in round r1 below.
+The block's idle figure of 5.13 mW thus errs high by about 2.5 mW.
 
-Whole block at full load
-------------------------
+Runs before these
+-----------------
 
-With the bank macros, run top10-full reports 177.87 mW. That holds 42.90 mW
-of the top's own cells, 117.52 mW for the eight tiles (14.69 mW each, from
-``macro_mw.ime_tile``), 9.29 mW that the bank macros' Liberty gives and
-8.16 mW of the bank macros' estimate. The estimate follows from the
-specification's 3.0 mW for a macro enabled every cycle and 0.15 mW disabled,
-and the enable duty of the partial plane's access pattern at full load,
-30.4% for a ``lo`` macro and 24.3% for a ``hi`` macro (1.02 and 0.84 mW,
-derived in ``signoff/ime.power.toml``). All eight macros are given 1.02 mW.
-The check adds the estimate on top of the Liberty power, so the bank macros
-count twice over in this total and in the IR drop, which errs high. The
-``macro_mw`` settings hold only at full load. The half and idle runs carry
-the same 14.69 mW per tile and 1.02 mW per macro, so their ``power_mw`` is not
-the block's power at those workloads, though the ratios above do not use it.
+.. list-table::
+   :header-rows: 1
 
-Earlier runs
-------------
+   * - Round
+     - Tile bench, top layout
+     - Full (mW)
+     - Half
+     - Idle
+   * - top10-old
+     - ``ime_tb`` as ``u_tile_0``, top-10
+     - 160.41
+     - 67.27% (two superblocks in three periods)
+     - 1.80%
+   * - r1
+     - ``ime_tb`` as ``u_tile_0``, ``f4a78a253d30225d``
+     - 164.04
+     - 52.49%
+     - 1.75%
+   * - r2
+     - ``ime_tile_tb``, ``c5d8c0c631d5ae64``
+     - 157.35
+     - 52.46%
+     - 3.26%
+   * - r3
+     - ``ime_tile_tb``, ``9eb2d78979e1fe40``
+     - 157.34
+     - 52.46%
+     - 3.26%
+   * - r4
+     - ``ime_tile_tb``, ``0c662c8b302fcf0f``
+     - 157.35
+     - 52.46%
+     - 3.26%
 
-Before the tile was routed again with the narrower M5 pitch, the same runs
-on the older tile gave 14.815 mW at full load (run tile-ir-old), 9.945 mW at
-half and 0.0281 mW at idle, within 1% of the figures above at full and half
-load. The first top
-run, top7-ir on top-7 before ``macro_mw.ime_tile`` was set, reported
-57.97 mW with the tiles at 0 mW and a note that the tile's power was only
-what Liberty and ``power.macro_mw`` state. By default the check takes a
-hardened block's power from that block's own whole run. The tile's whole run
-had not passed (it failed on IR drop and coverage), and the top counted no
-tile power. ``macro_mw.ime_tile`` now gives it.
+The old half run held two superblocks in about three superblock times, so
+its 67.27% was two thirds of the full rate and not a half-rate figure.
+Round r1 used the new ``+test=half`` with the tile tested where it stands in
+the top's bench: the tile drew 14.809 mW at full load, 7.682 mW at half rate
+and 0.0284 mW at idle. Round r2 ran both levels with the tile bench, and
+rounds r3 and r4 ran the top alone on each newer routed top against the tile
+runs of r2. The top's own cells differ by 0.02% or less between them.
 
 What failed or was not checked
 ------------------------------
 
-* The top's power check fails in every run on its pending row alone::
+* The main checkout's build held a newer routed top at 00:55 (``ime.def``
+  sha256 ``951a70048d368ecc``). The runs were not repeated on it.
+* Power was not run at SS (0.63 V, 100 C), where leakage is higher.
+* All eight tiles count at one tile's activity, and the tile's figures come
+  from the tile bench, not from the tiles inside the top's run.
+* The top's ``power_mw`` carries ``macro_mw`` at its full-load values in all
+  three workloads, so it is not the block's total power at half rate or
+  idle. The ratios do not use it.
+* The script was seen to fail on six bad inputs, each a scratch copy in
+  ``build/power/fail``, all with exit 2:
 
-    fail pending/*: nothing fails under the pending row ime:power: remove the row
+  .. list-table::
+     :header-rows: 1
 
-  ``scripts/power_ratios.py`` therefore exits 2. Once the row is gone it
-  exits 1, on the half-rate ratio.
-* The half-rate target is not measured (see above).
-* Power was not run at SS (0.63 V, 100 C). At idle the block's standard
-  cells leak 0.67 mW at TT (0.42 mW in the top, 0.031 mW a tile). Leakage at
-  SS is about seven times that at TT on this kit, which would put idle near
-  7 mW, about 5% of full load. This is an estimate, not a run.
-* All eight tiles count at ``u_tile_0``'s activity.
-* ``scripts/power_ratios.py`` was seen to fail on three bad inputs, each on
-  a scratch copy in ``build/power/fail``: a missing ``report.json`` (exit 2,
-  ``report.json is missing``), a top instance list whose own cells were
-  raised by 10 mW (exit 2, ``own cells give 12.6337 mW in the instance list
-  against 2.6337 mW in the report``), and the top's reports with the pending
-  item taken out, where the half ratio fails (exit 1, ``OVER the limit of
-  60%``).
+     * - Bad input
+       - Message
+     * - the tile's half ``power_mw`` set to the text ``n/a``
+       - ``figure power_mw is not a number: 'n/a'``
+     * - the top's idle ``report.json`` removed
+       - ``build/power/fail/missing/ime/idle/report.json is missing``
+     * - the top's half window set to 1.5 full windows
+       - ``the half window is 18718 ns, 0.7500 periods of the half-rate
+         pattern by the full window of 12479 ns, not a whole number``
+     * - a ``total_w`` of the top's instance list set to ``abc``
+       - ``instances.tsv:6: no number in total_w``
+     * - the top's idle report naming another layout
+       - ``ime: the workloads ran on different layouts``
+     * - a tile design description whose bench has only ``+seed=1``
+       - ``the bench ime_tile_tb named by signoff/ime_tile.toml has no run
+         +test=full``
