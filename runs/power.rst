@@ -48,9 +48,8 @@ How the block's figure is added up
 
 At the top, the tiles and bank macros are macros of the layout. The top's
 ``power/instances.tsv`` lists each tile at 0 W and each bank macro at its
-Liberty power, and the check then adds ``power.macro_mw`` to each copy
-(14.69 mW a tile, 1.02 mW a bank macro). ``macro_power_mw`` holds all of
-that. The standard-cell power of a level is therefore ``power_mw`` less
+Liberty power, and the check then adds ``power.macro_mw.ime_tile``
+(14.69 mW) to each tile. ``macro_power_mw`` holds all of that. The standard-cell power of a level is therefore ``power_mw`` less
 ``macro_power_mw`` and ``pad_power_mw``, and the script checks it against the
 sum of the rows of ``instances.tsv`` whose cell is not among the level's
 macros in its design description (within 0.1%). The tile has no macros. The
@@ -68,15 +67,16 @@ and when a half window does not hold a whole number of half-rate periods
 Results
 -------
 
-Round r4 (``full``, ``half`` and ``idle`` at each level) read the routed
-tile (``ime_tile.def`` sha256 ``f8d42505232a1733``) and the routed top after
-the repair against the routed tree's mean clock arrival (``ime.def`` sha256
-``0c662c8b302fcf0f``). The layouts were copied from the main checkout's build
-into ``build/power/routed``, the tile with the repository at commit d4ad35e
-and the top at commit 0d8eb9d. The top bench was that of commit 316f365
-(``tb/ime_tb.sv`` sha256 ``559bd66630c950b2``), the tile bench that of commit
-6dc36fc (``tb/ime_tile_tb.sv`` sha256 ``eeb08b40ef5d``). Every activity run
-ended in ``BENCH PASS``.
+Round r6 (``full``, ``half`` and ``idle`` at each level) read the routed
+tile (``ime_tile.def`` sha256 ``f8d42505232a1733``) and the routed top
+written at 01:15 (``ime.def`` sha256 ``4193f8577728df74``). The layouts were
+copied from the main checkout's build into ``build/power/routed``, the tile
+with the repository at commit d4ad35e and the top at commit e4093dc. The top
+bench was that of commit 316f365 (``tb/ime_tb.sv`` sha256
+``559bd66630c950b2``), the tile bench that of commit 6dc36fc
+(``tb/ime_tile_tb.sv`` sha256 ``eeb08b40ef5d``). The tile's runs are those of
+round r2, and ``make power-ratios POWER_LEVELS=ime`` ran the top's. Every
+activity run ended in ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -89,39 +89,39 @@ ended in ``BENCH PASS``.
      - Limit
    * - full
      - 15.163
-     - 36.052
-     - 157.35
+     - 36.270
+     - 157.57
      -
      -
    * - half
      - 7.859
-     - 19.682
-     - 82.55
-     - 52.46%
+     - 19.813
+     - 82.68
+     - 52.47%
      - 60%
    * - idle
      - 0.345
-     - 2.373
-     - 5.130
-     - 3.26%
+     - 2.414
+     - 5.171
+     - 3.28%
      - 15%
 
 The script printed::
 
   power ratios: ime_tile: the half window holds 2 half-rate periods
   power ratios: ime: the half window holds 1 half-rate period
-  power ratios: idle / full = 5.1302 / 157.3520 mW = 3.26%, within the limit of 15%
-  power ratios: half / full = 82.5512 / 157.3520 mW = 52.46%, within the limit of 60%
+  power ratios: idle / full = 5.1714 / 157.5706 mW = 3.28%, within the limit of 15%
+  power ratios: half / full = 82.6813 / 157.5706 mW = 52.47%, within the limit of 60%
   power ratios: PASS
 
 Half rate draws a little more than half of full load because the clock
-trees keep running between superblocks (top 4.40 mW of clock power against
-6.81 mW at full load) and the leakage stays the same (1.10 mW at the top).
+trees keep running between superblocks (top 4.28 mW of clock power against
+6.53 mW at full load) and the leakage stays the same (1.10 mW at the top).
 
 The tile bench's idle run keeps the tile's clock running, so the tile draws
 0.345 mW, of which 0.267 mW is its clock. Inside the top the tile's clock is
 stopped at idle, and the tile then drew 0.028 mW in round r1 below.
-The block's idle figure of 5.13 mW thus errs high by about 2.5 mW.
+The block's idle figure of 5.17 mW thus errs high by about 2.5 mW.
 
 Runs before these
 -----------------
@@ -159,20 +159,33 @@ Runs before these
      - 157.35
      - 52.46%
      - 3.26%
+   * - r5
+     - ``ime_tile_tb``, ``951a70048d368ecc``
+     - 157.57
+     - 52.47%
+     - 3.28%
+   * - r6
+     - ``ime_tile_tb``, ``4193f8577728df74``
+     - 157.57
+     - 52.47%
+     - 3.28%
 
 The old half run held two superblocks in about three superblock times, so
 its 67.27% was two thirds of the full rate and not a half-rate figure.
 Round r1 used the new ``+test=half`` with the tile tested where it stands in
 the top's bench: the tile drew 14.809 mW at full load, 7.682 mW at half rate
 and 0.0284 mW at idle. Round r2 ran both levels with the tile bench, and
-rounds r3 and r4 ran the top alone on each newer routed top against the tile
-runs of r2. The top's own cells differ by 0.02% or less between them.
+rounds r3 to r6 ran the top alone on each newer routed top against the tile
+runs of r2. The top's own cells differ by under 1% between them. Round r5's
+full run read the power settings from before the bank macros' ``macro_mw``
+was dropped, and its half and idle runs those after, which changes only the
+macro power that the ratios leave out.
 
 What failed or was not checked
 ------------------------------
 
-* The main checkout's build held a newer routed top at 00:55 (``ime.def``
-  sha256 ``951a70048d368ecc``). The runs were not repeated on it.
+* The main checkout's build held a newer routed top by 01:38 (``ime.def``
+  sha256 ``1f73012605eab9bb``). The runs were not repeated on it.
 * Power was not run at SS (0.63 V, 100 C), where leakage is higher.
 * All eight tiles count at one tile's activity, and the tile's figures come
   from the tile bench, not from the tiles inside the top's run.
