@@ -73,7 +73,8 @@ written at 01:15 (``ime.def`` sha256 ``4193f8577728df74``). The layouts were
 copied from the main checkout's build into ``build/power/routed``, the tile
 with the repository at commit d4ad35e and the top at commit e4093dc. The top
 bench was the one with the ``scan_en`` check (``tb/ime_tb.sv`` sha256
-``559bd66630c950b2``), the tile bench that of commit 6dc36fc
+``559bd66630c950b2``, which still kept an unused record of each superblock's
+first reference cycle), the tile bench that of commit 6dc36fc
 (``tb/ime_tile_tb.sv`` sha256 ``eeb08b40ef5d``). The tile's runs are those of
 round r2, and ``make power-ratios POWER_LEVELS=ime`` ran the top's. Every
 activity run ended in ``BENCH PASS``.

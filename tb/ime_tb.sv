@@ -303,7 +303,6 @@ module ime_tb;
   longint reference_taken = 0;
   reference_item_t reference_last;
   longint reference_last_cycle = 0;
-  longint reference_first_cycle[int];
 
   function automatic reference_item_t garbage_reference();
     reference_item_t item;
@@ -321,9 +320,6 @@ module ime_tb;
       reference_taken++;
       reference_last = reference_current;
       reference_last_cycle = cycle;
-      if (reference_current.index == 0 && reference_current.block != 16'hFFFF) begin
-        reference_first_cycle[int'(reference_current.block)] = cycle;
-      end
       reference_holding = 1'b0;
     end
     if (reference_drop) begin
