@@ -568,8 +568,11 @@ The 401 pins sit on M5 along the south edge, in the order of
 ``flow/lane_order.txt``. Each of the 16 pixel columns has its eight source
 bits, its eight reference bits, three or four bits of a column sum and the
 scan chains of its stripe of the tile, and the 53 control pins stand between
-columns 7 and 8. Its supply pins are the M6 straps. Signals are routed on M2
-to M6 and clock nets on M5 and M6.
+columns 7 and 8. Its supply pins are the M6 straps, a VDD and a VSS strap in
+every 2.7 um, with M5 straps at the same pitch. With M6 at 5.4 um the tile's
+clock root buffer dropped 0.385% of 0.63 V at 1.25 times full load, over the
+tile's 0.375%; at 2.7 um the tile drops 0.288%. Signals are routed on M2 to
+M6 and clock nets on M5 and M6.
 
 Top outline
 ~~~~~~~~~~~
@@ -797,15 +800,17 @@ a square), which by the same estimate drops 25 mV in the mesh alone.
 M7
 ~~
 
-M7 joins M8 to the tiles' M6 pins (5.4 um apart) and to the spine's M6
+M7 joins M8 to the tiles' M6 pins (2.7 um apart) and to the spine's M6
 straps. Signal routing needs M7, about a tenth of its capacity in the global
 route of the top. M7 keeps a VDD and a VSS strap of 0.544 um in every
 10.8 um, which take 20 of the 169 tracks there (12%) and leave 149 free.
 With a VDD strap of M8 every 5.0 um, no M6 crossing lies more than 2.5 um
 along M7 from an M8 crossing.
 
-The sign-off check loads a tile at one point of each of its ten M6 pins of
-a net, on the tile's centre line, 2.1 mA each. Over the tiles M7 is
+The sign-off check loads a tile at one point of each of its M6 pins of a
+net, on the tile's centre line. With the M6 straps at 5.4 um that was ten
+pins of 2.1 mA each; at 2.7 um it is twenty of about 1.05 mA, so the figures
+below, worked for ten, are upper bounds. Over the tiles M7 is
 therefore laid out from the tile, at the same 10.8 um pitch, with a VDD and
 a VSS strap 0.5 um either side of the centre line. From each point the
 current then takes 0.5 um of M6, a 28-cut V6 array (0.6 mV) and at most
@@ -813,7 +818,7 @@ current then takes 0.5 um of M6, a 28-cut V6 array (0.6 mV) and at most
 tile really draws it, 21.0 mA over about 100 crossings, M7 adds at most
 0.4 mV. Between two M7 straps the tile's own M6 pins carry the current for
 up to 5.4 um, about 0.4 mV (0.06%) if M6 alone carried it, a drop that
-neither level's check sees. The tile's grid needs no change for it.
+neither level's check sees; with the M6 straps at 2.7 um it is less. The tile's grid needs no change for it.
 Halving the M7 pitch over the whole block gained 0.1% and cost 16% of M7's
 capacity, so it is not used.
 

@@ -29,9 +29,12 @@ export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/post_floorplan.tcl
 
 # Power grid
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
-export PDN_STRAP_PITCH = 5.4
-# M5 straps at half the M6 pitch, which halves the way that the rails carry
-# each cell's current: at 5.4 um the tile dropped 0.38% of the supply at full
+# M6 straps at 2.7 um: at 5.4 um the tile's clock root buffer dropped 0.385%
+# of 0.63 V at 1.25 times full load against the tile's 0.375%, and at 2.7 um
+# the tile drops 0.288% (runs/ir.rst)
+export PDN_STRAP_PITCH = 2.7
+# M5 straps at 2.7 um, which shortens the way that the rails carry each
+# cell's current: at 5.4 um the tile dropped 0.38% of the supply at full
 # load against its 0.3%
 export PDN_M5_PITCH = 2.7
 export PDN_M5_OFFSET = 0.3
