@@ -299,7 +299,8 @@ proc clock_root {iterm} {
   return unknown
 }
 proc next_load {net} {
-  # the scan input or scan output that the net feeds, through buffers and inverters
+  # the scan input or scan output that the net feeds, through buffers, inverters
+  # (clock inverters among them, which repair uses too) and delay cells
   set found ""
   set nets [list $net]
   while {[llength $nets] && $found eq ""} {
@@ -309,7 +310,7 @@ proc next_load {net} {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} { return [list flop $inst] }
-      if {$pin eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {$pin eq "A" && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
