@@ -32,9 +32,15 @@ if {$mode ne "shift" && ![info exists ::env(TIMING_VIEW)]} {
   # Functional mode: scan_en is 0 in every functional cycle (interface specification,
   # scan; the bench asserts it in every functional run), so no scan input is captured
   # and scan_en never switches at the functional rate; hold stays checked
-  set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+  set_false_path -setup -from [get_ports {scan_en scan_in[*]}] -to [get_clocks clk]
+  # Functional mode: the same inputs into the ctl_clk registers are a crossing from
+  # the clk ports, bounded by one ctl_clk period without the trees' latencies
+  set_max_delay $ctl_period -ignore_clock_latency -from [get_ports {scan_en scan_in[*]}] -to [get_clocks ctl_clk]
   # Functional mode: nothing samples scan_out while scan_en is 0; hold stays checked
-  set_false_path -setup -to [get_ports {scan_out[*]}]
+  set_false_path -setup -from [get_clocks clk] -to [get_ports {scan_out[*]}]
+  # Functional mode: the ctl_clk chain's scan_out is a crossing to the clk ports,
+  # bounded like its inputs
+  set_max_delay $ctl_period -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_ports {scan_out[*]}]
 }
 # The timing views keep every scan arc, since the chip times its shift mode
 # through them and sets its own false paths in func.
