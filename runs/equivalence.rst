@@ -1,11 +1,10 @@
 Equivalence of the flow netlists
 ================================
 
-CI proves the last netlist of each level's flow equal to its RTL. For the
-tile that is the routed netlist (``make equivalence-tile``), and for the top the
-placed netlist that ``flow/write_netlist.tcl`` writes from ``3_place.odb``
-(``make equivalence-top``), with the eight tiles and the eight bank macros as
-black boxes compared at their pins. Both proofs hold ``scan_en`` at 0 and
+CI proves the routed netlist of each level equal to its RTL
+(``make equivalence-tile``, ``make equivalence-top``), the top with the eight
+tiles and the eight bank macros as black boxes compared at their pins. Until
+this release the top was proved at placement only. Both proofs hold ``scan_en`` at 0 and
 leave the scan outputs out of both sides. Every other input is free and no
 reset is assumed, so each power-up state of the netlist is shown to act as
 some power-up state of the RTL. The top's two clocks are free inputs as well,
@@ -82,8 +81,39 @@ once when they or the netlist are missing. Its time budget is 600 s.
      - yes
      - equal
      - 10 s
+   * - top
+     - routed, synthesis naming array bits by element
+     - no
+     - yes
+     - no answer (no relation found)
+     - 89 s
+   * - top
+     - routed, reference and synthesis naming array bits alike
+     - no
+     - yes
+     - equal
+     - 9 s
+   * - top
+     - routed, sha256 ``a54f9ed5b501`` (run signoff-1)
+     - no
+     - yes
+     - equal
+     - 7 s
+   * - tile
+     - routed, sha256 ``084a8781be2a`` (run signoff-1)
+     - no
+     - yes
+     - equal
+     - 5 s
 
-The last top row is ``make equivalence-top`` on the placed top of commit
+Once synthesis named the bits of register arrays as the sign-off RTL check
+reads them (``runs/rtl_check.rst``), the reference that the equivalence
+script writes had to name them the same way, or the hints no longer paired
+the registers and the checker found no relation. The last two rows are the
+netlists of run signoff-1, which are byte for byte those of a build in the
+working checkout.
+
+The last placed-top row is ``make equivalence-top`` on the placed top of commit
 72a3dc3 (netlist sha256 ``fdaae865257a``, 10,662 register bits against the
 RTL's 10,709, of which 47 are bits that nothing reads). It compared 109
 output bits and 4,568 pins of the boxes, and the whole target took 15 s. The
@@ -102,9 +132,6 @@ started.
 What this does not cover
 ------------------------
 
-* The top is proved at placement, ahead of the clock tree and routing,
-  because CI takes the top only that far. The routed top has not been
-  proved.
 * The tiles and the bank macros are compared at their pins alone. The
   tile's inside is covered by the tile's own proof, and the macros by their
   models.
