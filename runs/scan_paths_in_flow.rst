@@ -60,3 +60,18 @@ takes the port nearest the CSR's flops.
 Still open: the tiles' chains end at tile pins up to 280 um from their top
 ports, and ``scan_out`` is held to 370 ps in ``func``. After repair the
 worst of them has 5.9 ps of slack at placement (``scan_out[51]``).
+
+Replaced by one constraint set
+------------------------------
+
+The flow-only multicycle is gone. It made the flow close another constraint
+set than sign-off judged, and sign-off then read the scan ports at the
+functional budget through the tiles' views (-475 ps at top-13). Both the flow
+and sign-off now read the same ``func`` constraints: ``scan_en`` is free, the
+setup paths from ``scan_en`` and ``scan_in`` to ``clk`` registers and from
+``clk`` registers to ``scan_out`` are false (``scan_en`` is 0 in every
+functional cycle, which both benches assert), hold stays checked, and the few
+paths into and out of the ``ctl_clk`` registers are bounded as a crossing by
+one ``ctl_clk`` period. ``shift`` times ``scan_en`` at the shift period. The
+routed top of run signoff-1 passes every setup and hold check of sign-off in
+both modes.
