@@ -203,12 +203,13 @@ equivalence-top: $(ime_LAST)
 signoff:
 	bash scripts/signoff.sh
 
-# Layout pictures of both routed levels, metal layers only (doc/images)
+# Layout pictures of both routed levels, metal layers only (doc/images); the
+# top shows M2 to M4, where the tiles, the bank macros and the spine stand apart
 .PHONY: pictures
 pictures: build/ime_tile/final/ime_tile.gds build/ime/final/ime.gds
 	PICTURE_LAYERS="30 40 50 60 235" PICTURE_GDS=build/ime_tile/final/ime_tile.gds PICTURE_PNG=doc/images/ime_tile.png \
 	  PICTURE_WIDTH=800 PICTURE_HEIGHT=420 $(PYTHON_EXE) flow/picture.py
-	PICTURE_LAYERS="30 40 50 235" PICTURE_GDS=build/ime/final/ime.gds PICTURE_PNG=doc/images/ime.png \
+	PICTURE_LAYERS="20 30 40 235" PICTURE_GDS=build/ime/final/ime.gds PICTURE_PNG=doc/images/ime.png \
 	  PICTURE_WIDTH=800 PICTURE_HEIGHT=500 $(PYTHON_EXE) flow/picture.py
 include scripts/power.mk
 
