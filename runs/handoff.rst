@@ -66,6 +66,10 @@ Check results
      - 3
      - Liberty slow, typical and fast
 
+These are the figures of the first run. The top's Liberty then gained its
+scan arcs (below), and run release-1 passed 16 of 16 at both levels after
+the SDC rule was brought up to date (see "Run release-1").
+
 The check compares the LEF's size, pins, layers and shapes with the DEF,
 the pins' order along each edge with ``flow/lane_order.txt`` or
 ``flow/port_order.txt``, the supply pins with the DEF's pins or straps, and
@@ -131,8 +135,13 @@ the copy with the real DEF and order file.
      - Liberty typical FAIL: ``cand_first (setup)``
    * - tile fast SPEF: first ``*D_NET`` removed
      - SPEF fast FAIL: ``_00001_`` without parasitics
-   * - tile shift SDC: ``set_case_analysis`` on ``scan_en`` removed
-     - SDC shift FAIL: ``scan_en free in shift``
+   * - tile shift SDC: ``set_case_analysis 1`` on ``scan_en`` added
+     - SDC shift FAIL: ``scan_en held at 1 in shift``
+   * - tile func SDC: the setup false path from ``scan_en`` and ``scan_in``
+       removed
+     - SDC func FAIL: ``scan_en setup not false in func``
+   * - tile shift SDC: ``clk`` at 740.7 ps
+     - SDC shift FAIL: ``clocks off the shift period of 10000 ps: clk``
    * - fast view's log with one SS library added
      - Liberty fast session FAIL: corners FF and SS
    * - top LEF: shapes of ``scan_in[3]`` and ``scan_out[3]`` swapped
@@ -157,3 +166,32 @@ What was not checked
   ``*D_NET`` and are not required.
 * The views are linked with ``ln``, so the hand-off folder must be on the
   same file system as ``build/LEVEL``.
+
+Run release-1
+-------------
+
+``make signoff`` in run release-1 (``runs/release.rst``) built the hand-off
+of both levels from the clean checkout's routed databases, and the check
+failed on the tile's shift SDC::
+
+  check_views: SDC shift: FAIL clk 10000 ps, scan_en free, 0 inputs by a maximum delay; scan_en free in shift
+  check_views ime_tile: 15 passed, 1 failed
+
+The check still required ``scan_en`` held at 1 by case analysis in
+``shift``, which the constraints had given up: neither mode holds it now,
+``shift`` times it at the shift rate and ``func`` declares its setup paths
+false. The rule now fails a mode SDC that holds ``scan_en`` at all, a
+``shift`` SDC whose clocks are not at the 10,000 ps of the specification's
+scan shift or that declares ``scan_en``'s setup false, and a ``func`` SDC
+that does not. Run again on the same views, both levels pass::
+
+  check_views: SDC func: PASS clk 740.7 ps, ctl_clk 1481.4 ps, scan_en setup false, 203 inputs by a maximum delay
+  check_views: SDC shift: PASS clk 10000 ps, ctl_clk 10000 ps, scan_en timed, 2 inputs by a maximum delay
+  check_views ime_tile: 16 passed, 0 failed
+  check_views ime: 16 passed, 0 failed
+
+The top's Liberty views now pass too, because the constraints leave the
+scan false paths out when a timing view is written. The three SDC rows of
+the damage table above were made on copies of the tile's views of this
+run, and each exited 1.
+

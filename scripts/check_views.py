@@ -9,6 +9,8 @@ import sys
 
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
+# The specification's scan shift clock, 100 MHz
+SHIFT_PERIOD_PS = 10000.0
 CORNER_CODES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 SUPPLY_USES = {"POWER", "GROUND"}
 RESULTS = []
@@ -399,7 +401,8 @@ def statement_ports(statement, option):
 
 def read_sdc(path):
     sdc = {"clocks": {}, "input_delay": set(), "output_delay": set(), "max_delay_from": set(),
-           "setup_free_from": set(), "hold_free_from": set(), "ports": set(), "held": {}}
+           "setup_free_from": set(), "hold_free_from": set(), "setup_false_from": set(), "ports": set(),
+           "held": {}}
     for statement in sdc_statements(path):
         words = statement.split()
         for group in re.findall(r"get_ports \{([^}]*)\}", statement):
@@ -413,7 +416,9 @@ def read_sdc(path):
             sdc["output_delay"].update(re.findall(r"\[get_ports \{([^}]*)\}\]$", statement))
         elif words[0] == "set_max_delay":
             sdc["max_delay_from"] |= statement_ports(statement, "-from")
-        elif words[0] == "set_false_path" and "-to" not in words and "-through" not in words:
+        elif words[0] == "set_false_path" and "-hold" not in words and "-from" in words:
+            sdc["setup_false_from"] |= statement_ports(statement, "-from")
+        if words[0] == "set_false_path" and "-to" not in words and "-through" not in words:
             ports = statement_ports(statement, "-from")
             if "-hold" not in words:
                 sdc["setup_free_from"] |= ports
@@ -637,11 +642,23 @@ def check_sdc(mode, sdc, ports, clocks):
     free_out = [port for port, kind in ports.items() if kind == "output" and port not in sdc["output_delay"]]
     if free_in or free_out:
         problems.append(f"ports without a delay: {sample(free_in + free_out)}")
-    scan_held = sdc["held"].get("scan_en") == "1"
-    if scan_held != (mode == "shift"):
-        problems.append(f"scan_en {'held' if scan_held else 'free'} in {mode}")
+    # Neither mode holds scan_en. Shift times it at the shift rate, and func
+    # declares its setup paths false, since it is 0 in every functional cycle.
+    scan_held = "scan_en" in sdc["held"]
+    scan_false = "scan_en" in sdc["setup_false_from"]
+    if scan_held:
+        problems.append(f"scan_en held at {sdc['held']['scan_en']} in {mode}")
+    if mode == "shift":
+        fast = [port for port, period in sdc["clocks"].items() if period != SHIFT_PERIOD_PS]
+        if fast:
+            problems.append(f"clocks off the shift period of {SHIFT_PERIOD_PS:g} ps: {sample(fast)}")
+        if scan_false:
+            problems.append("scan_en setup false in shift")
+    elif not scan_false:
+        problems.append(f"scan_en setup not false in {mode}")
+    scan_state = "held" if scan_held else "setup false" if scan_false else "timed"
     report(f"SDC {mode}", not problems, ", ".join(f"{port} {period:g} ps" for port, period in sdc["clocks"].items())
-           + f", scan_en {'held at 1' if scan_held else 'free'}, {len(sdc['max_delay_from'])} inputs by a maximum delay"
+           + f", scan_en {scan_state}, {len(sdc['max_delay_from'])} inputs by a maximum delay"
            + ("; " + "; ".join(problems) if problems else ""))
 
 
