@@ -215,3 +215,30 @@ include scripts/power.mk
 
 # Hand-off views of both routed levels (make handoff) and their read-back check (make check-handoff)
 include tools/handoff.mk
+
+# One line on each target
+.PHONY: help
+help:
+	@echo 'model                 reference model self-check and its cases in tests/cases'
+	@echo 'synth-tile synth-top  synthesis of the tile or the top'
+	@echo 'floorplan-tile        tile floorplan, pins, scan flops, taps and power grid (floorplan-top likewise)'
+	@echo 'place-tile place-top  scan stitching, placement and repair of a level'
+	@echo 'route-tile route-top  clock tree, routing, routed repair and GDS of a level'
+	@echo 'views-tile            tile abstract and Liberty at slow, typical and fast, one corner a session'
+	@echo 'check-floorplan       placed layouts and flow settings against the floorplan and scan targets'
+	@echo 'equivalence-tile      routed tile netlist against the RTL (equivalence-top for the top)'
+	@echo 'ci                    the test command: function checks, both levels routed, early sign-off'
+	@echo 'signoff               both levels from the sources, the whole sign-off and the own checks'
+	@echo 'scan-flush-tile       shift simulation of every tile chain (scan-flush-top for the block)'
+	@echo 'reset-four-state      four-state reset simulation of the RTL (reset-four-state-netlist of the netlists)'
+	@echo 'rows4-sim             the block at four source rows against the model (rows4-synth: cell counts)'
+	@echo 'flat-timing           both levels timed flat in every mode and corner'
+	@echo 'slvt-share            SLVT share of each routed level'
+	@echo 'clock-gating          flops behind clock gates, flat over both levels'
+	@echo 'cell-classes          cells of each layout stage by class (CLASS_LEVEL=ime or ime_tile)'
+	@echo 'power-ratios          full, half-rate and idle power of both levels and their ratios'
+	@echo 'ir-maps               VDD and VSS drop maps of both levels at 1.25 times full load'
+	@echo 'check-power-sources   bump feed points against the top grid'
+	@echo 'handoff               GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff'
+	@echo 'check-handoff         every hand-off view read back against its database'
+	@echo 'pictures              layout pictures of both routed levels in doc/images'

@@ -27,8 +27,8 @@ step build_top make route-top
 
 # Judge the tile whole, then the top, whose levels check reads the tile's
 # run; each run records its figures in runs/signoff.csv
-step signoff_tile signoff run signoff/ime_tile.toml -j 4 --record
-step signoff_top signoff run signoff/ime.toml -j 4 --record
+step signoff_tile signoff run signoff/ime_tile.toml -j 6 --record
+step signoff_top signoff run signoff/ime.toml -j 8 --record
 
 # Checks that the command does not make
 step scan_flush_tile make scan-flush-tile
