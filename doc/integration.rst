@@ -364,75 +364,102 @@ grid at the bumps. The hand-off LEF therefore gets them on its M9 straps:
      - Net
      - Pins
    * - ``ime.lef``
-     - VDD
-     - ten M9 straps, 1.6 um wide, x = 15.0 + 50i to 16.6 + 50i um, y = 25.9
-       to 277.5 um
-   * - ``ime.lef``
-     - VSS
-     - ten M9 straps, 1.6 um wide, x = 7.0 + 50i to 8.6 + 50i um, y = 17.9 to
-       269.5 um
+     - VDD, VSS
+     - the M9 straps of the mesh, 1.5 um wide, a VDD and a VSS strap in
+       every 5.0 um across the die
    * - ``ime_tile.lef``
      - VDD, VSS
-     - ten horizontal M6 straps each, 0.288 um wide, from x = 1.08 to
-       104.2 um and 5.4 um apart
+     - horizontal M6 straps, 0.288 um wide, from x = 1.08 to 104.2 um, a VDD
+       and a VSS strap in every 2.7 um
 
 The figures come from the hand-off of ``runs/handoff.rst``.
 
 Power grid
 ~~~~~~~~~~
 
-The top's grid is being redesigned, and this is the grid of the present
-``flow/ime/pdn.tcl``. The cell rows have followpin rails on M1 and M2. Straps
-of each net run on M5 (0.12 um), M6 (0.288 um) and M7 (0.544 um) at a 10.8 um
-pitch. M8 and M9 carry one 1.6 um strap of each net under every row and
-column of bumps, VSS 4.8 um before and VDD 3.2 um after the bump's centre.
-The tiles' M6 supply pins meet the M7 straps. Over each bank macro, M5 and M6
-straps at 5.4 um join the macro's M4 pins to M7.
+The cell rows have followpin rails on M1 and M2. In the top's spine, straps
+of each net run on M5 (0.12 um) at 5.4 um and on M6 (0.288 um) and M7
+(0.544 um) at 10.8 um. M8 and M9 carry power alone as a mesh: a VDD and a VSS
+strap of 1.5 um in every 5.0 um on each layer, so each net has 30% of both
+layers. Over each tile M7 keeps the 10.8 um pitch from the tile, with a VDD
+and a VSS strap beside the tile's centre line, and meets the tile's M6
+supply pins. Over each bank macro, M5 and M6 straps at 5.4 um join the
+macro's M4 pins to M7. The tile's own grid has M5 and M6 straps at 2.7 um.
+The derivation is in the plan's "Power grid" section.
 
-Static IR drop is recorded in ``runs/ir.rst``. Its latest top run (top13-ir)
-dropped 5.56% of the supply on VDD at full load against the top's share of
-2.1%. The top's grid does not yet meet the specification.
+Each bump feeds the mesh at 24 points under its 16 um pad, listed in
+``signoff/ime.power.toml`` (``make check-power-sources`` holds the grid
+step to them). Static IR drop at full load, from the sign-off drop check of
+run release-1, is 0.207% of 0.7 V in the tile (VSS) and 1.868% at the top (VDD). At
+1.25 times full load against 0.63 V (``make ir-maps``, ``runs/ir.rst``)
+that is 0.288% against the tile's 0.375% and 2.594% against the top's
+2.625%, 2.882% of the 3% together. The figures are estimates, because the
+bank macros' power rests on their typical-only view.
 
 Power
 -----
 
 The power figures are those of the sign-off power check on the routed
-netlists with extracted parasitics (``runs/power.rst``). They are taken at TT
-(0.7 V, 25 C) with zero-delay activity from the testbench, and they count the
-block's standard cells without the bank macros, as the specification's ratios
-ask. The block's figure is the top's own cells plus eight times the tile.
+netlists with extracted parasitics (``make power-ratios``,
+``runs/power.rst``). They are taken at TT (0.7 V, 25 C) with zero-delay
+activity from each level's own testbench, and they count the block's
+standard cells without the bank macros, as the specification's ratios ask.
+The block's figure is the top's own cells plus eight times the tile.
 
 .. list-table::
    :header-rows: 1
 
    * - Workload
-     - Runs
+     - Top cells (mW)
+     - Tile (mW)
      - Block cells (mW)
      - Of full load
      - Limit
-   * - full load, two back-to-back superblocks
-     - tile-full, top10-full
-     - 160.41
+     - Block with bank macros (mW, estimate)
+   * - full load
+     - 36.34
+     - 15.10
+     - 157.17
      -
      -
+     - 164.6
    * - half rate
-     - tile-half, top10-half
-     - 107.91
-     - 67.27%
+     - 19.79
+     - 7.83
+     - 82.45
+     - 52.46%
      - 60%
+     - 86.8
    * - idle, clocks running
-     - tile-idle, top10-idle
-     - 2.880
-     - 1.80%
+     - 2.31
+     - 0.35
+     - 5.12
+     - 3.25%
      - 15%
+     - 6.3
 
-The half-rate window holds two superblocks in three superblock times, which
-is two thirds of the full rate. Its 67.27% is therefore an upper bound, and
-the half-rate figure itself is not yet measured. Taken as linear between idle
-and full load, it would be about 50.9%, an estimate.
+The figures come from ``make power-ratios`` in run release-1, on the routed
+netlists of commit 8429750 (``runs/release.rst``). The last column adds the
+bank macros at the specification's estimate, 3.0 mW when enabled every
+cycle and 0.15 mW when disabled, at their duties: 30.4% for each lo macro and
+24.3% for each hi macro at full load (7.44 mW for the eight), half of that
+at half rate (4.32 mW) and none at idle (1.20 mW). The derivation of the
+duties is in ``signoff/ime.power.toml``.
 
-With the bank macros, run top10-full gives 177.87 mW for the whole block at
-full load. The figures are to be updated with the next power runs.
+Full load is two back-to-back superblocks on pseudo-random content, with
+the window on the second. Half rate is one superblock every two superblock
+times, with the window over one whole period. At idle the clocks run and
+nothing is sent. The tile bench keeps the tile's clock running at idle,
+while the top stops a tile's clock when it has no work, so the block's idle
+figure errs high by up to the tiles' 2.8 mW.
+
+With the tiles at their own full-load power (15.16 mW each) and the bank
+macros at their Liberty power, the sign-off power check of run release-1
+gives 167.6 mW for the whole block at full load at TT, of which 9.96 mW are
+the bank macros. Their Liberty view thus gives more than the specification's
+7.44 mW. The bank macros' figures rest on their typical-only view or on the
+specification's estimate, so every figure that includes them is an
+estimate.
 
 Hand-off views
 --------------

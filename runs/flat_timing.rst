@@ -90,6 +90,49 @@ in any mode. The 32 input ports listed by the unconstrained check
 hold no path. The misses are those of an old layout and are expected. The
 checks of the rebuilt top will replace these figures.
 
+Run release-1
+-------------
+
+In run release-1 (``runs/release.rst``) the script timed the routed levels
+built from a clean checkout of commit 8429750, in both modes at both
+corners. Every session passed with no unconstrained endpoint. Slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - func slow setup / hold
+     - func fast setup / hold
+     - shift slow hold
+     - shift fast hold
+   * - all
+     - +10.56 / +10.60
+     - +185.61 / +3.49
+     - +10.60
+     - +3.49
+   * - inside the tiles
+     - +18.63 / +10.60
+     - +333.77 / +3.49
+     - +10.60
+     - +3.49
+   * - top registers into tiles
+     - +39.04 / +84.31
+     - +343.40 / +33.00
+     - +84.31
+     - +33.00
+   * - tiles out to top registers
+     - +75.76 / +48.90
+     - +360.60 / +18.41
+     - +48.90
+     - +18.41
+
+In ``func`` no path runs from a port into a tile or from a tile to a port
+under a setup check, because the scan ports' setup paths are false in that
+mode. Their hold is checked (+9.02 ps at the fast corner into the tiles).
+The worst hold inside a tile, +3.49 ps at the fast corner, is 0.4 ps better
+than the tile's own sign-off figure (+3.1 ps). The earlier misses of top-7
+are gone.
+
 How the script fails
 --------------------
 

@@ -171,3 +171,43 @@ tiles' 117.5 mW enter the top's grid through M7 straps of 0.544 um at a
 10.8 um pitch, so the straps over the tile rows are the next change to the
 grid. The drop is an estimate, because the bank macros' power is the
 specification's estimate.
+
+Run release-1
+-------------
+
+``make ir-maps`` in run release-1 (``runs/release.rst``) read the routed
+layouts of commit 8429750, built from a clean checkout: the tile with M5 and
+M6 straps at 2.7 um and the top with the mesh of the plan's "Power grid"
+section and 24 feed points a bump. Both levels pass::
+
+  ir maps: ime_tile VDD: 39676 pins, full load 1.367 mV, at 1.25 x 1.709 mV = 0.271% of 0.63 V, within the limit of 0.375%
+  ir maps: ime_tile VSS: 39676 pins, full load 1.452 mV, at 1.25 x 1.815 mV = 0.288% of 0.63 V, within the limit of 0.375%
+  ir maps: ime VDD: 280322 pins, full load 13.075 mV, at 1.25 x 16.344 mV = 2.594% of 0.63 V, within the limit of 2.625%
+  ir maps: ime VSS: 280322 pins, full load 12.527 mV, at 1.25 x 15.659 mV = 2.486% of 0.63 V, within the limit of 2.625%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst rail, full load
+     - At 1.25 x, share of 0.63 V
+     - Limit
+   * - tile
+     - VSS 1.452 mV, 0.207% of 0.7 V
+     - 0.288%
+     - 0.375%
+   * - top
+     - VDD 13.075 mV, 1.868% of 0.7 V
+     - 2.594%
+     - 2.625%
+   * - together
+     -
+     - 2.882%
+     - 3%
+
+The top's worst point lies in the spine at (278.6, 106.7) um, 0.031% of
+0.63 V inside its share. The figures
+are estimates, because the bank macros count at their typical-only Liberty
+power (9.96 mW, above the specification's 7.44 mW). The maps in
+``doc/images`` are those of this run.
+

@@ -113,11 +113,30 @@ check passed, while the tile's own-level share read 0.00%. The limit is read
 flat, as the specification counts it, so a tile without gates of its own is
 seen only in the own-level column.
 
+Run release-1
+-------------
+
+Both checks ran in run release-1 (``runs/release.rst``) on the routed
+levels built from a clean checkout of commit 8429750, and both passed::
+
+  slvt_share: level          logic      SLVT   share   with fill      SLVT   share
+  slvt_share: ime_tile       20247      1830   9.04%       39676      3241   8.17%
+  slvt_share: ime            46963      3450   7.35%      280306      7169   2.56%
+  slvt_share: ime flat      208939     18090   8.66%      597714     33097   5.54%
+  slvt_share: PASS, every level at most 25.0% SLVT
+  clock_gating: top                             10513    10280   97.78%      10280   97.78%
+  clock_gating: tile, 8 instances               44016    44016  100.00%      43784   99.47%
+  clock_gating: flat                            54529    54296   99.57%      54064   99.15%
+  clock_gating: PASS, 99.57% of the flops behind clock gates (limit 92.0%)
+
+The 233 flops of the top without a gate lie in the result unit (91), the
+sequencer (44), the source input (33), the control registers, the reset
+distribution and the toggles of the crossings. The list is written to
+``build/netlist_checks/clock_gating/ungated.txt``.
+
 Not checked
 -----------
 
-* Neither check has run on the rebuilt top, whose routed views are not yet
-  written.
 * The SLVT count trusts the cell name's suffix for the Vt. A cell whose
   name gives none fails the check rather than being guessed.
 * The gating check does not judge whether a gate's enable ever closes. That

@@ -124,6 +124,52 @@ The tile bench's idle run keeps the tile's clock running, so the tile draws
 stopped at idle, and the tile then drew 0.028 mW in round r1 below.
 The block's idle figure of 5.17 mW thus errs high by about 2.5 mW.
 
+Run release-1
+-------------
+
+``make power-ratios`` ran again in run release-1 (``runs/release.rst``), on
+the routed netlists built from a clean checkout of commit 8429750 (tile
+``ime_tile.def`` sha256 ``51540bfaf552de9f``, top ``ime.def``
+``34991878e1e0ec08``), each with its own bench of that commit. Every
+activity run ended in ``BENCH PASS``, and the figures are within 0.3% of
+round r6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Tile (mW)
+     - Top's own cells (mW)
+     - Block cells (mW)
+     - Of full load
+     - Limit
+   * - full
+     - 15.104
+     - 36.340
+     - 157.17
+     -
+     -
+   * - half
+     - 7.833
+     - 19.792
+     - 82.45
+     - 52.46%
+     - 60%
+   * - idle
+     - 0.350
+     - 2.314
+     - 5.115
+     - 3.25%
+     - 15%
+
+::
+
+  power ratios: idle / full = 5.1153 / 157.1695 mW = 3.25%, within the limit of 15%
+  power ratios: half / full = 82.4533 / 157.1695 mW = 52.46%, within the limit of 60%
+  power ratios: PASS
+
+These are the figures of the README and the integration guide.
+
 Runs before these
 -----------------
 

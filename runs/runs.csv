@@ -35,3 +35,5 @@ top-15,ime,routed,5.1,0,,,0,,,97565,constraints with one set for the flow and si
 top-16,ime,routed,17.7,0,,,0,,,95321,clock nets routed on M5 and above
 top-17,ime,routed,10.6,0,6.0,61,0,75171,54,60598,repair hooks: no crosstalk terms or noise cures; hold padding only where missed; tree evened out by skew; routed repair against the routed tree's mean arrival (runs/cells.rst)
 tile-17,ime_tile,routed,20.5,0,,,0,,,20956,the tile of top-17 with the same repair hooks; 1502 hold buffers
+release-1,ime_tile,signed off,22.2,0,3.1,,0,,,,make signoff on a clean checkout of 8429750; sign-off slack over both modes and three corners; SIGNOFF PASS and --release PASS (runs/release.rst)
+release-1,ime,signed off,19.7,0,6.2,,0,,,,make signoff on a clean checkout of 8429750; sign-off slack over both modes and three corners; SIGNOFF PASS (runs/release.rst)

@@ -112,6 +112,15 @@ the wrong bits, and the trace found 213 scan flops that were on no chain.
 Running the snapshot netlist with the current chain file gives the same
 result.
 
+Run release-1
+-------------
+
+In run release-1 (``runs/release.rst``) both flushes ran on the routed
+netlists built from a clean checkout of commit 8429750 and passed::
+
+  scan-flush: tile: PASS: 20 of 20 chains flushed (5502 flops), 0 netlist trace faults; simulation 0.4 s, total 1.6 s
+  scan-flush: top: PASS: 200 of 200 chains flushed (54525 flops), 0 netlist trace faults; simulation 1.4 s, total 5.3 s
+
 Seen to fail
 ------------
 

@@ -62,3 +62,54 @@ sdc, mutants (survivors 9, 25 and 94 among them, ``runs/mutants.rst``), drc
 
 Not run on this layout: a second whole run after the fixes above, because
 one takes about an hour and a half.
+
+Run release-1
+-------------
+
+The top of commit 8429750, built from a clean checkout, was judged whole
+with ``--record`` in run release-1 (``runs/release.rst``), after the tile's
+run had passed. It took 85 minutes and passed every check::
+
+  PASS  slack        42 of 42 items passed, 717 s
+  PASS  rtl          7 of 7 items passed, 1683 s
+  PASS  ir           2 of 2 items passed, 1950 s
+  PASS  mutants      2 of 2 items passed, 4255 s
+  PASS  drc          3 of 3 items passed, 5093 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS ime: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-13
+     - release-1
+   * - slack, ``func`` SS setup
+     - -475 ps, 218 ends (``scan_in`` into the tiles)
+     - +19.7 ps, inside the merge
+   * - slack, hold over every mode and corner
+     - +7.5 ps
+     - +6.2 ps
+   * - ir, full load, VDD
+     - no drop computed (feed points off the straps)
+     - 1.868% (at most 2.1%)
+   * - rtl
+     - 3,843 registers unpaired, ``tool:`` row
+     - pass, 24 of 36,201 points on random cycles
+   * - levels
+     - open, tile run OPEN
+     - pass, tile run PASS
+   * - structure, crossings
+     - fail, entries missing
+     - pass
+   * - cells after synthesis
+     - 30,727
+     - 30,330
+   * - power at full load, TT
+     - 182.1 mW
+     - 167.6 mW
+
+The scan ports were fixed in the constraints (``runs/scan_paths_in_flow.rst``),
+the grid was redesigned (``runs/ir_grid.rst``), the RTL check was answered
+in synthesis (``runs/rtl_check.rst``) and the added cells were cut by the
+repair hooks (``runs/cells.rst``).
