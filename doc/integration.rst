@@ -390,7 +390,7 @@ The derivation is in the plan's "Power grid" section.
 Each bump feeds the mesh at 24 points under its 16 um pad, listed in
 ``signoff/ime.power.toml`` (``make check-power-sources`` holds the grid
 step to them). Static IR drop at full load, from the sign-off drop check of
-run release-1, is 0.207% of 0.7 V in the tile (VSS) and 1.868% at the top (VDD). At
+run release-2, is 0.207% of 0.7 V in the tile (VSS) and 1.868% at the top (VDD). At
 1.25 times full load against 0.63 V (``make ir-maps``, ``runs/ir.rst``)
 that is 0.288% against the tile's 0.375% and 2.594% against the top's
 2.625%, 2.882% of the 3% together. The figures are estimates, because the
@@ -438,8 +438,8 @@ The block's figure is the top's own cells plus eight times the tile.
      - 15%
      - 6.3
 
-The figures come from ``make power-ratios`` in run release-1, on the routed
-netlists of commit 8429750 (``runs/release.rst``). The last column adds the
+The figures come from ``make power-ratios`` in run release-2, on the routed
+netlists of commit 617a38c (``runs/release.rst``). The last column adds the
 bank macros at the specification's estimate, 3.0 mW when enabled every
 cycle and 0.15 mW when disabled, at their duties: 30.4% for each lo macro and
 24.3% for each hi macro at full load (7.44 mW for the eight), half of that
@@ -454,7 +454,7 @@ while the top stops a tile's clock when it has no work, so the block's idle
 figure errs high by up to the tiles' 2.8 mW.
 
 With the tiles at their own full-load power (15.16 mW each) and the bank
-macros at their Liberty power, the sign-off power check of run release-1
+macros at their Liberty power, the sign-off power check of run release-2
 gives 167.6 mW for the whole block at full load at TT, of which 9.96 mW are
 the bank macros. Their Liberty view thus gives more than the specification's
 7.44 mW. The bank macros' figures rest on their typical-only view or on the

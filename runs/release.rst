@@ -1,0 +1,216 @@
+Release 1.0 (runs release-1 and release-2)
+==========================================
+
+Release 1.0 was judged twice from clean checkouts, each with ``build/``
+empty and the checkout beside the locked limits, so that the ``lock`` check
+compared them:
+
+* Run release-1: ``make signoff`` on commit 8429750 (03:08 to 05:44), then
+  ``signoff run signoff/NAME.toml --release`` at each level on its build.
+  Every step passed but the hand-off check, whose SDC rule was out of date.
+* Run release-2: ``make signoff`` on commit 617a38c, the release commit,
+  which fixes that rule and runs the top's whole sign-off at 8 threads
+  instead of 4, then ``--release`` at each level on its build.
+
+Between the two commits only the hand-off check, ``scripts/signoff.sh``,
+the Makefile's help target, ``signoff/pending`` and documents changed. Both
+builds gave the same netlists and DEFs byte for byte (top ``ime.v`` sha256
+``a54f9ed5b50169e4``, ``ime.def`` ``34991878e1e0ec08``, tile ``ime_tile.v``
+``084a8781be2a0d08``) and GDS of the same geometry (KLayout's layout
+comparison), so the figures below hold for both.
+
+Run release-2
+-------------
+
+``make signoff`` on a clean checkout of commit 617a38c ran from 05:47 to
+07:39, with the flow at 6 threads, the tile's whole sign-off at ``-j 6``
+and the top's at ``-j 8``. Every step passed::
+
+   PASS build_tile          1 min
+   PASS build_top           3 min
+   PASS signoff_tile        SIGNOFF PASS ime_tile: 27 passed, 12 min
+   PASS signoff_top         SIGNOFF PASS ime: 29 passed, 48 min
+   PASS scan_flush_tile     20 of 20 chains
+   PASS scan_flush_top      200 of 200 chains
+   PASS reset_four_state    7 of 7 cases, RTL and netlists
+   PASS rows4               3,741 of 3,741 beats
+   PASS flat_timing         both modes at both corners
+   PASS slvt_share          9.04%, 7.35%, flat 8.66%
+   PASS clock_gating        99.57%
+   PASS power_ratios        idle 3.25%, half 52.46%, 25 min
+   PASS ir_maps             tile 0.288%, top 2.594% of 0.63 V
+   PASS handoff             16 of 16 at each level
+   signoff: 14 passed, 0 failed
+
+Every sign-off figure equalled release-1's, and so did the record that the
+two whole runs wrote to ``runs/signoff.csv``, the flat slacks, the shares,
+the power figures, the drops and the IR maps byte for byte. Only the
+simulation times differed. The release runs on this build followed, one at
+a time, each into a folder of its own::
+
+  signoff run signoff/ime_tile.toml -j 6 --release --out build/release/ime_tile
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS ime_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  signoff run signoff/ime.toml -j 8 --release --out build/release/ime
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS ime: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+With ``--release`` the ``record`` check compared each run's figures with
+``runs/signoff.csv`` as the ``make signoff`` run had written it, and every
+figure matched. The tile's run took 8 minutes and the top's 47, while the
+last steps of ``make signoff`` still ran beside it.
+
+The layout pictures made from this build (``make pictures``) equal the
+committed ones byte for byte.
+
+
+Run release-1
+-------------
+
+``make signoff`` ran every step at the flow's 6 threads and each whole
+sign-off at ``-j 4``. All but the last step passed::
+
+   PASS build_tile          tile to GDS and its timing views, 1 min
+   PASS build_top           top to GDS, 3 min
+   PASS signoff_tile        whole sign-off with --record, 13 min
+   PASS signoff_top         whole sign-off with --record, 85 min
+   PASS scan_flush_tile
+   PASS scan_flush_top
+   PASS reset_four_state    RTL and synthesized netlists
+   PASS rows4
+   PASS flat_timing
+   PASS slvt_share
+   PASS clock_gating
+   PASS power_ratios        31 min
+   PASS ir_maps
+   FAIL handoff             make handoff check-handoff
+   signoff: 13 passed, 1 failed
+
+The hand-off check still required ``scan_en`` held by case analysis in
+``shift``, which the constraints no longer do (``runs/handoff.rst``). With
+the rule brought up to date, both levels' views pass 16 of 16.
+
+The tile's whole run::
+
+  SIGNOFF PASS ime_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  figures: ... synth_cells=17260 die_area_um2=5657.8 core_area_um2=5318.9 cell_area_um2=3509.1 power_mw=15.104
+  period_ns=0.7407 setup_slack_ns=0.022183 hold_slack_ns=0.003111 timed_endpoints=27772 exceptions=2
+
+The top's whole run::
+
+  PASS  ir           2 of 2 items passed, 1950 s
+  PASS  mutants      2 of 2 items passed, 4255 s
+  PASS  drc          3 of 3 items passed, 5093 s
+          note: the deck ran on 288 of the die's 1440 windows; --seed draws others
+          note: 280239 markers lie in 16 rules that stock blocks break too, and are not judged
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  figures: ... synth_cells=30330 die_area_um2=1.4113e+05 core_area_um2=1.403e+05 cell_area_um2=7198.7 power_mw=167.58
+  period_ns=0.7407 setup_slack_ns=0.019682 hold_slack_ns=0.006246 timed_endpoints=61746 exceptions=7
+  SIGNOFF PASS ime: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both runs wrote their figures to ``runs/signoff.csv``.
+
+.. list-table:: Sign-off figures of run release-1
+   :header-rows: 1
+
+   * - Item
+     - ``ime_tile``
+     - ``ime``
+   * - worst setup slack, every mode and corner
+     - +22.2 ps (``func`` SS, inside the difference array)
+     - +19.7 ps (``func`` SS, inside the merge)
+   * - worst hold slack, every mode and corner
+     - +3.1 ps (FF, a scan input)
+     - +6.2 ps (FF, ``ref_data[74]`` into its lane register)
+   * - static drop at full load, VDD / VSS (limit of the check)
+     - 0.195% / 0.207% (0.3%)
+     - 1.868% / 1.790% (2.1%)
+   * - coverage, lines / branches
+     - 100% / 100%
+     - 99.63% / 99.66%
+   * - mutants caught, all / control
+     - 30 of 30 / 20 of 20
+     - 28 of 30 / 17 of 20 (one more proved equivalent)
+   * - power at full load, TT
+     - 15.10 mW
+     - 167.6 mW, the tiles at 15.16 mW each and the bank macros at their
+       Liberty power (estimate)
+   * - die area (goal)
+     - 5,657.8 um2 (5,700)
+     - 141,134 um2 (141,200)
+   * - cells after synthesis
+     - 17,260
+     - 30,330
+
+The project's own checks
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - scan flush
+     - tile 20 of 20 chains (5,502 flops), top 200 of 200 chains (54,525
+       flops, the tiles' chains included), each chain first known exactly
+       after its length
+   * - four-state reset
+     - 7 of 7 cases on the RTL and 7 of 7 on the synthesized netlists
+   * - 4 rows
+     - 3,741 of 3,741 result beats equal to the model, last result 34,016
+       cycles after the first reference beat
+   * - flat timing (setup / hold)
+     - ``func`` SS +10.6 / +10.6 ps, ``func`` FF +185.6 / +3.5 ps,
+       ``shift`` SS hold +10.6 ps, ``shift`` FF hold +3.5 ps, no
+       unconstrained endpoint
+   * - SLVT share of logic cells
+     - tile 9.04%, top 7.35%, flat 8.66% (limit 25%)
+   * - flops behind clock gates, flat
+     - 99.57% (top 97.78%, tiles 100%, limit 92%)
+   * - power ratios, standard cells at TT
+     - idle 3.25%, half rate 52.46% of full load (limits 15% and 60%)
+   * - drop at 1.25 times full load, of 0.63 V
+     - tile VDD 0.271%, VSS 0.288% (limit 0.375%); top VDD 2.594%, VSS
+       2.486% (limit 2.625%); 2.882% together (3%), an estimate
+   * - hand-off views
+     - failed on the tile's shift SDC (an out-of-date rule), passed 16 of
+       16 at both levels with the rule fixed
+
+The power ratios count the block's standard cells: the top's own cells plus
+eight times the tile, each level from its own bench's run on its routed
+netlist (``runs/power.rst``)::
+
+  power ratios: full: block cells 36.3404 mW of the top + 8 x 15.1036 mW of a tile = 157.1695 mW
+  power ratios: half: block cells 19.7917 mW of the top + 8 x 7.8327 mW of a tile = 82.4533 mW
+  power ratios: idle: block cells 2.3137 mW of the top + 8 x 0.3502 mW of a tile = 5.1153 mW
+  power ratios: idle / full = 5.1153 / 157.1695 mW = 3.25%, within the limit of 15%
+  power ratios: half / full = 82.4533 / 157.1695 mW = 52.46%, within the limit of 60%
+
+Release runs on the build of 8429750
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ime_tile.toml -j 6 --release`` and then ``signoff
+run signoff/ime.toml -j 8 --release`` ran on release-1's build, each into a
+folder of its own. Both passed, and each compared its figures with the
+record that the ``make signoff`` run had just written::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS ime_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS ime: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+What was not run or not judged
+------------------------------
+
+* The DRC deck ran on 288 of the top's 1,440 windows, the sign-off
+  command's sample. The other windows were not checked in this run.
+* 24 of the top's 36,201 RTL compare points rest on 20,000 random cycles
+  rather than a proof (``rtl`` note). The routed top's netlist is proved
+  equal to the RTL by the project's equivalence step in CI.
+* Crosstalk was not analysed. The repair hooks turn its terms off
+  (``runs/cells.rst``).
+* The bank macros have a typical-only view, so every figure through them
+  (their paths, the top's power and drop) is an estimate.
+* Current density is not checked. ASAP7's LEF has no limits for it.
+* Stuck-at fault coverage of the scan chains was not measured.
