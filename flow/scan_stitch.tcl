@@ -1,4 +1,4 @@
-# Scan chains stitched by location
+# Scan chains stitched by clock gate and location
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
@@ -50,8 +50,50 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Group the scan flops by clock port and edge
+# Clock gate of a clock pin: the nearest integrated gate ahead of it, traced
+# back through buffers and inverters, or the port where there is none
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return root }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return root }
+    set net [$input getNet]
+  }
+  return root
+}
+
+# Place of a point along a Hilbert curve over the die, in cells of 2 um
+set ::hilbert_cell [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+proc hilbert {x y} {
+  set order 1024
+  set x [expr {min($order - 1, max(0, int($x / $::hilbert_cell)))}]
+  set y [expr {min($order - 1, max(0, int($y / $::hilbert_cell)))}]
+  set index 0
+  for {set size [expr {$order / 2}]} {$size > 0} {set size [expr {$size / 2}]} {
+    set right [expr {($x & $size) > 0}]
+    set up [expr {($y & $size) > 0}]
+    incr index [expr {$size * $size * ((3 * $right) ^ $up)}]
+    if {!$up} {
+      if {$right} {
+        set x [expr {$order - 1 - $x}]
+        set y [expr {$order - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+# Group the scan flops by clock port and edge, and within that by clock gate
 set domains {}
+set gates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^SDF([HL])x} $master -> edge]} continue
@@ -60,7 +102,10 @@ foreach inst [$block getInsts] {
     utl::error FLW 921 "no clock port found for [$inst getName]"
   }
   set rising [expr {($edge eq "H") != $inverted}]
-  dict lappend domains "$port [expr {$rising ? "rise" : "fall"}]" [list {*}[centre $inst] $inst]
+  set domain "$port [expr {$rising ? "rise" : "fall"}]"
+  lassign [centre $inst] x y
+  dict lappend domains $domain [list $x $y $inst]
+  dict set gates $inst [clock_gate [$inst findITerm CLK]]
 }
 
 # Chain ports: index, edge and place along the edge
@@ -87,17 +132,6 @@ for {set index $first_chain} {$index < $first_chain + $chain_count} {incr index}
   lappend ports [list $index $edge $x $y]
 }
 
-# Place along the edge and depth from it of a point
-proc along {edge x y} { expr {$edge in {south north} ? $x : $y} }
-proc depth {edge x y die} {
-  switch $edge {
-    south { return [expr {$y - [$die yMin]}] }
-    north { return [expr {[$die yMax] - $y}] }
-    west { return [expr {$x - [$die xMin]}] }
-    east { return [expr {[$die xMax] - $x}] }
-  }
-}
-
 # Share the chains out by flop count, with enough for the length limit
 set total 0
 dict for {domain flops} $domains { incr total [llength $flops] }
@@ -116,69 +150,117 @@ while {[tcl::mathop::+ {*}[dict values $shares]] < $chain_count} {
   dict incr shares $largest
 }
 
-# Give the smaller domains the ports nearest their flops, the largest the rest
-set owners {}
-set free $ports
-foreach {domain share} [lsort -stride 2 -index 1 -integer $shares] {
-  set flops [dict get $domains $domain]
-  if {[llength $free] == $share} {
-    dict set owners $domain $free
-    set free {}
-    continue
+# Walk each domain gate group by gate group, the groups and the flops inside
+# each in the order of a Hilbert curve, and cut the walk into chains. A scan
+# input is then fed from a flop behind the same gate except where the walk
+# passes from one group to the next. The tree balances the branches of
+# different gates only coarsely, and every such step took hold buffers.
+set pieces {}
+dict for {domain flops} $domains {
+  set share [dict get $shares $domain]
+  set groups {}
+  foreach flop $flops {
+    lassign $flop x y inst
+    dict lappend groups [dict get $gates $inst] [list [hilbert $x $y] $inst]
   }
-  set mean_x [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 0 }]] / [llength $flops]}]
-  set mean_y [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 1 }]] / [llength $flops]}]
-  set ranked [lsort -real -index 0 [lmap port $free {
-    list [expr {hypot([lindex $port 2] - $mean_x, [lindex $port 3] - $mean_y)}] $port
-  }]]
-  dict set owners $domain [lmap pair [lrange $ranked 0 $share-1] { lindex $pair 1 }]
-  set free [lmap pair [lrange $ranked $share end] { lindex $pair 1 }]
+  set ranked {}
+  dict for {gate members} $groups {
+    set mean_x 0.0
+    set mean_y 0.0
+    foreach member $members {
+      lassign [centre [lindex $member 1]] x y
+      set mean_x [expr {$mean_x + $x}]
+      set mean_y [expr {$mean_y + $y}]
+    }
+    set count [llength $members]
+    lappend ranked [list [hilbert [expr {$mean_x / $count}] [expr {$mean_y / $count}]] $gate]
+  }
+  set walk {}
+  set boundaries {}
+  foreach entry [lsort -integer -index 0 $ranked] {
+    set members [lsort -integer -index 0 [dict get $groups [lindex $entry 1]]]
+    lappend boundaries [llength $walk]
+    lappend walk {*}[lmap member $members { lindex $member 1 }]
+  }
+  lappend boundaries [llength $walk]
+
+  # Cut at a group boundary where one lies near the even cut, within the limit
+  set size [llength $walk]
+  set slack [expr {$size / $share / 4}]
+  set cuts {0}
+  for {set piece 1} {$piece < $share} {incr piece} {
+    set previous [lindex $cuts end]
+    set lowest [expr {max($previous + 1, $size - $chain_limit * ($share - $piece))}]
+    set highest [expr {$previous + $chain_limit}]
+    set even [expr {min($highest, max($lowest, $previous + ($size - $previous) / ($share - $piece + 1)))}]
+    set cut $even
+    set best $slack
+    foreach boundary $boundaries {
+      set distance [expr {abs($boundary - $even)}]
+      if {$distance <= $best && $boundary >= $lowest && $boundary <= $highest} {
+        set cut $boundary
+        set best $distance
+      }
+    }
+    lappend cuts $cut
+  }
+  lappend cuts $size
+  for {set piece 0} {$piece < $share} {incr piece} {
+    set group [lrange $walk [lindex $cuts $piece] [expr {[lindex $cuts [expr {$piece + 1}]] - 1}]]
+    if {[llength $group] > $chain_limit} {
+      utl::error FLW 922 "chain of [llength $group] flops in $domain over the limit of $chain_limit"
+    }
+    set mean_x 0.0
+    set mean_y 0.0
+    foreach inst $group {
+      lassign [centre $inst] x y
+      set mean_x [expr {$mean_x + $x}]
+      set mean_y [expr {$mean_y + $y}]
+    }
+    lappend pieces [list [expr {$mean_x / [llength $group]}] [expr {$mean_y / [llength $group]}] $domain $group]
+  }
 }
 
-# Split each domain between the edges of its ports by place, then each edge's
-# part into stripes in the order of the ports along it. A chain walks out
-# from the edge on one half of its stripe and back on the other, so that it
-# begins and ends next to its ports.
+# Give the chains to the ports: the chains in order from west to east fill
+# the west, south, north and east edges in turn, and on each edge the chains
+# and ports are matched in their order along it
+proc along {edge x y} { expr {$edge in {south north} ? $x : $y} }
+set pieces [lsort -real -index 0 $pieces]
 set chains {}
-dict for {domain chain_ports} $owners {
-  set flops [dict get $domains $domain]
-  set edges {}
-  foreach port $chain_ports { dict lappend edges [lindex $port 1] $port }
-  set flops [lsort -integer -index 0 $flops]
-  set taken 0
-  set done 0
-  foreach edge {west south north east} {
-    if {![dict exists $edges $edge]} continue
-    set edge_ports [lsort -integer -index [expr {$edge in {south north} ? 2 : 3}] [dict get $edges $edge]]
-    incr done [llength $edge_ports]
-    set end [expr {round(double([llength $flops]) * $done / [llength $chain_ports])}]
-    set part [lrange $flops $taken [expr {$end - 1}]]
-    set taken $end
-    set part [lsort -integer -index [expr {$edge in {south north} ? 0 : 1}] $part]
-    set stripes [llength $edge_ports]
-    set size [llength $part]
-    for {set stripe 0} {$stripe < $stripes} {incr stripe} {
-      set group [lrange $part [expr {$stripe * $size / $stripes}] [expr {($stripe + 1) * $size / $stripes - 1}]]
-      if {[llength $group] > $chain_limit} {
-        utl::error FLW 922 "chain of [llength $group] flops in $domain over the limit of $chain_limit"
-      }
-      set places [lsort -integer [lmap flop $group { along $edge {*}[lrange $flop 0 1] }]]
-      set middle [lindex $places [expr {[llength $places] / 2}]]
-      set out {}
-      set back {}
-      foreach flop $group {
-        set key [depth $edge {*}[lrange $flop 0 1] $die]
-        if {[along $edge {*}[lrange $flop 0 1]] < $middle} {
-          lappend out [list $key [lindex $flop 2]]
-        } else {
-          lappend back [list $key [lindex $flop 2]]
-        }
-      }
-      set walk [concat [lsort -integer -index 0 $out] [lsort -integer -decreasing -index 0 $back]]
-      lappend chains [list [lindex $edge_ports $stripe 0] $domain [lmap step $walk { lindex $step 1 }]]
+set taken 0
+foreach edge {west south north east} {
+  set edge_ports [lsearch -all -inline -index 1 $ports $edge]
+  if {![llength $edge_ports]} continue
+  set edge_ports [lsort -integer -index [expr {$edge in {south north} ? 2 : 3}] $edge_ports]
+  set edge_pieces [lrange $pieces $taken [expr {$taken + [llength $edge_ports] - 1}]]
+  incr taken [llength $edge_ports]
+  set edge_pieces [lsort -real -index [expr {$edge in {south north} ? 0 : 1}] $edge_pieces]
+  foreach port $edge_ports piece $edge_pieces {
+    lassign $piece x y domain group
+    # Start the chain at the end nearer its port
+    lassign [centre [lindex $group 0]] first_x first_y
+    lassign [centre [lindex $group end]] last_x last_y
+    set port_x [lindex $port 2]
+    set port_y [lindex $port 3]
+    if {hypot($last_x - $port_x, $last_y - $port_y) < hypot($first_x - $port_x, $first_y - $port_y)} {
+      set group [lreverse $group]
     }
+    lappend chains [list [lindex $port 0] $domain $group]
   }
 }
+
+# Count the steps between gate groups, where a scan input is fed from
+# another gate's branch
+set steps 0
+foreach chain $chains {
+  set previous ""
+  foreach inst [lindex $chain 2] {
+    set gate [dict get $gates $inst]
+    if {$previous ne "" && $gate ne $previous} { incr steps }
+    set previous $gate
+  }
+}
+utl::info FLW 925 "[llength [lsort -unique [dict values $gates]]] gate groups, $steps steps between groups in the chains"
 
 # Drop the constant driver of an output port, and whatever only fed it
 proc free_port {bterm} {
