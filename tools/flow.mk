@@ -15,7 +15,13 @@ synthesize = FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) SYNTH_BLACKBOXE
 # PNR_AIM has every step time as sign-off will.
 layout_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/flow \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) PNR_AIM=1 $(2)
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) PNR_AIM=1 \
+  $(if $($(1)_TREE_ARGS),CTS_ARGS="$($(1)_TREE_ARGS)") $(2)
+
+# Tree builder of the top: skew bound to 20 ps, so that the builder spends
+# no skew on timing between the gated branches of the plane and the result
+# unit, which load from each other
+ime_TREE_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 20
 
 # A layout script $(2) of the project's, run with the environment $(1)
 layout_script = $(1) $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) $(2)

@@ -1,11 +1,13 @@
-# Hold repair that pads only the ends that miss
+# Setup repair alone before routing
 
-# By default the repair also keeps slack in hand at ends that already meet
-# the hold margin; at the top's global route that added about 4,400 buffers
-# after every end had met hold. The margin alone is what sign-off reads.
+# Hold is repaired once, on the routed layout with extracted wires. Padded
+# on placement and global-route estimates, the top's hold took 6,510 buffers,
+# and the routed top then read up to 136 ps of hold slack on paths that had
+# taken four of them (runs/hold_buffers.rst); repaired on the routed layout
+# alone it takes about 1,500.
 if {[info commands ::flow_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::flow_repair_timing_helper
   proc ::repair_timing_helper {args} {
-    ::flow_repair_timing_helper -hold_missed_only {*}$args
+    ::flow_repair_timing_helper -setup {*}$args
   }
 }
