@@ -150,7 +150,7 @@ ime_FLOORPLAN := flow/ime/floorplan.tcl flow/ime/post_floorplan.tcl tools/hooks/
   build/ime_tile/views/ime_tile.lef
 ime_MACROS :=
 ime_LEFS := $(SRAM_LEF) build/ime_tile/views/ime_tile.lef
-ime_CTS := flow/ime/post_cts.tcl flow/ime/macro_clocks.tcl tools/hooks/clock_tree.tcl tools/hooks/hold_repair.tcl
+ime_CTS := flow/ime/post_cts.tcl flow/ime/macro_clocks.tcl tools/hooks/clock_tree.tcl tools/hooks/hold_repair.tcl tools/flow.mk
 ime_GRT := flow/ime/fastroute.tcl tools/hooks/hold_repair.tcl
 ime_DRT := tools/hooks/route_repair.tcl
 
