@@ -27,3 +27,14 @@ write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -exit -no_splash $(FLOW_HOME)/
 # and the Liberty views $(5) of macros, guided by the level's synthesis stages
 prove_equal = EQ_EXTRA_LIBS="$(5)" EQ_STAGES=build/$(1)/synth/stages FLOW_THREADS=$(FLOW_THREADS) \
   bash tools/eqcheck.sh $(1) $(2) $(3) $(4)
+
+# Check that every tool command and the open flow are installed; each missing
+# one is printed on a line of its own for the setup check
+.PHONY: check-tools
+check-tools:
+	@status=0; \
+	for command in $(GATESYN) $(or $(LAYPNR),laypnr) $(or $(POPPY),poppy) eqcheck; do \
+	  command -v $$command > /dev/null || { echo "command $$command, of the tool layer (tools/README.rst)"; status=1; }; \
+	done; \
+	[ -d $(FLOW_HOME)/platforms/asap7 ] || { echo "the ASAP7 platform of OpenROAD-flow-scripts in FLOW_HOME ($(FLOW_HOME))"; status=1; }; \
+	exit $$status
