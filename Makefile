@@ -198,9 +198,20 @@ equivalence-tile: $(ime_tile_LAST)
 equivalence-top: $(ime_LAST)
 	$(call prove_equal,ime,design.json,$<,ime_tile,$(SRAM_LIB) $(TILE_VIEWS)/ime_tile_slow.lib)
 
+# Python and Debian packages of the build and its checks, installed into every
+# interpreter that the make files run
+SETUP_PYTHONS = $(sort python3 $(MODEL_PYTHON) $(ROWS4_PYTHON) $(POWER_PYTHON) $(HANDOFF_PYTHON))
+
+.PHONY: setup check-setup
+setup:
+	SETUP_PYTHONS="$(SETUP_PYTHONS)" bash scripts/setup.sh
+
+check-setup:
+	@SETUP_PYTHONS="$(SETUP_PYTHONS)" bash scripts/setup.sh --check
+
 # Both levels from the sources to GDS, the sign-off command and the project's own checks
 .PHONY: signoff
-signoff:
+signoff: setup
 	bash scripts/signoff.sh
 
 # Layout pictures of both routed levels, metal layers only (doc/images); the
@@ -228,7 +239,9 @@ help:
 	@echo 'check-floorplan       placed layouts and flow settings against the floorplan and scan targets'
 	@echo 'equivalence-tile      routed tile netlist against the RTL (equivalence-top for the top)'
 	@echo 'ci                    the test command: function checks, both levels routed, early sign-off'
-	@echo 'signoff               both levels from the sources, the whole sign-off and the own checks'
+	@echo 'setup                 Python and Debian packages of the build, then check-setup'
+	@echo 'check-setup           every package, command and tool that the build and sign-off use'
+	@echo 'signoff               setup, both levels from the sources, the whole sign-off and the own checks'
 	@echo 'scan-flush-tile       shift simulation of every tile chain (scan-flush-top for the block)'
 	@echo 'reset-four-state      four-state reset simulation of the RTL (reset-four-state-netlist of the netlists)'
 	@echo 'rows4-sim             the block at four source rows against the model (rows4-synth: cell counts)'

@@ -2,6 +2,10 @@
 # Full sign-off: both levels to GDS, the sign-off command, the project's own checks
 set -u
 cd "$(dirname "$0")/.."
+
+# Stop before the build when a package, command or tool is missing
+make --no-print-directory check-setup || exit 1
+
 mkdir -p build/signoff_run
 results=build/signoff_run/results.txt
 : > "$results"
