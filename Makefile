@@ -200,7 +200,7 @@ equivalence-top: $(ime_LAST)
 
 # Python and Debian packages of the build and its checks, installed into every
 # interpreter that the make files run
-SETUP_PYTHONS = $(sort python3 $(MODEL_PYTHON) $(ROWS4_PYTHON) $(POWER_PYTHON) $(HANDOFF_PYTHON))
+SETUP_PYTHONS = $(sort python3 $(MODEL_PYTHON) $(ROWS4_PYTHON) $(POWER_PYTHON) $(HANDOFF_PYTHON) $(PICTURE_PYTHON))
 
 .PHONY: setup check-setup
 setup:
@@ -214,14 +214,23 @@ check-setup:
 signoff: setup
 	bash scripts/signoff.sh
 
-# Layout pictures of both routed levels, metal layers only (doc/images); the
-# top shows M2 to M4, where the tiles, the bank macros and the spine stand apart
-.PHONY: pictures
-pictures: build/ime_tile/final/ime_tile.gds build/ime/final/ime.gds
-	PICTURE_LAYERS="30 40 50 60 235" PICTURE_GDS=build/ime_tile/final/ime_tile.gds PICTURE_PNG=doc/images/ime_tile.png \
-	  PICTURE_WIDTH=800 PICTURE_HEIGHT=420 $(PYTHON_EXE) flow/picture.py
-	PICTURE_LAYERS="20 30 40 235" PICTURE_GDS=build/ime/final/ime.gds PICTURE_PNG=doc/images/ime.png \
-	  PICTURE_WIDTH=800 PICTURE_HEIGHT=500 $(PYTHON_EXE) flow/picture.py
+# Layout pictures of both routed levels (doc/images)
+PICTURE_PYTHON ?= python3
+PICTURE_TILE_GDS ?= build/ime_tile/final/ime_tile.gds
+PICTURE_TOP_GDS ?= build/ime/final/ime.gds
+
+.PHONY: pictures picture-tile picture-top
+pictures: picture-tile picture-top
+
+# Draw the tile's placed cells by class, since its M6 straps hide the logic
+picture-tile: $(PICTURE_TILE_GDS)
+	PICTURE_CELLS=1 PICTURE_GDS=$< PICTURE_PNG=doc/images/ime_tile.png \
+	  PICTURE_WIDTH=800 PICTURE_HEIGHT=420 $(PICTURE_PYTHON) flow/picture.py
+
+# Draw the top on M2 to M4, where the tiles, the bank macros and the spine stand apart
+picture-top: $(PICTURE_TOP_GDS)
+	PICTURE_LAYERS="20 30 40 235" PICTURE_GDS=$< PICTURE_PNG=doc/images/ime.png \
+	  PICTURE_WIDTH=800 PICTURE_HEIGHT=500 $(PICTURE_PYTHON) flow/picture.py
 include scripts/power.mk
 
 # Hand-off views of both routed levels (make handoff) and their read-back check (make check-handoff)
@@ -254,4 +263,4 @@ help:
 	@echo 'check-power-sources   bump feed points against the top grid'
 	@echo 'handoff               GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff'
 	@echo 'check-handoff         every hand-off view read back against its database'
-	@echo 'pictures              layout pictures of both routed levels in doc/images'
+	@echo 'pictures              layout pictures of both routed levels in doc/images (picture-tile, picture-top)'
