@@ -82,16 +82,17 @@ Causes and fixes
 
 Setup and design repair. Over 25,000 buffers came from the timing-driven
 global placement and 12,500 more from design repair after global routing,
-which reported over 11,000 nets "into or over blocks that need sharper
-edges". Both are the layout tool's crosstalk terms and noise cures: it
-sharpens edges and cuts long nets that switching neighbours could disturb,
-above all the buses that cross the tiles on M7. Sign-off times the
-extracted layout by the cell tables, with no crosstalk term, and no limit
-of the specification asks for noise margins. The repair hook
-(``tools/hooks/repair_aim.tcl``) now turns both terms off at both levels,
-so that the flow times what sign-off times. Setup repair fell to about
-7,800 buffers, design repair to about 200 (run aim-3 below). Crosstalk is
-not analysed anywhere in the project, which the README lists as a weakness.
+which gave over 11,000 nets as needing sharper edges
+(``tools/layout_log.rst``). Both come from the layout tool's crosstalk and
+noise repair, which sharpens edges and cuts long nets that switching
+neighbours could disturb, above all the buses that cross the tiles on M7.
+Sign-off times the extracted layout by the cell tables, with no crosstalk
+term, and no limit of the specification asks for noise margins. The repair
+hook (``tools/hooks/repair_aim.tcl``) now turns that repair off at both
+levels, so that the flow times what sign-off times. Setup repair fell to
+about 7,800 buffers, design repair to about 200 (run aim-3 below). Crosstalk
+is not analysed anywhere in the project, which the README lists as a
+weakness.
 
 Hold buffers. Three causes, found in the repair logs and the paths:
 
@@ -100,15 +101,16 @@ Hold buffers. Three causes, found in the repair logs and the paths:
   on every end after 1,480 buffers and then went on to 5,932 (run aim-4).
   In the routed repair, 20 ends that missed by 8 ps at most took 1,968
   buffers. The repairs now pad only ends that miss
-  (``tools/hooks/hold_repair.tcl`` and the ``-hold_args`` of the routed
-  repair); the 6 ps margin stays.
+  (``tools/hooks/hold_repair.tcl`` and ``tools/hooks/route_repair.tcl``),
+  and the 6 ps margin stays.
 * Skew between gated branches. The tree builder balances the branches
   behind clock gates coarsely: the running minima of the plane and their
   snapshot registers, which load from each other and share scan chains,
   stood up to 128 ps apart before repair, about 50 ps of it from the 5%
-  derates on clock paths of 440 to 570 ps. ``repair_clock_tree`` by skew after the tree
-  (``tools/hooks/clock_tree.tcl``) took the clock's skew from 83 to 75 ps
-  and the fast-corner hold TNS after the tree from -11.6 ns to -9.1 ns.
+  derates on clock paths of 440 to 570 ps. Evening the tree out by skew
+  after it is built (``tools/hooks/clock_tree.tcl``) took the clock's skew
+  from 83 to 75 ps and the fast-corner hold TNS after the tree from -11.6 ns
+  to -9.1 ns.
 * Input ports. ``ref_data`` and ``src_tdata`` have a minimum input delay of
   0 against the mean clock arrival, and their capture registers sit behind
   gates that the tree clocks up to 86 ps after the mean.

@@ -142,13 +142,16 @@ SDC are read, and on a loaded net without parasitics. It was seen to fail
 on these bad inputs:
 
 * a missing top SPEF: ``FAIL missing file build/snap_top7/nosuch.spef``
-* the top's SPEF given as the tile's: ``FAIL parasitics: [ERROR ...] net
-  ctl_araddr[0] leaves u_tile_0 by a port ...``
+* the top's SPEF given as the tile's: the parasitics failed to read, at the
+  net ``ctl_araddr[0]``, which leaves ``u_tile_0`` by a port
 * a tile netlist copy with one flop renamed to a cell that no library has
   (``SDFHx9_ASAP7_75t_R``): ``FAIL link of ime: ... is neither a module nor
   a library cell``
-* an SDC copy that names ``ref_start`` for ``ref_first``: ``FAIL
-  ...ime_badport.sdc: [WARNING ...] port 'ref_start' not found``
+* an SDC copy that names ``ref_start`` for ``ref_first``: the constraints
+  failed to read, on the missing port ``ref_start``
+
+The failing lines of the last two cases, which quote the layout tool's
+messages, are kept in ``tools/layout_log.rst``.
 
 Notes and limits
 ----------------

@@ -124,12 +124,9 @@ the merge's adders, and fewer readers on the result unit's select.
 First route
 -----------
 
-The first global route stopped at once:
-
-::
-
-  [ERROR DRT-0073] No access point for u_plane.g_bank\[0\].u_lo.u_macro/rd_out[0] (fakeram7_256x256). 3880 pins have none
-
+The first global route stopped at once, because 3,880 pins of the bank
+macros had no access point (``u_plane.g_bank[0].u_lo.u_macro/rd_out[0]`` the
+first of them). The router's message is kept in ``tools/layout_log.rst``.
 The floorplan had set the macros' places on the site and row grid, which
 left their M4 pins between tracks. It now places tiles and macros with the
 macro placement command, which moves each one onto its pins' tracks; the

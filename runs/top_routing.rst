@@ -145,20 +145,21 @@ Runs top-11 to top-14
      - -736
      -
 
-The repair on the routed database gained nothing in top-11. Its log named
-the cause::
+The repair on the routed database gained nothing in top-11. Room was not
+short (51,621 um2 free, 487.7% of the cells' area), but at that slack the
+repair valued 1% of the period at only 1.2% of area, so each further step
+cost more than it gained. The repair's lines are kept in
+``tools/layout_log.rst``.
 
-  [INFO RSZ-9933] Room was not short (51621 um^2 free, 487.7 % of the cells): further steps
-  gained less than they cost (rows marked x). At this slack 1 % of the period is worth 1.2 % of area.
-
-The top now sets ``set_opt_config -area_per_period 20`` at the floorplan
-(``flow/ime/post_floorplan.tcl``), which the database keeps. With the
-minima's compare moved out of their gates' enables, top-12 came within 23 ps
-with 11 failing ends, but its repair spent 16,856 SLVT buffers on long wires,
-28.9% of the logic cells against 25%. Barring SLVT buffers and inverters took
-top-13 to 5.45% SLVT and -41 ps (108 ends): the plane's adders from the
-lo word to the hi word (-41 ps, 21 ends), tile ``scan_out`` to the ports
-(-30 ps) and ``ref_data`` into the head registers (-14 ps).
+The top now sets the repair's price of area to 20 at the floorplan, in the
+repair hook of ``tools/`` (``tools/README.rst``, "Hooks"), and the database
+keeps it. With the minima's compare moved out of their gates' enables,
+top-12 came within 23 ps with 11 failing ends, but its repair spent 16,856
+SLVT buffers on long wires, 28.9% of the logic cells against 25%. Barring
+SLVT buffers and inverters took top-13 to 5.45% SLVT and -41 ps (108 ends):
+the plane's adders from the lo word to the hi word (-41 ps, 21 ends), tile
+``scan_out`` to the ports (-30 ps) and ``ref_data`` into the head registers
+(-14 ps).
 
 The whole sign-off of top-13 (``runs/signoff_top.rst``) then timed the
 ``scan_in`` ports into the tiles' scan inputs at the functional budget of
