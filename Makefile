@@ -198,19 +198,39 @@ equivalence-tile: $(ime_tile_LAST)
 equivalence-top: $(ime_LAST)
 	$(call prove_equal,ime,design.json,$<,ime_tile,$(SRAM_LIB) $(TILE_VIEWS)/ime_tile_slow.lib)
 
+# Python and Debian packages of the build and its checks, installed into every
+# interpreter that the make files run
+SETUP_PYTHONS = $(sort python3 $(MODEL_PYTHON) $(ROWS4_PYTHON) $(POWER_PYTHON) $(HANDOFF_PYTHON) $(PICTURE_PYTHON))
+
+.PHONY: setup check-setup
+setup:
+	SETUP_PYTHONS="$(SETUP_PYTHONS)" bash scripts/setup.sh
+
+check-setup:
+	@SETUP_PYTHONS="$(SETUP_PYTHONS)" bash scripts/setup.sh --check
+
 # Both levels from the sources to GDS, the sign-off command and the project's own checks
 .PHONY: signoff
-signoff:
+signoff: setup
 	bash scripts/signoff.sh
 
-# Layout pictures of both routed levels, metal layers only (doc/images); the
-# top shows M2 to M4, where the tiles, the bank macros and the spine stand apart
-.PHONY: pictures
-pictures: build/ime_tile/final/ime_tile.gds build/ime/final/ime.gds
-	PICTURE_LAYERS="30 40 50 60 235" PICTURE_GDS=build/ime_tile/final/ime_tile.gds PICTURE_PNG=doc/images/ime_tile.png \
-	  PICTURE_WIDTH=800 PICTURE_HEIGHT=420 $(PYTHON_EXE) flow/picture.py
-	PICTURE_LAYERS="20 30 40 235" PICTURE_GDS=build/ime/final/ime.gds PICTURE_PNG=doc/images/ime.png \
-	  PICTURE_WIDTH=800 PICTURE_HEIGHT=500 $(PYTHON_EXE) flow/picture.py
+# Layout pictures of both routed levels (doc/images)
+PICTURE_PYTHON ?= python3
+PICTURE_TILE_GDS ?= build/ime_tile/final/ime_tile.gds
+PICTURE_TOP_GDS ?= build/ime/final/ime.gds
+
+.PHONY: pictures picture-tile picture-top
+pictures: picture-tile picture-top
+
+# Draw the tile's placed cells by class, since its M6 straps hide the logic
+picture-tile: $(PICTURE_TILE_GDS)
+	PICTURE_CELLS=1 PICTURE_GDS=$< PICTURE_PNG=doc/images/ime_tile.png \
+	  PICTURE_WIDTH=800 PICTURE_HEIGHT=420 $(PICTURE_PYTHON) flow/picture.py
+
+# Draw the top on M2 to M4, where the tiles, the bank macros and the spine stand apart
+picture-top: $(PICTURE_TOP_GDS)
+	PICTURE_LAYERS="20 30 40 235" PICTURE_GDS=$< PICTURE_PNG=doc/images/ime.png \
+	  PICTURE_WIDTH=800 PICTURE_HEIGHT=500 $(PICTURE_PYTHON) flow/picture.py
 include scripts/power.mk
 
 # Hand-off views of both routed levels (make handoff) and their read-back check (make check-handoff)
@@ -228,7 +248,9 @@ help:
 	@echo 'check-floorplan       placed layouts and flow settings against the floorplan and scan targets'
 	@echo 'equivalence-tile      routed tile netlist against the RTL (equivalence-top for the top)'
 	@echo 'ci                    the test command: function checks, both levels routed, early sign-off'
-	@echo 'signoff               both levels from the sources, the whole sign-off and the own checks'
+	@echo 'setup                 Python and Debian packages of the build, then check-setup'
+	@echo 'check-setup           every package, command and tool that the build and sign-off use'
+	@echo 'signoff               setup, both levels from the sources, the whole sign-off and the own checks'
 	@echo 'scan-flush-tile       shift simulation of every tile chain (scan-flush-top for the block)'
 	@echo 'reset-four-state      four-state reset simulation of the RTL (reset-four-state-netlist of the netlists)'
 	@echo 'rows4-sim             the block at four source rows against the model (rows4-synth: cell counts)'
@@ -241,4 +263,4 @@ help:
 	@echo 'check-power-sources   bump feed points against the top grid'
 	@echo 'handoff               GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff'
 	@echo 'check-handoff         every hand-off view read back against its database'
-	@echo 'pictures              layout pictures of both routed levels in doc/images'
+	@echo 'pictures              layout pictures of both routed levels in doc/images (picture-tile, picture-top)'
