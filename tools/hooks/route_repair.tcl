@@ -1,4 +1,4 @@
-# Timing repair of the routed top
+# Timing repair of a routed level
 
 # Read the constraints again on extracted wires, so that port budgets count
 # from the mean clock arrival of the routed tree, as sign-off takes it,
