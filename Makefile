@@ -141,7 +141,7 @@ ime_tile_MACROS :=
 ime_tile_LEFS :=
 ime_tile_CTS := tools/hooks/hold_repair.tcl
 ime_tile_GRT := tools/hooks/hold_repair.tcl
-ime_tile_DRT :=
+ime_tile_DRT := tools/hooks/route_repair.tcl
 
 ime_FILES := $(TOP_RTL)
 ime_VIEWS := $(SRAM_LIB) build/ime_tile/views/ime_tile_slow.lib

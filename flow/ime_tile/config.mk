@@ -57,5 +57,6 @@ export MIN_CLK_ROUTING_LAYER = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/hooks/hold_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/hooks/route_repair.tcl
 export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
