@@ -427,6 +427,20 @@ macro's clock pin is at least 55 ps ahead of the mean arrival of the core
 registers. That covers the macros' hold without hold buffers and gives their
 read paths the time. Timing repair follows (``flow/cts_repair.tcl``).
 
+Since release 1.0 the top's tree is built with a skew bound of 20 ps, so
+that the builder spends no skew on timing between gated branches that load
+from each other. The same script then moves each clock gate of the
+``ref_data`` and ``src_tdata`` capture registers up the tree until its
+latest register is 30 ps ahead of the mean, keeping its earliest within the
+37 ps of the port skew check, because the 5% derates alone part a
+register's late clock from the mean's early one by about 55 ps at the slow
+corner. Scan chains run gate group by gate group (``flow/scan_stitch.tcl``),
+so that a scan input is fed from a flop on another gate's branch only where
+a chain passes from one group to the next. Hold is repaired once, on the
+routed layout. The figures below are those of release 1.0, and the skew of
+each gate group in the new tree has not been tabulated yet
+(``runs/hold_buffers.rst``).
+
 The present routed top gives these figures, estimated from the placement.
 They are the tree builder's summary and the evening out's last round in the
 clock-tree log (``build/ime/flow/logs/asap7/ime/base/4_1_cts.log``), and the

@@ -37,3 +37,8 @@ top-17,ime,routed,10.6,0,6.0,61,0,75171,54,60598,repair hooks: no crosstalk term
 tile-17,ime_tile,routed,20.5,0,,,0,,,20956,the tile of top-17 with the same repair hooks; 1502 hold buffers
 release-1,ime_tile,signed off,22.2,0,3.1,,0,,,,make signoff on a clean checkout of 8429750; sign-off slack over both modes and three corners; SIGNOFF PASS and --release PASS (runs/release.rst)
 release-1,ime,signed off,19.7,0,6.2,,0,,,,make signoff on a clean checkout of 8429750; sign-off slack over both modes and three corners; SIGNOFF PASS (runs/release.rst)
+hold-1,ime_tile,routed,18.6,0,,,0,,,19817,scan chains walked gate group by gate group; 352 hold buffers (runs/hold_buffers.rst)
+hold-1,ime,routed,8.3,0,,,0,,,60627,scan chains by gate group; 6409 hold buffers
+hold-2,ime,routed,,0,,,0,,,60914,port capture gates ahead of the mean and tree skew bound of 20 ps; 4 threads; 6353 hold buffers
+hold-3,ime_tile,routed,15.9,0,10.0,,0,,,19786,hold repaired on the routed layout alone; 320 hold buffers; flow's routed repair figures
+hold-3,ime,routed,11.4,0,10.0,,0,,,55926,hold repaired on the routed layout alone; 1967 hold buffers; flow's routed repair figures
