@@ -130,6 +130,22 @@ about 50 ps after the minima's at FF), and the rest on the ``ctl_clk`` to
 skew check: a capture register can stand at most 37 ps ahead of the mean,
 and the derates alone ask for about 55 ps.
 
+Tile sign-off
+-------------
+
+The whole sign-off of hold-3's tile (``signoff run signoff/ime_tile.toml
+-j 4``) passed 27 checks and failed one::
+
+  FAIL  record       19 of 20 items passed, 0 s
+  figures: ... cell_area_um2=3417.2 ... power_mw=14.892 period_ns=0.7407
+  setup_slack_ns=0.022656 hold_slack_ns=0.009215 ...
+
+The record item is the cell area, 3,417.2 um2 against release 1.0's 3,509.1
+in ``runs/signoff.csv``, so the next whole run with ``--record`` must write
+the record anew. The tile's drop at full load is 0.215% on VDD and VSS
+(limit 0.3%). The top now counts each tile at this run's 14.892 mW
+(``signoff/ime.power.toml``).
+
 Not checked
 -----------
 
@@ -137,5 +153,6 @@ Runs hold-1 to hold-3 were judged by the flow's own reports and by
 ``signoff run --only routing,slack,clocks`` on a 5-thread build of
 hold-3's settings before its tile took the routed repair: the tile passed
 routing (6 of 6), slack (30 of 30) and clocks (10 of 10), and the top
-passed slack (42 of 42) and routing (6 of 6). No whole sign-off run, power or drop run has
-been made on them, and the skew of each gate group was not tabulated.
+passed slack (42 of 42) and routing (6 of 6). CI's checks ran on hold-3
+itself. No whole sign-off run, power or drop run has been made on the
+top of hold-3, and the skew of each gate group was not tabulated.
