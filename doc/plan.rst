@@ -694,6 +694,12 @@ hold each level to its share at 1.25 times full load against 0.63 V. The
 tile's share is held by its own measured drop (0.323% of its 0.375%), not
 derived here.
 
+The grid is laid out to keep a tenth of each share in hand, so that a new
+placement or an ECO can move the worst point without reaching the limit. The
+top aims at 2.36% of 0.63 V at 1.25 times full load and the tile at
+0.3375%, 2.7% together. For the top that is 11.89 mV at full load, or 1.70%
+of 0.7 V as the check reads it.
+
 Current
 ~~~~~~~
 
@@ -740,33 +746,47 @@ resistance from the kit's figures, and its drop script lists them:
 The budget
 ~~~~~~~~~~
 
+The parts below add up along one path, from a bump to the rail of a cell in
+the spine, and the shares are those of the 1.70% aim at full load. The last
+column gives the parts of the worst path of the routed top, worked out from
+the check's own pin voltages and segment currents as ``runs/ir_margin.rst``
+describes.
+
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Share at full load
      - Estimate
-   * - M9
-     - 0.30%
-     - 0.19%
-   * - M8
-     - 0.30%
-     - 0.19%
-   * - V8 and V7 arrays
-     - 0.02%
+     - Worst path
+   * - M8 and M9
+     - 0.50%
+     - 0.42 to 0.51%
+     - 0.41%
+   * - V7 and V8 arrays
+     - 0.03%
      - under 0.01%
-   * - M7, with each tile's current on its centre line as the check feeds it
-     - 0.40%
-     - 0.37%
-   * - Spine: M6, M5, V2 to V6 and the rails
-     - 0.70%
-     - 0.69%
-   * - Reserve for current hot spots
-     - 0.38%
+     - 0.01%
+   * - M7 and the V6 arrays
+     - 0.25%
+     - 0.15% in the spine
+     - 0.14%
+   * - Spine: M6, M5, V2 to V5 and the rails
+     - 0.90%
+     - 0.69% between straps
+     - 0.84%
+   * - Reserve
+     - 0.02%
+     -
      -
    * - Top
-     - 2.10%
+     - 1.70%
      -
+     - 1.40%
+
+A tile's supply pins take another path, without the spine. The check loads
+each tile on its centre line, where M7 adds up to 0.37% (see M7 below) and
+the mesh up to 0.69% at 18.6 mA a bump, 1.06% in all.
 
 M8 and M9 mesh
 ~~~~~~~~~~~~~~
@@ -840,6 +860,40 @@ raised the overflow on M2 to M4. That gives about 0.3 mV in the rails, 0.3
 mV in their via stacks, 1.5 mV in M5, 1.6 mV in V5, 1.0 mV in M6 and 0.2 mV
 in V6, 4.8 mV (0.69%) in all.
 
+Bank edges
+~~~~~~~~~~
+
+That estimate holds for a cell between two straps of each layer. The
+straps of the regular pitches stop at the halo of each bank macro, so the
+cells next to a halo are fed from one side only. Below the bank row the last
+M6 strap lies 8.4 um short of the south halo, because the next one falls in
+the halo, and each M5 strap there ends as a stub. Beside a macro the rails
+can run up to 5.4 um past the last M5 strap before they reach the halo. The
+densest logic of the top sits at these edges. It is the plane's
+read-modify-write path (the bank read data, its multiplexers and adders in
+``u_plane.g_rows8``), the running minima of ``u_plane.g_minimum``, the merge
+outputs and their select buffers, at 6 to 7 uA/um2. At the end of an 8.4 um
+M5 stub that load drops 6.4 mV in M5 alone, more than the spine's whole
+estimate.
+
+The grid script so adds straps along the halos. A VDD and VSS pair of M6
+straps runs along the south halo of the bank row, 0.2 um outside it, and a
+pair of M5 straps lies 0.2 um outside the west and the east halo of every
+bank macro. The script finds the macros by their master and takes the halo
+from ``PDN_BANK_HALO``, which the bank grid uses too. Where an added strap
+would overlap a regular strap of the other net, the grid step leaves it
+out, so that edge keeps the regular strap. The M6 pair takes about 12 of
+the 2,700 M6 tracks across the spine's height, and M5 carries a tenth of
+its capacity in signals. North of the bank row the cells draw a tenth of
+what they draw south of it (0.23 against 2.4 uA/um2), and the one-sided band
+there reads about 2.3 mV, so it has no added strap.
+
+With the edge straps, the worst cell of the top lies in the gap between two
+bank pairs. Its path runs along 2.8 um of rail to an added M5 strap and
+8.4 um of M6 to M7, and together with the vias and rails that is 5.9 mV
+(0.84%). Adding M7 straps at the outer halos of the pairs would shorten that
+M6 run, and is the next step if the margin is needed.
+
 Vias and feed points
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -858,10 +912,13 @@ of the pad's net, 24 points a bump and 720 a net, so the points cover the
 Result
 ~~~~~~
 
-Run ir-grid-2 of ``runs/ir_grid.rst`` drops 1.82% on VDD and 1.73% on VSS at
-full load, 2.53% of 0.63 V at 1.25 times full load. The worst point is a row
-of cells around a clock leaf buffer in the spine. The tiles read at most
-8.4 mV (1.2%).
+Release 1.0 (run release-2 of ``runs/release.rst``) dropped 13.08 mV on VDD
+at full load, 2.594% of 0.63 V at 1.25 times full load, in the last cell row
+below the lo macro of bank 2. With the straps along the bank halos, run
+ir-margin-1 of ``runs/ir_margin.rst`` drops 9.82 mV on VDD and 9.65 mV on
+VSS (1.40% and 1.38% of 0.7 V). That is 1.95% and 1.91% of 0.63 V at 1.25
+times full load, within the aim of 2.36%, and 2.24% together with the
+tile's 0.288%. The tiles read at most 6.9 mV and the bank macros 1.6 mV.
 
 RTL freeze
 ----------
