@@ -10,7 +10,7 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-foreach name {BUMP_PITCH BUMP_PAD PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_PITCH PDN_MESH_PITCH PDN_MESH_WIDTH PDN_M7_PITCH PDN_M7_WIDTH PDN_TILE_M7_PITCH PDN_FEED_STEP} {
+foreach name {BUMP_PITCH BUMP_PAD PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_PITCH PDN_MESH_PITCH PDN_MESH_WIDTH PDN_M7_PITCH PDN_M7_WIDTH PDN_TILE_M7_PITCH PDN_BANK_HALO PDN_FEED_STEP} {
   if {![info exists ::env($name)]} {
     puts "power sources: no $name in flow/ime/config.mk"
     exit 1

@@ -57,6 +57,7 @@ export PDN_MESH_WIDTH = 1.5
 export PDN_M7_PITCH = 10.8
 export PDN_M7_WIDTH = 0.544
 export PDN_TILE_M7_PITCH = 10.8
+export PDN_BANK_HALO = 2.16
 export PDN_FEED_STEP = 2.0
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =

@@ -42,6 +42,37 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.513
 
+# Straps along the bank halos
+# The regular straps stop at the bank macros' halos, which leaves M5 stubs
+# up to 8.4 um long below the bank row and rails up to 5.4 um long beside
+# each macro, under the plane's densest logic. So an M6 pair runs along the
+# bank row's south halo and an M5 pair outside each macro's west and east
+# halo.
+set bank_halo $::env(PDN_BANK_HALO)
+set halo_gap 0.2
+set m5_width $::env(PDN_M5_WIDTH)
+set m5_pair [expr {2 * $m5_width + 0.072}]
+set m6_pair [expr {2 * 0.288 + 0.096}]
+set bank_master [[ord::get_db] findMaster fakeram7_256x256]
+set bank_south {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $bank_master} continue
+  set box [$inst getBBox]
+  set west [expr {double([$box xMin]) / $dbu - $bank_halo - $halo_gap - $m5_pair}]
+  set east [expr {double([$box xMax]) / $dbu + $bank_halo + $halo_gap}]
+  foreach x [list $west $east] {
+    add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing 0.072 -pitch $::env(PDN_M5_PITCH) \
+      -number_of_straps 1 -offset [expr {$x - $core_x}]
+  }
+  lappend bank_south [expr {double([$box yMin]) / $dbu - $bank_halo}]
+}
+if {[llength $bank_south] == 0} {
+  utl::error FLW 961 "no fakeram7_256x256 macro for the bank straps"
+}
+set south [expr {[tcl::mathfunc::min {*}$bank_south] - $halo_gap - $m6_pair}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) \
+  -number_of_straps 1 -offset [expr {$south - $core_y}]
+
 # M7 outside the tiles, then the mesh over everything
 set m7_width $::env(PDN_M7_WIDTH)
 set m7_pitch $::env(PDN_M7_PITCH)
@@ -73,7 +104,8 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8}
 
 # Bank macros: straps over their M4 pins up to M7
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram7_256x256 -halo {2.16 2.16 2.16 2.16}
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram7_256x256 \
+  -halo [lrepeat 4 $bank_halo]
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid banks -layers {M4 M5}
