@@ -39,8 +39,11 @@ set vdd_y [expr {fmod($first_y - $mesh_pitch / 4 - $core_y, $mesh_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.513
+set m5_offset 0.3
+set m6_offset 0.513
+add_pdn_stripe -grid top -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 -pitch $::env(PDN_M5_PITCH) \
+  -offset $m5_offset
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset $m6_offset
 
 # Straps along the bank halos
 # The regular straps stop at the bank macros' halos, which leaves M5 stubs
@@ -51,27 +54,57 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN
 set bank_halo $::env(PDN_BANK_HALO)
 set halo_gap 0.2
 set m5_width $::env(PDN_M5_WIDTH)
-set m5_pair [expr {2 * $m5_width + 0.072}]
-set m6_pair [expr {2 * 0.288 + 0.096}]
+set m5_step [expr {$m5_width + 0.072}]
+set m6_step [expr {0.288 + 0.096}]
+
+# Move an added pair outwards by one strap step at a time until each of its
+# straps is a whole step clear of the layer's regular straps. The grid step
+# drops a strap that comes much nearer than that to a strap of the other net
+# (0.092 um on M5 was seen to be dropped). An offset is the centre of the
+# pair's VDD strap, as the grid step places it.
+proc clear_pair {offset outwards width step pitch regular} {
+  for {set tries 0} {$tries < 4} {incr tries} {
+    set clear 1
+    foreach added [list $offset [expr {$offset + $step}]] {
+      set k [expr {int(floor(($added - $regular) / $pitch))}]
+      foreach strap [list [expr {$k - 1}] $k [expr {$k + 1}]] {
+        foreach centre [list [expr {$regular + $strap * $pitch}] [expr {$regular + $strap * $pitch + $step}]] {
+          set gap [expr {abs($added - $centre) - $width}]
+          if {$gap < $step - 1e-6 && abs($added - $centre) > 1e-6} {
+            set clear 0
+          }
+        }
+      }
+    }
+    if {$clear} {
+      return $offset
+    }
+    set offset [expr {$offset + $outwards * $step}]
+  }
+  utl::error FLW 962 "no clear place for a bank edge strap pair near offset $offset"
+}
+
 set bank_master [[ord::get_db] findMaster fakeram7_256x256]
 set bank_south {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $bank_master} continue
   set box [$inst getBBox]
-  set west [expr {double([$box xMin]) / $dbu - $bank_halo - $halo_gap - $m5_pair}]
-  set east [expr {double([$box xMax]) / $dbu + $bank_halo + $halo_gap}]
-  foreach x [list $west $east] {
+  set west [expr {double([$box xMin]) / $dbu - $bank_halo - $halo_gap - $m5_step - $m5_width / 2 - $core_x}]
+  set east [expr {double([$box xMax]) / $dbu + $bank_halo + $halo_gap + $m5_width / 2 - $core_x}]
+  foreach {offset outwards} [list $west -1 $east 1] {
+    set offset [clear_pair $offset $outwards $m5_width $m5_step $::env(PDN_M5_PITCH) $m5_offset]
     add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing 0.072 -pitch $::env(PDN_M5_PITCH) \
-      -number_of_straps 1 -offset [expr {$x - $core_x}]
+      -number_of_straps 1 -offset $offset
   }
   lappend bank_south [expr {double([$box yMin]) / $dbu - $bank_halo}]
 }
 if {[llength $bank_south] == 0} {
   utl::error FLW 961 "no fakeram7_256x256 macro for the bank straps"
 }
-set south [expr {[tcl::mathfunc::min {*}$bank_south] - $halo_gap - $m6_pair}]
+set south [expr {[tcl::mathfunc::min {*}$bank_south] - $halo_gap - $m6_step - 0.144 - $core_y}]
+set south [clear_pair $south -1 0.288 $m6_step $::env(PDN_M6_PITCH) $m6_offset]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) \
-  -number_of_straps 1 -offset [expr {$south - $core_y}]
+  -number_of_straps 1 -offset $south
 
 # M7 outside the tiles, then the mesh over everything
 set m7_width $::env(PDN_M7_WIDTH)
