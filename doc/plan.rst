@@ -762,19 +762,19 @@ describes.
    * - M8 and M9
      - 0.50%
      - 0.42 to 0.51%
-     - 0.41%
+     - 0.39%
    * - V7 and V8 arrays
      - 0.03%
      - under 0.01%
-     - 0.01%
+     - 0.02%
    * - M7 and the V6 arrays
      - 0.25%
      - 0.15% in the spine
-     - 0.14%
+     - 0.11%
    * - Spine: M6, M5, V2 to V5 and the rails
      - 0.90%
-     - 0.69% between straps
-     - 0.84%
+     - 0.69% at 4.8 uA/um2
+     - 0.88%
    * - Reserve
      - 0.02%
      -
@@ -880,19 +880,24 @@ The grid script so adds straps along the halos. A VDD and VSS pair of M6
 straps runs along the south halo of the bank row, 0.2 um outside it, and a
 pair of M5 straps lies 0.2 um outside the west and the east halo of every
 bank macro. The script finds the macros by their master and takes the halo
-from ``PDN_BANK_HALO``, which the bank grid uses too. Where an added strap
-would overlap a regular strap of the other net, the grid step leaves it
-out, so that edge keeps the regular strap. The M6 pair takes about 12 of
-the 2,700 M6 tracks across the spine's height, and M5 carries a tenth of
-its capacity in signals. North of the bank row the cells draw a tenth of
-what they draw south of it (0.23 against 2.4 uA/um2), and the one-sided band
-there reads about 2.3 mV, so it has no added strap.
+from ``PDN_BANK_HALO``, which the bank grid uses too. The grid step drops an
+added strap that overlaps or nearly touches a regular strap of the other
+net. So an added pair that would come within a strap step of a regular
+strap moves outwards by one step at a time, which happens at the hi macros
+of banks 0 and 2, whose edges fall alike on the regular pattern. The M6
+pair takes about 12 of the 2,700 M6 tracks across the spine's height, and
+M5 carries a tenth of its capacity in signals. North of the bank row the
+cells draw a tenth of what they draw south of it (0.23 against 2.4
+uA/um2), and the one-sided band there reads about 2.3 mV, so it has no
+added strap.
 
-With the edge straps, the worst cell of the top lies in the gap between two
-bank pairs. Its path runs along 2.8 um of rail to an added M5 strap and
-8.4 um of M6 to M7, and together with the vias and rails that is 5.9 mV
-(0.84%). Adding M7 straps at the outer halos of the pairs would shorten that
-M6 run, and is the next step if the margin is needed.
+With the edge straps, the worst cell of the top lies between regular straps
+in the gap between bank pairs 1 and 2, where the buffers of one gated clock
+and the repair buffers beside them draw 7.3 uA/um2 over a 10.8 um square,
+half as much again as the estimate above takes. Its spine part is 6.1 mV
+(0.88%), 2.2 mV of it along 4.6 um of M5 and 2.0 mV along 3.0 um of M6.
+M5 at half its pitch in that gap would be the next step if more margin is
+needed.
 
 Vias and feed points
 ~~~~~~~~~~~~~~~~~~~~
@@ -915,9 +920,9 @@ Result
 Release 1.0 (run release-2 of ``runs/release.rst``) dropped 13.08 mV on VDD
 at full load, 2.594% of 0.63 V at 1.25 times full load, in the last cell row
 below the lo macro of bank 2. With the straps along the bank halos, run
-ir-margin-1 of ``runs/ir_margin.rst`` drops 9.82 mV on VDD and 9.65 mV on
-VSS (1.40% and 1.38% of 0.7 V). That is 1.95% and 1.91% of 0.63 V at 1.25
-times full load, within the aim of 2.36%, and 2.24% together with the
+ir-margin-2 of ``runs/ir_margin.rst`` drops 9.81 mV on VDD and 9.36 mV on
+VSS (1.40% and 1.34% of 0.7 V). That is 1.95% and 1.86% of 0.63 V at 1.25
+times full load, within the aim of 2.36%, and 2.23% together with the
 tile's 0.288%. The tiles read at most 6.9 mV and the bank macros 1.6 mV.
 
 RTL freeze
