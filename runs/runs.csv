@@ -37,3 +37,7 @@ top-17,ime,routed,10.6,0,6.0,61,0,75171,54,60598,repair hooks: no crosstalk term
 tile-17,ime_tile,routed,20.5,0,,,0,,,20956,the tile of top-17 with the same repair hooks; 1502 hold buffers
 release-1,ime_tile,signed off,22.2,0,3.1,,0,,,,make signoff on a clean checkout of 8429750; sign-off slack over both modes and three corners; SIGNOFF PASS and --release PASS (runs/release.rst)
 release-1,ime,signed off,19.7,0,6.2,,0,,,,make signoff on a clean checkout of 8429750; sign-off slack over both modes and three corners; SIGNOFF PASS (runs/release.rst)
+ir-margin-0,ime,routed,8.1,0,8.6,550,0,75227,54,61465,the release commit routed again with the same DEF as release-2; sign-off drop 13.08 mV VDD and 12.53 mV VSS at full load (runs/ir_margin.rst)
+ir-margin-1a,ime,routed,7.4,0,10.0,630,0,75306,54,,experiment: an M6 pair along the bank row's south halo alone; not kept
+ir-margin-1,ime,routed,25.3,0,3.3,627,0,75209,54,60200,M6 pair along the bank row's south halo and M5 pairs beside each bank macro's halos; sign-off drop 9.82 mV VDD and 9.65 mV VSS; four edges lost one strap
+ir-margin-2,ime,routed,10.4,0,9.2,654,0,75259,54,62030,bank edge pairs kept a strap step clear of the regular straps; sign-off drop 9.81 mV VDD and 9.36 mV VSS (1.946% of 0.63 V at 1.25 x)
