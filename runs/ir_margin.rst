@@ -253,11 +253,11 @@ more, where release-2 had 112 on VDD and 78 on VSS. The tiles read 2.7 to
 What was not checked
 --------------------
 
-* Only the check's power, ir, grid and routing ran on the new top. DRC, LVS,
-  sign-off timing and the other checks did not, and timing rests on the
-  flow's final report. A DRC run on ir-margin-1 was stopped when the script
-  changed, so the spacing of the added straps to the regular ones was not
-  judged by the deck.
+* Only the check's power, ir, grid, routing and drc ran on the new top.
+  LVS, sign-off timing and the other checks did not, and timing rests on the
+  flow's final report. The drc check passed on ir-margin-2 (3 of 3 items,
+  3,205 s), on the sign-off sample of 288 of the 1,440 windows, so not
+  every added strap was judged by the deck.
 * The tile was not run again. Its 0.288% is that of release-2, and its grid
   did not change.
 * ``doc/images`` still holds the maps of run release-1. The maps of this run
