@@ -42,3 +42,7 @@ hold-1,ime,routed,8.3,0,,,0,,,60627,scan chains by gate group; 6409 hold buffers
 hold-2,ime,routed,,0,,,0,,,60914,port capture gates ahead of the mean and tree skew bound of 20 ps; 4 threads; 6353 hold buffers
 hold-3,ime_tile,routed,15.9,0,10.0,,0,,,19786,hold repaired on the routed layout alone; 320 hold buffers; flow's routed repair figures
 hold-3,ime,routed,11.4,0,10.0,,0,,,55926,hold repaired on the routed layout alone; 1967 hold buffers; flow's routed repair figures
+ir-margin-0,ime,routed,8.1,0,8.6,550,0,75227,54,61465,the release commit routed again with the same DEF as release-2; sign-off drop 13.08 mV VDD and 12.53 mV VSS at full load (runs/ir_margin.rst)
+ir-margin-1a,ime,routed,7.4,0,10.0,630,0,75306,54,,experiment: an M6 pair along the bank row's south halo alone; not kept
+ir-margin-1,ime,routed,25.3,0,3.3,627,0,75209,54,60200,M6 pair along the bank row's south halo and M5 pairs beside each bank macro's halos; sign-off drop 9.82 mV VDD and 9.65 mV VSS; four edges lost one strap
+ir-margin-2,ime,routed,10.4,0,9.2,654,0,75259,54,62030,bank edge pairs kept a strap step clear of the regular straps; sign-off drop 9.81 mV VDD and 9.36 mV VSS (1.946% of 0.63 V at 1.25 x)
