@@ -276,6 +276,62 @@ if {[dict exists $target channel]} {
   }
   check halos [expr {[llength $inside] == 0}] \
     "[llength $inside] cells inside the macros' halos of $halo_x um[expr {[llength $inside] ? ", such as [lindex $inside 0]" : ""}]"
+
+  # Straps along the bank halos
+  # Cells beside a bank halo must be fed from a strap of each supply net
+  # within reach of the halo's edge, an M5 strap beside its west and east
+  # edges and an M6 strap below the bank row, each over the whole edge.
+  set bank_halo [setting PDN_BANK_HALO]
+  set reach 1.5
+  set straps {}
+  foreach net {VDD VSS} {
+    set object [$block findNet $net]
+    if {$object eq "NULL"} {
+      fail bank-straps "no $net net"
+      continue
+    }
+    foreach swire [$object getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        dict lappend straps $net,[[$box getTechLayer] getName] \
+          [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      }
+    }
+  }
+  proc strap_near {straps key x0 y0 x1 y1} {
+    if {![dict exists $straps $key]} { return 0 }
+    foreach box [dict get $straps $key] {
+      lassign $box bx0 by0 bx1 by1
+      if {$bx0 >= $x0 - 1e-6 && $bx1 <= $x1 + 1e-6 && $by0 <= $y0 + 1e-6 && $by1 >= $y1 - 1e-6} { return 1 }
+      if {$by0 >= $y0 - 1e-6 && $by1 <= $y1 + 1e-6 && $bx0 <= $x0 + 1e-6 && $bx1 >= $x1 - 1e-6} { return 1 }
+    }
+    return 0
+  }
+  set faults {}
+  set edges 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
+    set box [$inst getBBox]
+    set x0 [expr {[um [$box xMin]] - $bank_halo}]
+    set x1 [expr {[um [$box xMax]] + $bank_halo}]
+    set y0 [expr {[um [$box yMin]] - $bank_halo}]
+    set y1 [expr {[um [$box yMax]] + $bank_halo}]
+    foreach net {VDD VSS} {
+      foreach {side band} [list west [list [expr {$x0 - $reach}] $y0 $x0 $y1] east [list $x1 $y0 [expr {$x1 + $reach}] $y1]] {
+        incr edges
+        lassign $band bx0 by0 bx1 by1
+        if {![strap_near $straps $net,M5 $bx0 $by0 $bx1 $by1]} {
+          lappend faults "no $net M5 strap within $reach um of the $side halo of [$inst getName]"
+        }
+      }
+      incr edges
+      if {![strap_near $straps $net,M6 $x0 [expr {$y0 - $reach}] $x1 $y0]} {
+        lappend faults "no $net M6 strap within $reach um below the halo of [$inst getName]"
+      }
+    }
+  }
+  check bank-straps [expr {$edges > 0 && [llength $faults] == 0}] \
+    "[expr {$edges - [llength $faults]}] of $edges bank halo edges with a strap of their net within $reach um[expr {[llength $faults] ? ", [lindex $faults 0]" : ""}]"
 }
 
 # Scan chains, traced from scan_in to scan_out
