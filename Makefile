@@ -178,6 +178,17 @@ $(TILE_VIEWS)/ime_tile_%.lib: $(TILE_FINAL).gds constraints/ime_tile.sdc flow/vi
 .PHONY: views-tile
 views-tile: $(addprefix $(TILE_VIEWS)/ime_tile,.lef _slow.lib _typical.lib _fast.lib)
 
+# Clock arrival by gate group of each routed level, at the slow corner
+GROUPS_OUT := build/clock_groups
+.PHONY: clock-groups
+clock-groups: $(TILE_VIEWS)/ime_tile_slow.lib
+	mkdir -p $(GROUPS_OUT)
+	$(call layout_script,GROUPS_LIBS="$(call cell_libs,SS)" GROUPS_ODB=$(TILE_FINAL).odb GROUPS_SPEF=$(TILE_FINAL).spef \
+	  GROUPS_SDC=constraints/ime_tile.sdc,scripts/clock_groups.tcl) | tee $(GROUPS_OUT)/ime_tile.log
+	$(call layout_script,GROUPS_LIBS="$(call cell_libs,SS) $(SRAM_LIB) $(TILE_VIEWS)/ime_tile_slow.lib" \
+	  GROUPS_ODB=$(ime_RESULTS)/6_final.odb GROUPS_SPEF=$(ime_RESULTS)/6_final.spef GROUPS_SDC=constraints/ime.sdc, \
+	  scripts/clock_groups.tcl) | tee $(GROUPS_OUT)/ime.log
+
 # Continuous integration: function checks, the flow at full size, early sign-off
 .PHONY: ci
 ci:
@@ -258,6 +269,7 @@ help:
 	@echo 'slvt-share            SLVT share of each routed level'
 	@echo 'clock-gating          flops behind clock gates, flat over both levels'
 	@echo 'cell-classes          cells of each layout stage by class (CLASS_LEVEL=ime or ime_tile)'
+	@echo 'clock-groups          clock arrival by gate group of each routed level'
 	@echo 'power-ratios          full, half-rate and idle power of both levels and their ratios'
 	@echo 'ir-maps               VDD and VSS drop maps of both levels at 1.25 times full load'
 	@echo 'check-power-sources   bump feed points against the top grid'
