@@ -216,3 +216,125 @@ checked out and are not listed.
        their Liberty view gives 9.30 mW at full load and the check counts
        that, 1.86 mW high (``signoff/ime.power.toml``).
      - Sign-off's power check.
+
+Bank edge straps
+----------------
+
+The plan's power-grid section was changed to keep a tenth of each level's
+share of the drop in hand, with straps along the bank macros' halos. One
+reviewer who had no part in the change got only the requirements and the
+changed plan, and recomputed its budget, conversions and strap geometry.
+The verdict was to accept with findings. Items B1 and B2 had to be closed
+before the change could land. The checks that found nothing wrong (the
+shares and aims, their conversions, both column sums of the budget, the
+mesh and M7 figures and the strap collisions at the hi macros of banks 0
+and 2) are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The routing cost was argued from whole-layer capacity, while two M5
+       pairs stand in every pin channel and the M6 pair runs along the
+       densest logic. No overflow, DRC or slack of a routed run was given.
+     - serious
+     - The plan gives the global route's over-capacity before and after
+       (550 and 654 tracks), the router's result (no violation) and says
+       that the overflow of the pin channels alone was not measured.
+     - Runs ir-margin-0 and ir-margin-2 (``runs/ir_margin.rst``) and the
+       release's routing and DRC checks.
+   * - B2
+     - The added straps' geometry was not given, and a strap that the grid
+       step drops would silently bring back the old worst point.
+     - serious
+     - The plan gives widths, spacings, steps and extents.
+       ``make check-floorplan`` fails unless every bank halo edge has a
+       strap of each net within 1.5 um.
+     - ``make check-floorplan`` (seen to fail on the release-1.0 layout,
+       8 of 48 edges), and the release's DRC and LVS.
+   * - B3
+     - The tile's drop was given as 0.323% and 0.288%, so the total was
+       ambiguous.
+     - minor
+     - The plan names one tile figure, that of the release run, in its
+       Result.
+     - The release run (``runs/release.rst``).
+   * - B4
+     - The grid was said to be sized from the 2.1% share, then from the
+       1.70% aim.
+     - minor
+     - The plan sizes the grid to the 1.70% aim and calls the check's 2.1%
+       looser.
+     - none needed
+   * - B5
+     - The mesh paragraph still worked against the old 0.6% share. For the
+       new 0.50% (3.5 mV) the estimate at 14 mA (3.6 mV) is over.
+     - minor
+     - The paragraph uses 0.50% and rests the share on the measured 0.39%.
+     - Sign-off's drop check.
+   * - B6
+     - The stub's 6.4 mV did not follow from the plan's own estimate at 6
+       to 7 uA/um2 (4.4 to 5.1 mV).
+     - minor
+     - The plan says that 6.4 mV is the check's measured figure at full
+       load and gives the estimate beside it.
+     - Run ir-margin-0.
+   * - B7
+     - The M5 pairs beside the macros had no measured benefit to weigh
+       against their cost.
+     - minor
+     - The plan gives the measured gain in bank 2's channel (10.6 mV to
+       under 9 mV).
+     - Runs ir-margin-1a and ir-margin-2.
+   * - B8
+     - The Result did not name the activity source or the database stage,
+       nor mark the macro figures as estimates.
+     - minor
+     - The Result names the bench run, the routed database and the
+       estimates.
+     - none needed
+   * - B9
+     - No figures at the same points before and after, and no margin in
+       figures.
+     - minor
+     - The Result gives both rails before and after and the margin to the
+       aim.
+     - The release run.
+   * - B10
+     - The spine keeps 0.02% of its share, and its estimate at 4.8 uA/um2
+       is no bound where the section itself finds 7.3 uA/um2.
+     - minor
+     - The shares are stated to be allocations, and the estimate is given
+       at 7.3 uA/um2 too.
+     - Sign-off's drop check.
+   * - B11
+     - The check takes power at 0.7 V, which is the stricter reading only
+       if the current there is at least the slow corner's.
+     - minor
+     - The plan estimates the slow corner's current about 11% above the
+       typical one, inside the 1.25 times, and lists it as not analysed.
+     - none; listed in the README
+   * - B12
+     - The spine parts added to 4.9 mV, not 4.8 mV, and V6 was booked
+       twice.
+     - editorial
+     - 4.7 mV without V6, which the budget books with M7.
+     - none needed
+   * - B13
+     - 13.08 mV at 1.25 times is 2.595% of 0.63 V, and 6.1 mV is 0.87%.
+     - editorial
+     - 0.87% corrected. The 2.594% stays, because the maps script prints
+       it from the unrounded drop.
+     - none needed
+   * - B14
+     - The next M6 strap falls inside the macro, not the halo; the old
+       mesh's figure was 27.7 mV, not 25 mV; the 2.3 mV had no basis.
+     - editorial
+     - Corrected, with the basis of the 2.3 mV.
+     - none needed

@@ -695,9 +695,9 @@ Power grid
 The top is fed from a bump array at a 50 um pitch, centred on the die, with
 VDD and VSS alternating like a chessboard: 10 x 6 bumps, 30 of each net, each
 with a 16 um pad. Signals stop at M7, so M8 and M9 carry only power. The grid
-is sized from the top's share of the drop, 2.1% at full-load power, which is
-14.7 mV of the 0.7 V at which the sign-off check takes power and drop. The
-tile's own 0.3% comes on top.
+is sized to the top's aim below, 1.70% of the 0.7 V at which the sign-off
+check takes power and drop, at full-load power. The check's own limit of
+2.1% is looser. The tile's drop comes on top.
 
 The specification allows 3% a rail at 1.25 times full-load power. This plan
 takes that against the slow corner's 0.63 V, the stricter reading: 18.9 mV
@@ -705,8 +705,15 @@ in all, 16.5 mV (2.625%) for the top and 2.4 mV (0.375%) for the tile. At
 full load and against 0.7 V the top's part is 13.2 mV, 1.89%, which is
 tighter than the check's 2.1%, so the project's IR maps (``make ir-maps``)
 hold each level to its share at 1.25 times full load against 0.63 V. The
-tile's share is held by its own measured drop (0.323% of its 0.375%), not
-derived here.
+tile's share is held by its own measured drop, not derived here (see
+Result).
+
+The check takes power at the typical corner (0.7 V), which the specification
+leaves open. At the slow corner (0.63 V, 100 C) the top's cells would draw
+about 11% more current, because dynamic current falls with the supply by
+about a tenth while leakage rises about sevenfold (1.1 mW of the top's 36.7
+mW at the typical corner, run merge-1 of ``runs/ir_margin.rst``). That stays
+inside the 1.25 times of the limit but is not analysed.
 
 The grid is laid out to keep a tenth of each share in hand, so that a new
 placement or an ECO can move the worst point without reaching the limit. The
@@ -761,7 +768,8 @@ The budget
 ~~~~~~~~~~
 
 The parts below add up along one path, from a bump to the rail of a cell in
-the spine, and the shares are those of the 1.70% aim at full load. The last
+the spine. The shares divide the 1.70% aim at full load and are allocations,
+not limits: only the total is held. The last
 column gives the parts of the worst path of the routed top, worked out from
 the check's own pin voltages and segment currents as ``runs/ir_margin.rst``
 describes.
@@ -787,8 +795,8 @@ describes.
      - 0.11%
    * - Spine: M6, M5, V2 to V5 and the rails
      - 0.90%
-     - 0.69% at 4.8 uA/um2
-     - 0.88%
+     - 0.67% at 4.8 uA/um2, 1.0% at 7.3
+     - 0.87%
    * - Reserve
      - 0.02%
      -
@@ -814,22 +822,23 @@ area A with an even load, the drop to the farthest point is about::
 With A = 5,000 um2 (r = 39.9 um) and the 16 um pad (a = 9.0 um) that is
 dV = 0.158 I R. M9 carries the current along y and M8 along x, and with
 equal shares of each layer the pair acts as one sheet of 0.4 / d ohm a square,
-where d is the share of each layer that a net takes. For 0.6% (4.2 mV) at
-14 mA, d must be at least 21%.
+where d is the share of each layer that a net takes. For the mesh's 0.50%
+(3.5 mV) at 14 mA, d must be at least 25%.
 
 Each layer has a VDD and a VSS strap, 1.5 um wide, in every 5.0 um, so each
 net takes 30% and the mesh drops about 3.0 mV (0.42%), or 3.9 mV at
 18.6 mA. The feed points cover about 14 x 11.5 um of the pad, an equivalent
 radius of 7.2 um rather than 9.0 um. The factor is then 0.193, which gives
-3.6 mV at 14 mA but 4.8 mV at 18.6 mA, over the 4.2 mV share. A bump over a
-tile's centre line can carry that much, since the check loads the tile
-there, so that case rests on the measured drop. The straps stay under the 1.6 um that the sign-off deck has been
+3.6 mV at 14 mA and 4.8 mV at 18.6 mA, both over the 3.5 mV share, which
+would need d of 31%. A bump over a tile's centre line can carry that much,
+since the check loads the tile there, so the share rests on the measured
+drop (0.39% on the worst path, see The budget). The straps stay under the 1.6 um that the sign-off deck has been
 seen to pass, the gap of 1.0 um is the spacing of wide M8 and M9, and 5.0 um
 divides the bump pitch by ten. The VDD straps lie a quarter of the mesh
 pitch below (west of) each bump row (column) and the VSS straps a quarter
 above (east of) it, so every pad covers three whole straps of its own net.
 The earlier grid had one 1.6 um strap of each net in 50 um (3.2%, 12.5 ohm
-a square), which by the same estimate drops 25 mV in the mesh alone.
+a square), which by the same estimate drops 28 mV in the mesh alone at 14 mA.
 
 M7
 ~~
@@ -871,8 +880,8 @@ tenth of its capacity in signals, so its straps stand at 5.4 um, which
 halves the current of each V5 array and M5 strap. Wider M5 straps were
 tried and dropped, because their via stacks down to the rails block M3 and
 raised the overflow on M2 to M4. That gives about 0.3 mV in the rails, 0.3
-mV in their via stacks, 1.5 mV in M5, 1.6 mV in V5, 1.0 mV in M6 and 0.2 mV
-in V6, 4.8 mV (0.69%) in all.
+mV in their via stacks, 1.5 mV in M5, 1.6 mV in V5 and 1.0 mV in M6, 4.7 mV
+(0.67%) in all. V6 adds 0.2 mV, which the budget books with M7.
 
 Bank edges
 ~~~~~~~~~~
@@ -880,36 +889,52 @@ Bank edges
 That estimate holds for a cell between two straps of each layer. The
 straps of the regular pitches stop at the halo of each bank macro, so the
 cells next to a halo are fed from one side only. Below the bank row the last
-M6 strap lies 8.4 um short of the south halo, because the next one falls in
-the halo, and each M5 strap there ends as a stub. Beside a macro the rails
+M6 strap lies 8.4 um short of the south halo, because the next one falls
+inside the macro, and each M5 strap there ends as a stub. Beside a macro the rails
 can run up to 5.4 um past the last M5 strap before they reach the halo. The
 densest logic of the top sits at these edges. It is the plane's
 read-modify-write path (the bank read data, its multiplexers and adders in
 ``u_plane.g_rows8``), the running minima of ``u_plane.g_minimum``, the merge
-outputs and their select buffers, at 6 to 7 uA/um2. At the end of an 8.4 um
-M5 stub that load drops 6.4 mV in M5 alone, more than the spine's whole
-estimate.
+outputs and their select buffers, at 6 to 7 uA/um2. At release 1.0 the
+check's own pin voltages put 6.4 mV of the worst pin's 13.08 mV at full load
+in such an M5 stub, more than the 4.4 to 5.1 mV that the estimate gives a
+stub fed from one end at 6 to 7 uA/um2.
 
 The grid script so adds straps along the halos. A VDD and VSS pair of M6
-straps runs along the south halo of the bank row, 0.2 um outside it, and a
-pair of M5 straps lies 0.2 um outside the west and the east halo of every
-bank macro. The script finds the macros by their master and takes the halo
-from ``PDN_BANK_HALO``, which the bank grid uses too. The grid step drops an
+straps (0.288 um wide, 0.096 um apart, VSS nearer the halo) runs the width
+of the core along the south halo of the bank row, 0.2 um outside it. A pair
+of M5 straps (0.12 um wide, 0.072 um apart) runs along the west and the
+east halo of every bank macro, 0.2 um outside it, 32 straps in all. The
+script finds the macros by their master and takes the halo from
+``PDN_BANK_HALO``, which the bank grid uses too. The grid step drops an
 added strap that overlaps or nearly touches a regular strap of the other
-net. So an added pair that would come within a strap step of a regular
-strap moves outwards by one step at a time, which happens at the hi macros
-of banks 0 and 2, whose edges fall alike on the regular pattern. The M6
-pair takes about 12 of the 2,700 M6 tracks across the spine's height, and
-M5 carries a tenth of its capacity in signals. North of the bank row the
-cells draw a tenth of what they draw south of it (0.23 against 2.4
-uA/um2), and the one-sided band there reads about 2.3 mV, so it has no
-added strap.
+net (0.092 um on M5 was seen to be dropped). So an added pair that would
+come within a strap step (0.192 um on M5, 0.384 um on M6) of a regular strap
+moves outwards by one step at a time, at most four, which happens at the hi
+macros of banks 0 and 2, whose edges fall alike on the regular pattern.
+``make check-floorplan`` fails unless every west, east and south halo edge
+of a bank macro has a strap of each net within 1.5 um of it over the whole
+edge, and fails on the release-1.0 layout (8 of 48 edges).
+
+The pairs cost routing where the logic is densest. The M6 pair takes about
+12 of the 2,700 M6 tracks across the spine's height, and two of the M5 pairs
+stand in every pin channel between a lo and a hi macro, in front of the
+macros' pins. In the global route of the top the over-capacity rose from 550
+to 654 tracks (runs ir-margin-0 and ir-margin-2 of ``runs/ir_margin.rst``),
+most of it on M2, M4 and M6, and the router still finished with no
+violation. Each edge is held at two tracks of a gcell edge at most, and the
+overflow by layer in the pin channels alone was not measured. The M5 pairs
+are worth about 1.6 mV: in bank 2's pin channel the worst pin read 10.6 mV
+with the M6 pair alone and under 9 mV with both. North of the bank row the
+cells draw a tenth of what they draw south of it (0.23 against 2.4 uA/um2),
+and the worst pin of that one-sided band reads about 2.3 mV at full load in
+all, so it has no added strap.
 
 With the edge straps, the worst cell of the top lies between regular straps
 in the gap between bank pairs 1 and 2, where the buffers of one gated clock
 and the repair buffers beside them draw 7.3 uA/um2 over a 10.8 um square,
 half as much again as the estimate above takes. Its spine part is 6.1 mV
-(0.88%), 2.2 mV of it along 4.6 um of M5 and 2.0 mV along 3.0 um of M6.
+(0.87%), 2.2 mV of it along 4.6 um of M5 and 2.0 mV along 3.0 um of M6.
 M5 at half its pitch in that gap would be the next step if more margin is
 needed.
 
