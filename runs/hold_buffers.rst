@@ -118,10 +118,144 @@ buffers, so the shorter tree was not kept. A try that asked the tree
 builder for the capture registers' lead as skew raised the top to 10,033
 and was dropped.
 
+Bank edge straps and a fourth attempt
+-------------------------------------
+
+Run merge-1 is hold-3's flow with the top's straps along the bank halos
+(``runs/ir_margin.rst``), which moves the placement of the spine. The same
+settings then gave 2,243 hold buffers at the top, against hold-3's 1,967,
+with setup +11.9 ps and hold +10.1 ps after the routed repair. Traced by
+load, 627 lay on the plane's minimum-to-snapshot paths, 514 on ``ref_data``
+capture paths, 336 between the lane registers and the column registers of
+``u_ref_in`` and 31 on ``src_tdata`` capture paths.
+
+A snapshot register loads its running minimum's register with no logic
+between them, and the two sit behind gates whose branches part near the
+root, so the derates ask for about 50 ps between them. The fourth attempt
+moved each snapshot gate up the tree, like the port capture gates, until
+its latest register was a set lead ahead of the earliest minimum register
+that it loads from (the script was not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - merge-1
+     - snap-1 (lead 45 ps)
+     - snap-2 (lead 20 ps)
+   * - snapshot gates moved
+     - none
+     - 4, two levels, 67 to 81 ps ahead of the mean
+     - 3, one level, 28 to 44 ps ahead; the gate of 846 registers stays
+   * - top hold buffers
+     - 2,243
+     - 2,791
+     - 2,441
+   * - of them on minimum-to-snapshot paths
+     - 627
+     - 32
+     - 505
+   * - top setup repair buffers
+     - 8,038
+     - 7,932
+     - 7,870
+   * - top routed cells
+     - 56,590
+     - 57,006
+     - 56,674
+   * - setup / hold after the routed repair
+     - +11.9 / +10.1 ps
+     - +11.4 / -3.0 ps
+     - +13.6 / +10.1 ps
+
+Two levels up cleared the snapshot paths, but the hold moved on to the
+paths that read the snapshots (191 buffers into ``u_result``'s store
+groups, 99 into ``u_merge``) and the routed repair ended 3 ps short. One
+level is all that the tree's steps allow within 45 ps of the mean, and the
+largest snapshot gate's next level is already past that. The attempt was
+dropped, and the release keeps merge-1's settings.
+
+Skew by group
+-------------
+
+``make clock-groups`` reads a routed level at the slow corner with extracted
+wires and gives, for each family of clock gates, the widest spread inside
+one gate and the range of its pins against the mean of all clock pins. Run
+on release 1.0's layouts (run release-2, mean 528.1 ps at the top) and on
+release 1.1's (run release-3, mean 556.1 ps), the top reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Spread in a gate, 1.0 / 1.1 (ps)
+     - Against the mean, 1.0 (ps)
+     - Against the mean, 1.1 (ps)
+   * - ``clk`` without a gate (213 pins)
+     - 54.1 / 37.9
+     - -28.0 to +26.1
+     - -9.1 to +28.8
+   * - ``ref_data`` lane and skid capture
+     - 11.6 / 9.1
+     - -7.2 to +11.8
+     - -31.0 to -0.3
+   * - ``ref_data`` column registers
+     - 22.6 / 5.8
+     - -16.7 to +12.2
+     - -11.2 to +29.7
+   * - ``src_tdata`` capture
+     - 25.0 / 14.5
+     - -6.0 to +19.0
+     - +9.5 to +24.1
+   * - source registers of the tiles
+     - 20.0 / 13.4
+     - -25.2 to +18.8
+     - -13.2 to +20.0
+   * - running minima (60 gates)
+     - 28.1 / 9.1
+     - -13.3 to +31.9
+     - -6.0 to +15.9
+   * - snapshots (4 gates)
+     - 14.3 / 20.0
+     - -7.2 to +24.2
+     - -1.7 to +18.3
+   * - plane stages and row words
+     - 20.6 / 9.6
+     - -11.3 to +27.5
+     - -4.4 to +20.2
+   * - merge
+     - 42.9 / 16.7
+     - -14.5 to +37.8
+     - -10.9 to +16.4
+   * - results
+     - 11.0 / 7.7
+     - -9.5 to +18.5
+     - -3.7 to +16.0
+   * - bank macros
+     - 0 / 0
+     - -115.2 to -53.2
+     - -98.3 to -58.2
+   * - tile clock pins
+     - 0 / 0
+     - -233.9 to -219.4
+     - -241.0 to -218.0
+
+Inside a gate the spread fell in every large group but the snapshots, and
+the plane's and merge's gated branches now stand within -11 to +20 ps of
+the mean, against -15 to +38 ps. The ``ref_data`` capture registers moved
+ahead of the mean as intended. The ``src_tdata`` capture gate did not move,
+because its next level would have put its earliest register past 36 ps at
+placement, and on the routed layout its registers stand 9.5 to 24.1 ps
+after the mean, so that group misses the aim of being clocked at or before
+it. In the tile (mean 241.3 and 240.7 ps) every group stayed within -7.9 to
++7.5 ps of the mean, and the widest spread inside a gate went from 10.3 to
+13.4 ps.
+
 What limits the top
 -------------------
 
-The top misses its aim of 1,500 with 1,967. Of a 5-thread build of the same
+The release misses the top's aim of 1,500 with 2,243 (merge-1). Hold-3
+took 1,967, and of a 5-thread build of the same
 settings, which took 1,507, about 680 buffers lay on the ``ref_data`` and
 ``src_tdata`` capture paths, 370 on the plane's minimum-to-snapshot paths
 (the snapshot gate drives all 60 minima's snapshots and its branch stands
@@ -154,5 +288,7 @@ Runs hold-1 to hold-3 were judged by the flow's own reports and by
 hold-3's settings before its tile took the routed repair: the tile passed
 routing (6 of 6), slack (30 of 30) and clocks (10 of 10), and the top
 passed slack (42 of 42) and routing (6 of 6). CI's checks ran on hold-3
-itself. No whole sign-off run, power or drop run has been made on the
-top of hold-3, and the skew of each gate group was not tabulated.
+itself. No whole sign-off run, power or drop run was made on the top of
+hold-3. Release 1.1 (run release-3, ``runs/release.rst``) is the whole
+sign-off of merge-1's settings. The experiments snap-1 and snap-2 were
+judged by the flow's reports and ``make cell-classes`` alone.

@@ -46,3 +46,6 @@ ir-margin-0,ime,routed,8.1,0,8.6,550,0,75227,54,61465,the release commit routed 
 ir-margin-1a,ime,routed,7.4,0,10.0,630,0,75306,54,,experiment: an M6 pair along the bank row's south halo alone; not kept
 ir-margin-1,ime,routed,25.3,0,3.3,627,0,75209,54,60200,M6 pair along the bank row's south halo and M5 pairs beside each bank macro's halos; sign-off drop 9.82 mV VDD and 9.65 mV VSS; four edges lost one strap
 ir-margin-2,ime,routed,10.4,0,9.2,654,0,75259,54,62030,bank edge pairs kept a strap step clear of the regular straps; sign-off drop 9.81 mV VDD and 9.36 mV VSS (1.946% of 0.63 V at 1.25 x)
+merge-1,ime,routed,11.9,0,10.1,,0,,,56590,hold-3's flow with the bank edge straps; 2243 hold buffers; sign-off drop 9.09 mV VDD and 9.79 mV VSS at full load (runs/ir_margin.rst)
+snap-1,ime,routed,11.4,0,-3.0,,0,,,57006,experiment: snapshot gates moved up to 45 ps ahead of their minima; 2791 hold buffers; dropped
+snap-2,ime,routed,13.6,0,10.1,,0,,,56674,experiment: snapshot gates moved up to 20 ps ahead; 2441 hold buffers; dropped
