@@ -250,6 +250,31 @@ more, where release-2 had 112 on VDD and 78 on VSS. The tiles read 2.7 to
 6.9 mV and the bank macros 1.6 mV, as before. Together with the tile's
 0.288% (release-2) the block is at 2.23% of 0.63 V against the aim of 2.7%.
 
+On the current flow
+-------------------
+
+Run merge-1 routed the top with the straps on the flow of run hold-3
+(``runs/hold_buffers.rst``), which repairs hold only on the routed layout
+and counts each tile at its current 14.892 mW. On its routed views::
+
+  signoff run signoff/ime.toml --only power,ir -j 4 --out build/power_try/ime_merge -D workload=full -D final=build/snap_merge
+  PASS  power        4 of 4 items passed, 304 s
+  PASS  ir           2 of 2 items passed, 782 s
+  pass total: 165.8 mW on the run test=full, mode func, corner TT
+  pass drop/VDD: 1.2979 % (at most 2.1), 9.09 mV at clkbuf_0__13315_ (235.062, 101.79)
+  pass drop/VSS: 1.399 % (at most 2.1), 9.79 mV at u_plane.g_rows8.lo_word[126]$_DFF_P_ (229.554, 125.28)
+
+At 1.25 times full load that is 1.804% and 1.943% of 0.63 V, within the aim
+of 2.36%. Of the 165.8 mW, 129.1 mW is the tiles and bank macros, 36.7 mW
+the top's own cells and 1.1 mW of that leakage (typical corner). The
+release run repeats these figures on its own build (``runs/release.rst``).
+
+``make check-floorplan`` now checks that every west, east and south halo
+edge of a bank macro has a strap of each net within 1.5 um. It passed on
+merge-1 (48 of 48 edges) and failed on release 1.0's routed DEF::
+
+  check_floorplan: FAIL bank-straps: 8 of 48 bank halo edges with a strap of their net within 1.5 um, no VDD M5 strap within 1.5 um of the east halo of u_plane.g_bank\[0\].u_hi.u_macro
+
 What was not checked
 --------------------
 
