@@ -434,17 +434,115 @@ from each other. The same script then moves each clock gate of the
 latest register is 30 ps ahead of the mean, keeping its earliest within the
 37 ps of the port skew check, because the 5% derates alone part a
 register's late clock from the mean's early one by about 55 ps at the slow
-corner. Scan chains run gate group by gate group (``flow/scan_stitch.tcl``),
-so that a scan input is fed from a flop on another gate's branch only where
-a chain passes from one group to the next. Hold is repaired once, on the
-routed layout. The figures below are those of release 1.0, and the skew of
-each gate group in the new tree has not been tabulated yet
-(``runs/hold_buffers.rst``).
+corner. A level that would pass 36 ps is undone, so a gate whose next level
+is too far stays where it is. Scan chains run gate group by gate group
+(``flow/scan_stitch.tcl``), so that a scan input is fed from a flop on
+another gate's branch only where a chain passes from one group to the next.
+Hold is repaired once, on the routed layout.
 
-The present routed top gives these figures, estimated from the placement.
-They are the tree builder's summary and the evening out's last round in the
-clock-tree log (``build/ime/flow/logs/asap7/ime/base/4_1_cts.log``), and the
-mean arrival that ``flow/ime/macro_clocks.tcl`` prints there (FLW-0950):
+``make clock-groups`` gives the routed top's late arrival at every register
+and macro clock pin at the slow corner with extracted wires, by the clock
+gate ahead of it, against the mean of all 10,529 pins (556.1 ps). These are
+the figures of run release-3 (``runs/release.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Pins
+     - Spread in a gate (ps)
+     - Against the mean (ps)
+   * - ``clk`` without a gate
+     - 1
+     - 213
+     - 37.9
+     - -9.1 to +28.8
+   * - tile clock pins (``g_tile_clock``)
+     - 8
+     - 8
+     - 0
+     - -241.0 to -218.0
+   * - bank macros (``g_bank``)
+     - 8
+     - 8
+     - 0
+     - -98.3 to -58.2
+   * - ``ref_data`` lane and skid capture (``u_ref_in.g_lane``)
+     - 8
+     - 1,024
+     - 9.1
+     - -31.0 to -0.3
+   * - ``ref_data`` column registers (``u_ref_in.g_column``)
+     - 16
+     - 1,024
+     - 5.8
+     - -11.2 to +29.7
+   * - reference control capture (``u_ref_in.u_head_gate``, ``u_skid_gate``)
+     - 2
+     - 10
+     - 0.4
+     - +8.1 to +10.2
+   * - ``src_tdata`` capture (``u_src_in.u_capture_gate``)
+     - 1
+     - 135
+     - 14.5
+     - +9.5 to +24.1
+   * - source registers of the tiles (``u_src_in.g_tile``)
+     - 8
+     - 1,048
+     - 13.4
+     - -13.2 to +20.0
+   * - running minima (``u_plane.g_minimum``)
+     - 60
+     - 1,569
+     - 9.1
+     - -6.0 to +15.9
+   * - snapshots (``u_plane.g_snapshot_gate``)
+     - 4
+     - 1,569
+     - 20.0
+     - -1.7 to +18.3
+   * - plane stages and row words (``u_plane.g_stage``, ``g_rows8``)
+     - 11
+     - 1,509
+     - 9.6
+     - -4.4 to +20.2
+   * - merge (``u_merge``)
+     - 3
+     - 1,332
+     - 16.7
+     - -10.9 to +16.4
+   * - results (``u_result``)
+     - 17
+     - 872
+     - 7.7
+     - -3.7 to +16.0
+   * - sequencer (``u_seq``)
+     - 7
+     - 106
+     - 1.9
+     - +3.8 to +26.3
+   * - ``ctl_clk`` registers (``u_csr`` and without a gate)
+     - 5
+     - 102
+     - 2.6
+     - -375.1 to -371.4
+
+The gated branches of ``clk`` stand within 20 ps of each other inside a
+gate and from -31 to +30 ps of the mean, apart from the tiles and the bank
+macros, which are placed early on purpose. The ``src_tdata`` capture gate
+could not move: one level up put its earliest register more than 36 ps
+ahead at placement, and on the routed layout its registers stand 9.5 to
+24.1 ps after the mean, not at or before it. ``ctl_clk`` has a tree of its
+own, about 375 ps shorter, and its paths to ``clk`` are the toggle
+crossings. In the tile one tree drives every register, and its 37 gates
+stand within 14 ps of each other inside a gate and from -7.9 to +7.1 ps of
+its mean (240.7 ps).
+
+The tree builder's summary and the evening out's last round in the top's
+clock-tree log (``build/ime/flow/logs/asap7/ime/base/4_1_cts.log``) are
+estimates from the placement:
 
 .. list-table::
    :header-rows: 1
@@ -456,31 +554,27 @@ mean arrival that ``flow/ime/macro_clocks.tcl`` prints there (FLW-0950):
      - 10,427
      - 102
    * - buffers added
-     - 1,086
-     - 24
-   * - levels of the tree
-     - 6 to 13
-     - 4 to 5
+     - 899
+     - 26
    * - latency after the build
-     - 290.3 to 526.2 ps
-     - 161.8 to 164.7 ps
+     - 304.7 to 550.8 ps
+     - 180.8 to 182.8 ps
    * - skew after the build
-     - 236.0 ps
-     - 2.9 ps
+     - 246.0 ps
+     - 1.9 ps
    * - largest slew at a register
-     - 38.1 ps
-     - 28.4 ps
+     - 45.3 ps
+     - 25.3 ps
    * - skew after evening out
-     - 76.4 ps
-     - 14.3 ps
+     - 65.3 ps
+     - 17.6 ps
    * - mean arrival of the core registers
-     - 534.8 ps over 10,414 registers
+     - 562.7 ps over 10,414 registers
      -
 
-Evening out changed five clock cells and left the skew of ``clk`` at 76.4 ps,
-above its 20 ps aim, and the log warns of it. The two trees are not balanced
-with each other, and where paths join the two clocks the log estimates
-393.0 ps between them.
+The skew after the build counts the clock gates and macros that the tree
+reaches early. Evening out left ``clk`` at 65.3 ps, above its 20 ps aim,
+and the log warns of it.
 
 .. list-table::
    :header-rows: 1
@@ -491,49 +585,49 @@ with each other, and where paths join the two clocks the log estimates
      - After (ps)
      - Ahead of the mean (ps)
    * - ``g_bank[0].u_lo``
-     - 3
-     - 529.8
-     - 444.9
-     - 90.0
+     - 4
+     - 592.2
+     - 464.0
+     - 98.7
    * - ``g_bank[0].u_hi``
-     - 2
-     - 525.5
-     - 478.0
-     - 56.8
+     - 3
+     - 574.4
+     - 503.3
+     - 59.5
    * - ``g_bank[1].u_lo``
      - 3
-     - 551.1
-     - 446.7
-     - 88.1
+     - 562.8
+     - 469.5
+     - 93.3
    * - ``g_bank[1].u_hi``
      - 3
-     - 542.3
-     - 441.1
-     - 93.7
+     - 565.5
+     - 465.6
+     - 97.1
    * - ``g_bank[2].u_lo``
      - 3
-     - 553.2
-     - 455.4
-     - 79.4
+     - 571.7
+     - 472.7
+     - 90.0
    * - ``g_bank[2].u_hi``
      - 3
-     - 550.0
-     - 450.0
-     - 84.8
+     - 577.4
+     - 482.1
+     - 80.7
    * - ``g_bank[3].u_lo``
      - 3
-     - 534.5
-     - 452.7
-     - 82.1
+     - 567.8
+     - 497.8
+     - 64.9
    * - ``g_bank[3].u_hi``
      - 3
-     - 530.5
-     - 450.7
-     - 84.2
+     - 567.7
+     - 497.5
+     - 65.2
 
-The figures are the FLW-0953 lines of the same log. One level moved a pin by
-24 to 35 ps on average, so seven macros end 79 to 94 ps ahead, well past the
-55 ps that the script asks for.
+The figures are the FLW-0953 lines of the same log. One level moves a pin
+by 24 to 43 ps, so the macros end 59 to 99 ps ahead, past the 55 ps that
+the script asks for.
 
 Budgets
 -------
@@ -557,8 +651,9 @@ Budgets
      - at most 25% of the cells of each level
    * - clock gating
      - at least 92% of all flops behind a gate
-   * - static IR drop at full load
-     - 0.3% in the tile, 2.1% in the top
+   * - static IR drop at 1.25 times full load
+     - 0.375% in the tile, 2.625% in the top, of 0.63 V (aims 0.3375% and
+       2.36%)
 
 Floorplan
 ---------
