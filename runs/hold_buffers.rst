@@ -129,6 +129,13 @@ load, 627 lay on the plane's minimum-to-snapshot paths, 514 on ``ref_data``
 capture paths, 336 between the lane registers and the column registers of
 ``u_ref_in`` and 31 on ``src_tdata`` capture paths.
 
+Not all of them come from the routed repair. The hook that keeps hold
+repair out of the earlier stages (``-setup -hold_margin -1000``) still lets
+the repair's hold step pad ends that miss: merge-1 holds 641 hold buffers
+after the tree step and 879 after global routing, most of them on the
+``ctl_clk`` to ``clk`` toggles, whose hold reads -306 ps before repair. The
+routed repair adds the other 1,364.
+
 A snapshot register loads its running minimum's register with no logic
 between them, and the two sit behind gates whose branches part near the
 root, so the derates ask for about 50 ps between them. The fourth attempt
