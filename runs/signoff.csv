@@ -7,34 +7,34 @@ ime,bench_half_start_ns,12808
 ime,bench_idle_end_ns,3036
 ime,bench_idle_start_ns,76
 ime,bench_superblock_cycles,16864
-ime,cell_area_um2,7198.66
+ime,cell_area_um2,6920.11
 ime,core_area_um2,140302
 ime,die_area_um2,141134
 ime,excepted_endpoints,11090
 ime,exceptions,7
-ime,hold_slack_ns,0.006246
+ime,hold_slack_ns,0.007716
 ime,max_delays_ns,12.2221
 ime,period_ns,0.7407
-ime,power_mw,167.576
-ime,setup_slack_ns,0.019682
-ime,synth_cells,30330
+ime,power_mw,165.754
+ime,setup_slack_ns,0.015409
+ime,synth_cells,30097
 ime,timed_endpoints,61746
-ime,wire_length_um,1.20169e+06
+ime,wire_length_um,1.21026e+06
 ime_tile,bench_full_end_ns,24978
 ime_tile,bench_full_start_ns,12498
 ime_tile,bench_half_end_ns,49936
 ime_tile,bench_half_start_ns,19
 ime_tile,bench_idle_end_ns,2978
 ime_tile,bench_idle_start_ns,18
-ime_tile,cell_area_um2,3509.1
+ime_tile,cell_area_um2,3417.2
 ime_tile,core_area_um2,5318.93
 ime_tile,die_area_um2,5657.77
 ime_tile,excepted_endpoints,5578
 ime_tile,exceptions,2
-ime_tile,hold_slack_ns,0.003111
+ime_tile,hold_slack_ns,0.009215
 ime_tile,period_ns,0.7407
-ime_tile,power_mw,15.1036
-ime_tile,setup_slack_ns,0.022183
+ime_tile,power_mw,14.8916
+ime_tile,setup_slack_ns,0.022656
 ime_tile,synth_cells,17260
 ime_tile,timed_endpoints,27772
-ime_tile,wire_length_um,105382
+ime_tile,wire_length_um,106513
