@@ -384,16 +384,19 @@ strap of 1.5 um in every 5.0 um on each layer, so each net has 30% of both
 layers. Over each tile M7 keeps the 10.8 um pitch from the tile, with a VDD
 and a VSS strap beside the tile's centre line, and meets the tile's M6
 supply pins. Over each bank macro, M5 and M6 straps at 5.4 um join the
-macro's M4 pins to M7. The tile's own grid has M5 and M6 straps at 2.7 um.
+macro's M4 pins to M7. Along the bank macros' halos a VDD and VSS pair of M6
+straps runs below the bank row and a pair of M5 straps beside each macro's
+west and east halo, so that the cells next to a halo are fed from both
+sides. The tile's own grid has M5 and M6 straps at 2.7 um.
 The derivation is in the plan's "Power grid" section.
 
 Each bump feeds the mesh at 24 points under its 16 um pad, listed in
 ``signoff/ime.power.toml`` (``make check-power-sources`` holds the grid
 step to them). Static IR drop at full load, from the sign-off drop check of
-run release-2, is 0.207% of 0.7 V in the tile (VSS) and 1.868% at the top (VDD). At
-1.25 times full load against 0.63 V (``make ir-maps``, ``runs/ir.rst``)
-that is 0.288% against the tile's 0.375% and 2.594% against the top's
-2.625%, 2.882% of the 3% together. The figures are estimates, because the
+run release-3, is 0.215% of 0.7 V in the tile (VDD) and 1.399% at the top
+(VSS). At 1.25 times full load against 0.63 V (``make ir-maps``) that is
+0.298% against the tile's 0.375% and 1.943% against the top's 2.625%, 2.241%
+of the 3% together. The figures are estimates, because the
 bank macros' power rests on their typical-only view.
 
 Power
@@ -417,29 +420,30 @@ The block's figure is the top's own cells plus eight times the tile.
      - Limit
      - Block with bank macros (mW, estimate)
    * - full load
-     - 36.34
-     - 15.10
-     - 157.17
+     - 36.70
+     - 14.89
+     - 155.83
      -
      -
-     - 164.6
+     - 163.3
    * - half rate
-     - 19.79
-     - 7.83
-     - 82.45
-     - 52.46%
+     - 20.22
+     - 7.71
+     - 81.89
+     - 52.55%
      - 60%
-     - 86.8
+     - 86.2
    * - idle, clocks running
-     - 2.31
-     - 0.35
-     - 5.12
-     - 3.25%
+     - 2.82
+     - 0.31
+     - 5.32
+     - 3.42%
      - 15%
-     - 6.3
+     - 6.5
 
-The figures come from ``make power-ratios`` in run release-2, on the routed
-netlists of commit 617a38c (``runs/release.rst``). The last column adds the
+The figures come from ``make power-ratios`` in run release-3, on the routed
+netlists of commit f6a4bda (``runs/release.rst``). Release 1.0 gave 157.17
+mW at full load, 3.25% at idle and 52.46% at half rate. The last column adds the
 bank macros at the specification's estimate, 3.0 mW when enabled every
 cycle and 0.15 mW when disabled, at their duties: 30.4% for each lo macro and
 24.3% for each hi macro at full load (7.44 mW for the eight), half of that
@@ -451,12 +455,12 @@ the window on the second. Half rate is one superblock every two superblock
 times, with the window over one whole period. At idle the clocks run and
 nothing is sent. The tile bench keeps the tile's clock running at idle,
 while the top stops a tile's clock when it has no work, so the block's idle
-figure errs high by up to the tiles' 2.8 mW.
+figure errs high by up to the tiles' 2.5 mW.
 
-With the tiles at their own full-load power (15.16 mW each) and the bank
-macros at their Liberty power, the sign-off power check of run release-2
-gives 167.6 mW for the whole block at full load at TT, of which 9.96 mW are
-the bank macros. Their Liberty view thus gives more than the specification's
+With the tiles at their own full-load power (14.892 mW each, the tile's
+whole run) and the bank macros at their Liberty power, the sign-off power
+check of run release-3 gives 165.75 mW for the whole block at full load at
+TT, of which 9.92 mW are the bank macros. Their Liberty view thus gives more than the specification's
 7.44 mW. The bank macros' figures rest on their typical-only view or on the
 specification's estimate, so every figure that includes them is an
 estimate.

@@ -673,7 +673,7 @@ for the scan flops and about 10% for the tree and repair, 3,591 um2. At 68%
 that needs 5,281 um2, so the tile is 105.30 x 53.73 um (1.96:1). The core is
 inset by four rows (1.08 um) on every side, which leaves 103.14 x 51.57 um,
 or 5,318.9 um2. Placement aims at a density of 0.72. In the tile's present
-routed run the cells take 3,524 um2, 66% of the core (the flow's final
+routed run the cells take 3,417 um2, 64% of the core (the flow's final
 report in ``build/ime_tile``).
 
 The 401 pins sit on M5 along the south edge, in the order of
@@ -1055,12 +1055,39 @@ Result
 ~~~~~~
 
 Release 1.0 (run release-2 of ``runs/release.rst``) dropped 13.08 mV on VDD
-at full load, 2.594% of 0.63 V at 1.25 times full load, in the last cell row
-below the lo macro of bank 2. With the straps along the bank halos, run
-ir-margin-2 of ``runs/ir_margin.rst`` drops 9.81 mV on VDD and 9.36 mV on
-VSS (1.40% and 1.34% of 0.7 V). That is 1.95% and 1.86% of 0.63 V at 1.25
-times full load, within the aim of 2.36%, and 2.23% together with the
-tile's 0.288%. The tiles read at most 6.9 mV and the bank macros 1.6 mV.
+and 12.53 mV on VSS at full load, 2.594% and 2.486% of 0.63 V at 1.25 times
+full load, in the last cell row below the lo macro of bank 2. Release 1.1
+(run release-3) has the straps along the bank halos. Its sign-off drop
+check, on the routed top with extracted wires and the activity of the
+top's bench at full load (``test=full``, the second of two back-to-back
+superblocks), reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - release-2, full load
+     - release-3, full load
+     - release-3 at 1.25 times, of 0.63 V
+     - In hand to the aim of 2.36%
+   * - VDD
+     - 13.08 mV
+     - 9.09 mV
+     - 1.803%
+     - 0.557%
+   * - VSS
+     - 12.53 mV
+     - 9.79 mV
+     - 1.943%
+     - 0.417%
+
+The worst VDD pin is now a clock buffer in the spine (235.06, 101.79) and
+the worst VSS pin a row-word register of the plane (229.55, 125.28). The
+tile reads 0.298% of 0.63 V at 1.25 times full load in the same run, so the
+block is at 2.241% against the aim of 2.7%. These figures are estimates,
+because the bank macros and the tiles count at their Liberty or measured
+power (``signoff/ime.power.toml``), and the bank macros have a typical-only
+view.
 
 RTL freeze
 ----------
