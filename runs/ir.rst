@@ -10,9 +10,10 @@ signoff's ``ir`` check, run with its power check on the full-load window
 drop are taken at the check's default corner, TT (0.7 V, 25 C), and the check
 gives its percentages of 0.7 V. ``scripts/ir_maps.py`` scales each pin's drop
 by 1.25, gives it as a share of the specified 0.63 V supply and draws a map
-of each rail. A drop in mV at TT is somewhat above the one at SS, where
-switching power falls with the square of the supply, so the share of 0.63 V
-is on the safe side.
+of each rail. At SS switching current falls with the supply, but leakage at
+100 C is about seven times that at TT, so the top's cells would draw about
+11% more current there. That is inside the 1.25 times of the limit, and it
+was not analysed.
 
 You repeat the runs and the maps with ``make ir-maps``, which writes
 ``build/power/LEVEL/ir`` and ``doc/images/ir_LEVEL_NET.png``.
@@ -56,8 +57,6 @@ that tile passes::
      - 2.04 mV, 0.323%
      - 0.375%
 
-.. image:: ../doc/images/ir_ime_tile_VDD.png
-   :width: 480
 
 Top
 ---
@@ -116,15 +115,13 @@ the bank macros (their Liberty power plus the estimate in
      - 53.5 mV, 8.49%
      - 2.625%
 
-.. image:: ../doc/images/ir_ime_VDD.png
-   :width: 480
 
 The map shows the drop rising from the north and south edges towards the
 middle of the spine, highest between the second and third bank pairs and
 just south of them (x = 230 to 290 um, y = 95 to 175 um), and 19 to 40 mV at
 the tiles' supply pins. The check lists each tile and bank macro as one pin
-at its centre, so their outlines stay blank in the map, which comes from run
-top10-ir-centred and not from ``make ir-maps``. The M8 and M9 straps are 1.6
+at its centre, so their outlines stay blank in the map, which came from run
+top10-ir-centred and is not kept. The M8 and M9 straps are 1.6
 um wide at a 50 um pitch, one strap of each net under a row or column of
 bumps, and the check counts M9 at 0.4 ohm a square, so a strap between two
 bumps of its net 100 um apart is about 60 squares long. The runs do not show
@@ -208,6 +205,30 @@ section and 24 feed points a bump. Both levels pass::
 The top's worst point lies in the spine at (278.6, 106.7) um, 0.031% of
 0.63 V inside its share. The figures
 are estimates, because the bank macros count at their typical-only Liberty
-power (9.96 mW, above the specification's 7.44 mW). The maps in
-``doc/images`` are those of this run.
+power (9.96 mW, above the specification's 7.44 mW).
+
+Run release-3
+-------------
+
+Release 1.1 adds straps along the bank macros' halos to the top's grid
+(``runs/ir_margin.rst``). ``make ir-maps`` in run release-3 read the routed
+layouts of commit f6a4bda, built from a clean checkout::
+
+  ir maps: ime_tile VDD: 38388 pins, full load 1.504 mV, at 1.25 x 1.880 mV = 0.298% of 0.63 V, within the limit of 0.375%
+  ir maps: ime_tile VSS: 38388 pins, full load 1.502 mV, at 1.25 x 1.877 mV = 0.298% of 0.63 V, within the limit of 0.375%
+  ir maps: ime VDD: 273524 pins, full load 9.085 mV, at 1.25 x 11.356 mV = 1.803% of 0.63 V, within the limit of 2.625%
+  ir maps: ime VSS: 273524 pins, full load 9.793 mV, at 1.25 x 12.241 mV = 1.943% of 0.63 V, within the limit of 2.625%
+
+The block is at 2.241% together against 3% (aims: tile 0.3375%, top 2.36%,
+2.7% together). The top's worst VDD pin is a clock buffer at (235.06,
+101.79) um and its worst VSS pin a row-word register of the plane at
+(229.55, 125.28) um, both in the spine between the second and third bank
+pairs. The bank macros count at 9.92 mW of Liberty power, so the figures
+are estimates. The maps in ``doc/images`` are those of this run.
+
+.. image:: ../doc/images/ir_ime_VSS.png
+   :width: 480
+
+.. image:: ../doc/images/ir_ime_tile_VDD.png
+   :width: 480
 
