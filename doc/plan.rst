@@ -439,9 +439,9 @@ is too far stays where it is. Scan chains run gate group by gate group
 (``flow/scan_stitch.tcl``), so that a scan input is fed from a flop on
 another gate's branch only where a chain passes from one group to the next.
 Before routing, hold is padded only where the repair's hold step still finds
-misses after setup repair, most of them on the ``ctl_clk`` to ``clk``
-toggles, and the rest of hold is repaired on the routed layout with
-extracted wires.
+misses after setup repair, most of them on the ``ref_data`` capture paths,
+and the rest of hold is repaired on the routed layout with extracted
+wires.
 
 ``make clock-groups`` gives the routed top's late arrival at every register
 and macro clock pin at the slow corner with extracted wires, by the clock

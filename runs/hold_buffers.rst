@@ -132,9 +132,10 @@ capture paths, 336 between the lane registers and the column registers of
 Not all of them come from the routed repair. The hook that keeps hold
 repair out of the earlier stages (``-setup -hold_margin -1000``) still lets
 the repair's hold step pad ends that miss: merge-1 holds 641 hold buffers
-after the tree step and 879 after global routing, most of them on the
-``ctl_clk`` to ``clk`` toggles, whose hold reads -306 ps before repair. The
-routed repair adds the other 1,364.
+after the tree step and 879 after global routing. Traced by load, 545 of
+the 879 lie on ``ref_data`` capture paths, 112 between the lane and column
+registers of ``u_ref_in`` and 22 on ``src_tdata`` capture paths. The routed
+repair adds the other 1,364.
 
 A snapshot register loads its running minimum's register with no logic
 between them, and the two sit behind gates whose branches part near the
