@@ -1,5 +1,111 @@
+Release runs
+============
+
+Each release is judged from a clean checkout with ``build/`` empty, beside
+the locked limits, so that the ``lock`` check compares them.
+
+Release 1.1 (run release-3)
+---------------------------
+
+``make signoff`` on a clean checkout of commit f6a4bda, the release commit,
+ran from 18:57 to 20:51 (114 minutes), with the flow at 6 threads, the tile's whole
+sign-off at ``-j 6`` and the top's at ``-j 8``. Every step passed::
+
+   PASS build_tile          1 min
+   PASS build_top           3 min
+   PASS signoff_tile        SIGNOFF PASS ime_tile: 27 passed, 11 min
+   PASS signoff_top         SIGNOFF PASS ime: 29 passed, 49 min
+   PASS scan_flush_tile     20 of 20 chains (5,502 flops)
+   PASS scan_flush_top      200 of 200 chains (54,525 flops)
+   PASS reset_four_state    7 of 7 cases, RTL and netlists
+   PASS rows4               3,741 of 3,741 beats
+   PASS flat_timing         both modes at both corners
+   PASS slvt_share          8.98%, 13.36%, flat 9.93%
+   PASS clock_gating        99.57%
+   PASS power_ratios        idle 3.42%, half 52.55%, 29 min
+   PASS ir_maps             tile 0.298%, top 1.943% of 0.63 V
+   PASS handoff             16 of 16 at each level
+   signoff: 14 passed, 0 failed
+
+The whole runs wrote their figures to ``runs/signoff.csv`` with
+``--record``, and that file is committed as they wrote it. The flow's
+netlists and DEFs equal those of run merge-1 byte for byte (top ``ime.v``
+sha256 ``65f11267ae02e67c``, ``ime.def`` ``2124693a4baeea4c``, tile
+``ime_tile.v`` ``76c40ce5b083e130``, ``ime_tile.def`` ``919ccf0fc2984a47``),
+so the hold-buffer counts, the clock groups and the layout pictures made on
+that build hold for this one. The release runs followed on this build, each
+into a folder of its own, the top's beside the last steps of ``make
+signoff``::
+
+  signoff run signoff/ime_tile.toml -j 6 --release --out build/release/ime_tile
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS ime_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  signoff run signoff/ime.toml -j 8 --release --out build/release/ime
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS ime: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's took 9 minutes and the top's 48.
+
+Figures of run release-3 against release 1.0's run release-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-2
+     - release-3
+   * - tile setup / hold slack, every mode and corner
+     - +22.2 / +3.1 ps
+     - +22.7 / +9.2 ps
+   * - top setup / hold slack, every mode and corner
+     - +19.7 / +6.2 ps
+     - +15.4 / +7.7 ps
+   * - flat ``func`` SS setup / hold, FF setup / hold
+     - +10.6 / +10.6, +185.6 / +3.5 ps
+     - +12.9 / +8.7, +168.8 / +5.7 ps
+   * - hold buffers, top / tile (``make cell-classes``)
+     - 6,510 / 1,507
+     - 2,243 / 320
+   * - routed cells, top / tile / block (fill aside)
+     - 61,465 / 21,015 / 229,585
+     - 56,590 / 19,786 / 214,878
+   * - cell area, top / tile
+     - 7,198.7 / 3,509.1 um2
+     - 6,920.1 / 3,417.2 um2
+   * - block standard cells at full load, TT
+     - 157.17 mW
+     - 155.83 mW
+   * - idle / half rate, of full load
+     - 3.25% / 52.46%
+     - 3.42% / 52.55%
+   * - top power with tiles and bank macros, full load
+     - 167.58 mW
+     - 165.75 mW
+   * - tile full load
+     - 15.10 mW (counted at 15.16)
+     - 14.892 mW (counted at 14.892)
+   * - drop at 1.25 times full load, tile / top, of 0.63 V
+     - 0.288% / 2.594%
+     - 0.298% / 1.943% (VSS; VDD 1.803%)
+   * - SLVT share, tile / top / flat
+     - 9.04% / 7.35% / 8.66%
+     - 8.98% / 13.36% / 9.93%
+   * - longest scan chain, tile / top
+     - 276 / 267
+     - 290 / 297
+   * - top coverage, mutants
+     - 99.63% / 99.66%, 28 of 30 and 17 of 20
+     - the same
+
+Not run or not judged in release 1.1, as in release 1.0: the top's DRC deck
+ran on the sign-off command's sample of its windows, crosstalk and current
+density were not analysed, stuck-at coverage was not measured, and every
+figure through the bank macros (their paths, the top's power and the drops)
+is an estimate, since they have a typical-only view. The drop was taken
+from power at the typical corner only.
+
 Release 1.0 (runs release-1 and release-2)
-==========================================
+------------------------------------------
 
 Release 1.0 was judged twice from clean checkouts, each with ``build/``
 empty and the checkout beside the locked limits, so that the ``lock`` check
@@ -20,7 +126,7 @@ builds gave the same netlists and DEFs byte for byte (top ``ime.v`` sha256
 comparison), so the figures below hold for both.
 
 Run release-2
--------------
+~~~~~~~~~~~~~
 
 ``make signoff`` on a clean checkout of commit 617a38c ran from 05:47 to
 07:39, with the flow at 6 threads, the tile's whole sign-off at ``-j 6``
@@ -65,7 +171,7 @@ committed ones byte for byte.
 
 
 Run release-1
--------------
+~~~~~~~~~~~~~
 
 ``make signoff`` ran every step at the flow's 6 threads and each whole
 sign-off at ``-j 4``. All but the last step passed::
@@ -144,7 +250,7 @@ Both runs wrote their figures to ``runs/signoff.csv``.
      - 30,330
 
 The project's own checks
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +307,7 @@ record that the ``make signoff`` run had just written::
   SIGNOFF PASS ime: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 What was not run or not judged
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The DRC deck ran on 288 of the top's 1,440 windows, the sign-off
   command's sample. The other windows were not checked in this run.

@@ -49,3 +49,5 @@ ir-margin-2,ime,routed,10.4,0,9.2,654,0,75259,54,62030,bank edge pairs kept a st
 merge-1,ime,routed,11.9,0,10.1,,0,,,56590,hold-3's flow with the bank edge straps; 2243 hold buffers; sign-off drop 9.09 mV VDD and 9.79 mV VSS at full load (runs/ir_margin.rst)
 snap-1,ime,routed,11.4,0,-3.0,,0,,,57006,experiment: snapshot gates moved up to 45 ps ahead of their minima; 2791 hold buffers; dropped
 snap-2,ime,routed,13.6,0,10.1,,0,,,56674,experiment: snapshot gates moved up to 20 ps ahead; 2441 hold buffers; dropped
+release-3,ime_tile,signed off,22.7,0,9.2,,0,,,19786,make signoff on a clean checkout of f6a4bda (release 1.1); sign-off slack over both modes and three corners; SIGNOFF PASS and --release PASS (runs/release.rst)
+release-3,ime,signed off,15.4,0,7.7,,0,,,56590,make signoff on a clean checkout of f6a4bda (release 1.1); SIGNOFF PASS and --release PASS; 2243 hold buffers; drop 1.943% of 0.63 V at 1.25 x (runs/release.rst)
