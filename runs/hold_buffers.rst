@@ -167,6 +167,10 @@ that it loads from (the script was not kept):
      - 8,038
      - 7,932
      - 7,870
+   * - top clock-tree cells
+     - 925
+     - 925
+     - 925
    * - top routed cells
      - 56,590
      - 57,006
