@@ -11,6 +11,11 @@ synthesize = FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) SYNTH_BLACKBOXE
   $(GATESYN) tools/synth.tcl $(1) build/$(1)/synth $(3) $(2) $(4) > build/$(1)/synth/synth.log 2>&1 \
   || { tail -20 build/$(1)/synth/synth.log; exit 1; }
 
+# Synthesis into folder $(6) of a level whose sources lie elsewhere, as for an ECO
+synthesize_into = mkdir -p $(6) && FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) SYNTH_BLACKBOXES="$(5)" \
+  $(GATESYN) tools/synth.tcl $(1) $(6) $(3) $(2) $(4) > $(6)/synth.log 2>&1 \
+  || { tail -20 $(6)/synth.log; exit 1; }
+
 # One stage $(2) of the open flow for level $(1), run by laypnr
 # PNR_AIM has every step time as sign-off will.
 layout_step = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -30,8 +35,10 @@ layout_script = $(1) $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) $(2)
 write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -exit -no_splash $(FLOW_HOME)/scripts/write_def.tcl > /dev/null
 
 # Equivalence of level $(1) from description $(2) with netlist $(3), black boxes $(4)
-# and the Liberty views $(5) of macros, guided by the level's synthesis stages
-prove_equal = EQ_EXTRA_LIBS="$(5)" EQ_STAGES=build/$(1)/synth/stages FLOW_THREADS=$(FLOW_THREADS) \
+# and the Liberty views $(5) of macros, guided by the level's synthesis stages or
+# those in folder $(6), working in folder $(7)
+prove_equal = EQ_EXTRA_LIBS="$(5)" EQ_STAGES=$(or $(6),build/$(1)/synth/stages) $(if $(7),EQ_DIR=$(7)) \
+  FLOW_THREADS=$(FLOW_THREADS) \
   bash tools/eqcheck.sh $(1) $(2) $(3) $(4)
 
 # Check that every tool command and the open flow are installed; each missing

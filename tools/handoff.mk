@@ -17,6 +17,10 @@ corner_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 handoff_libs = $(call cell_libs,$(call corner_code,$(2))) \
   $(if $(filter ime,$(1)),$(SRAM_LIB) $(TILE_VIEWS)/ime_tile_$(2).lib)
 
+# Routed database of each level; the top's is the ECO'd top of release 1.2
+ime_tile_HANDOFF_RESULTS ?= $(ime_tile_RESULTS)
+ime_HANDOFF_RESULTS ?= $(ECO_RESULTS)
+
 # Views of level $(1) that both levels make alike; $(2) is its pin order
 define handoff_level
 
@@ -26,20 +30,20 @@ $(1)_HANDOFF_FILES := $$(addprefix $$($(1)_HANDOFF)/$(1),.gds .lef .v \
   $$(HANDOFF_CORNERS:%=_%.lib) $$(HANDOFF_CORNERS:%=_%.spef) $$(HANDOFF_MODES:%=_%.sdc))
 
 # GDS and netlist as the flow left them
-$$($(1)_HANDOFF)/$(1).gds: $$($(1)_RESULTS)/6_final.gds
+$$($(1)_HANDOFF)/$(1).gds: $$($(1)_HANDOFF_RESULTS)/6_final.gds
 	mkdir -p $$(@D)
 	ln -f $$< $$@
 
-$$($(1)_HANDOFF)/$(1).v: $$($(1)_RESULTS)/6_final.gds
+$$($(1)_HANDOFF)/$(1).v: $$($(1)_HANDOFF_RESULTS)/6_final.gds
 	mkdir -p $$(@D)
-	ln -f $$($(1)_RESULTS)/6_final.v $$@
+	ln -f $$($(1)_HANDOFF_RESULTS)/6_final.v $$@
 
 # Parasitics, one corner a session
 $$(HANDOFF_CORNERS:%=$$($(1)_HANDOFF)/$(1)_%.spef): $$($(1)_HANDOFF)/$(1)_%.spef: \
-  $$($(1)_RESULTS)/6_final.gds flow/handoff_spef.tcl
+  $$($(1)_HANDOFF_RESULTS)/6_final.gds flow/handoff_spef.tcl
 	mkdir -p $$(@D) $$($(1)_HANDOFF_WORK)
 	@echo "handoff: $(1) parasitics at the $$* corner"
-	$$(call layout_script,HANDOFF_ODB=$$($(1)_RESULTS)/6_final.odb HANDOFF_RULES=$$(HANDOFF_RULES) \
+	$$(call layout_script,HANDOFF_ODB=$$($(1)_HANDOFF_RESULTS)/6_final.odb HANDOFF_RULES=$$(HANDOFF_RULES) \
 	  HANDOFF_MODEL=$$(HANDOFF_MODEL_$$*) HANDOFF_SPEF=$$@,flow/handoff_spef.tcl) \
 	  > $$($(1)_HANDOFF_WORK)/spef_$$*.log 2>&1 || { tail -20 $$($(1)_HANDOFF_WORK)/spef_$$*.log; exit 1; }
 
@@ -49,14 +53,14 @@ $$(HANDOFF_MODES:%=$$($(1)_HANDOFF)/$(1)_%.sdc): $$($(1)_HANDOFF)/$(1)_%.sdc: \
 	mkdir -p $$($(1)_HANDOFF_WORK)
 	@echo "handoff: $(1) constraints of $$*"
 	$$(call layout_script,FLOW_HOME=$$(FLOW_HOME) HANDOFF_LIBS="$$(call handoff_libs,$(1),slow)" \
-	  HANDOFF_ODB=$$($(1)_RESULTS)/6_final.odb HANDOFF_SPEF=$$< HANDOFF_MODE=$$* \
+	  HANDOFF_ODB=$$($(1)_HANDOFF_RESULTS)/6_final.odb HANDOFF_SPEF=$$< HANDOFF_MODE=$$* \
 	  HANDOFF_SDC=constraints/$(1).sdc HANDOFF_OUT=$$@,flow/handoff_sdc.tcl) \
 	  > $$($(1)_HANDOFF_WORK)/sdc_$$*.log 2>&1 || { tail -20 $$($(1)_HANDOFF_WORK)/sdc_$$*.log; exit 1; }
 
 .PHONY: check-handoff-$(1)
 check-handoff-$(1): $$($(1)_HANDOFF_FILES)
 	$$(HANDOFF_PYTHON) scripts/check_views.py --design $(1) --views $$($(1)_HANDOFF) \
-	  --def $$($(1)_RESULTS)/6_final.def --order $(2) $$($(1)_CHECK_ARGS)
+	  --def $$($(1)_HANDOFF_RESULTS)/6_final.def --order $(2) $$($(1)_CHECK_ARGS)
 
 endef
 
@@ -85,15 +89,15 @@ $(ime_HANDOFF_WORK)/ime_view.sdc: constraints/ime.sdc
 $(HANDOFF_CORNERS:%=$(ime_HANDOFF)/ime_%.lib): $(ime_HANDOFF)/ime_%.lib: $(ime_HANDOFF)/ime_%.spef \
   $(ime_HANDOFF_WORK)/ime_view.sdc flow/views.tcl $(TILE_VIEWS)/ime_tile_%.lib
 	@echo "handoff: ime Liberty at the $* corner"
-	$(call layout_script,VIEW_ODB=$(ime_RESULTS)/6_final.odb VIEW_SPEF=$< VIEW_SDC=$(ime_HANDOFF_WORK)/ime_view.sdc \
+	$(call layout_script,VIEW_ODB=$(ime_HANDOFF_RESULTS)/6_final.odb VIEW_SPEF=$< VIEW_SDC=$(ime_HANDOFF_WORK)/ime_view.sdc \
 	  FLOW_HOME=$(FLOW_HOME) VIEW_NAME=ime VIEW_LIBS="$(call handoff_libs,ime,$*)" VIEW_LIB=$@,flow/views.tcl) \
 	  > $(ime_HANDOFF_WORK)/$*.log 2>&1 || { tail -20 $(ime_HANDOFF_WORK)/$*.log; exit 1; }
 
 # Top LEF, with supply pins on its top straps
-$(ime_HANDOFF)/ime.lef: $(ime_RESULTS)/6_final.gds flow/handoff_lef.tcl
+$(ime_HANDOFF)/ime.lef: $(ime_HANDOFF_RESULTS)/6_final.gds flow/handoff_lef.tcl
 	mkdir -p $(@D) $(ime_HANDOFF_WORK)
 	@echo "handoff: ime abstract"
-	$(call layout_script,HANDOFF_ODB=$(ime_RESULTS)/6_final.odb HANDOFF_LEF=$@,flow/handoff_lef.tcl) \
+	$(call layout_script,HANDOFF_ODB=$(ime_HANDOFF_RESULTS)/6_final.odb HANDOFF_LEF=$@,flow/handoff_lef.tcl) \
 	  > $(ime_HANDOFF_WORK)/lef.log 2>&1 || { tail -20 $(ime_HANDOFF_WORK)/lef.log; exit 1; }
 
 # The bank macros are black boxes with no layout in the kit

@@ -4,13 +4,15 @@ POPPY ?= poppy
 RESET_SIM_THREADS ?= 2
 RESET_SIM_OUT ?= build/reset_sim
 RESET_SIM_RTL ?= rtl
+RESET_SIM_DESCRIPTION ?= design.json
+RESET_SIM_TESTS ?= tests/reset
 RESET_SIM_NETLIST ?= build/ime/synth/ime.v
 RESET_SIM_TILE ?= build/ime_tile/synth/ime_tile.v
 RESET_SIM_CELLS ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
 
 # Design files in the order of the design description, taken from RESET_SIM_RTL
-RESET_SIM_DESIGN := $(patsubst rtl/%,$(RESET_SIM_RTL)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-RESET_SIM_BENCH := tests/reset/reset_monitor.sv tests/reset/reset_case.sv tests/reset/reset_tb.sv
+RESET_SIM_DESIGN := $(foreach file,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(RESET_SIM_DESCRIPTION)"))["files"]))'),$(RESET_SIM_RTL)/$(notdir $(file)))
+RESET_SIM_BENCH := $(addprefix $(RESET_SIM_TESTS)/,reset_monitor.sv reset_case.sv reset_tb.sv)
 RESET_SIM_RUN = $(POPPY) sim --top reset_tb --timescale 1ns/1ps --threads $(RESET_SIM_THREADS) --build-threads $(RESET_SIM_THREADS)
 
 # Pass only on a zero exit and the bench's own verdict line in log $(1)
