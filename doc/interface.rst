@@ -197,7 +197,8 @@ row.
 source of the next region, and while the last candidate of a region is held
 back for the result stream (see Flow control). Like ``src_tready``, it is
 also 0 in the first cycle of ``ref_valid`` after a cycle without it, which
-costs nothing while the cache keeps ``ref_valid`` high.
+costs nothing while the cache keeps ``ref_valid`` high. So ``ref_ready`` is
+1 only in a cycle that follows a cycle with ``ref_valid`` 1.
 
 Alignment, errors and aborts
 ----------------------------
@@ -395,8 +396,8 @@ as 0. Writes to read-only bits are ignored.
      - ``ID``
      - 31:16, 15:8, 7:0
      - RO
-     - 0x494D, 0x01, ``R``
-     - design code, version, ``SOURCE_ROWS``
+     - 0x494D, 0x02, ``R``
+     - design code, version (0x01 in release 1.1), ``SOURCE_ROWS``
    * - 0x04
      - ``STATUS``
      - 0
@@ -445,9 +446,60 @@ as 0. Writes to read-only bits are ignored.
      - RO
      - 0
      - tag of the last completed superblock
+   * - 0x14
+     - ``REF_WAIT_COUNT``
+     - 31:0
+     - RO
+     - 0
+     - waits of the walk for a reference beat, counted in ``clk`` cycles
+       with ``ref_ready`` 1 and ``ref_valid`` 0 (from release 1.2); cleared
+       by a core reset, wraps at 2^32
 
 An abort with no superblock in flight still sets ``aborted``, because the
 receivers drop their positions.
+
+Reference wait count
+~~~~~~~~~~~~~~~~~~~~
+
+``REF_WAIT_COUNT`` tells the reference cache how often the walk stands
+waiting for it. It counts on ``clk``, and it is read on ``ctl_clk`` like
+the other registers. A ``clk`` cycle counts when, at its closing rising
+edge:
+
+- ``ref_ready`` is 1 and ``ref_valid`` is 0, and
+- the reference beat taken at the edge before belongs to a superblock that
+  the engine walks, and is not that superblock's first beat.
+
+Because ``ref_ready`` is 1 only after a cycle with ``ref_valid``, and a
+beat is held until it is taken, every counted cycle follows a taken beat,
+and the second condition names that beat. A gap in ``ref_valid`` during a
+walk therefore counts once, whatever its length: the count is the number of
+times the walk found no beat. A gap of ``n`` cycles costs the walk ``n + 1``
+cycles, because ``ref_ready`` is 0 in the first cycle of ``ref_valid``
+after it. A walked superblock is one
+that starts (both streams stand at first beats of one tag, see Alignment,
+errors and aborts). Its beats run from its first beat to its last beat
+(16,864 at ``R = 8``) and end early as follows:
+
+- A reference error inside a walked superblock (a beat with ``ref_first``)
+  ends them with the beat that makes the error. That beat belongs to the
+  aborted superblock, even when it becomes the first beat of the next one.
+  A beat without ``ref_first`` where a first beat is due belongs to no
+  superblock and never counts.
+- A source error, taken at the source port at edge ``s``, ends them with the
+  beat taken at edge ``s`` or before.
+- An ``abort`` written at the ``ctl_clk`` edge ``w`` at which the write is
+  taken ends them with the beat taken at the first ``clk`` edge after ``w``
+  or before.
+
+Beats that a receiver drops while it seeks, and beats of a superblock whose
+tag is dropped as the older one, never count. Because each counted cycle
+follows a taken beat, no two counted cycles are adjacent.
+
+A read of ``REF_WAIT_COUNT`` returns the cycles counted at ``clk`` edges up
+to and including the ``ctl_clk`` edge before the one at which the read's
+address is taken. A cycle counted at the same edge as the address, or at the
+``clk`` edge between the two ``ctl_clk`` edges, is seen by the next read.
 
 When requests meet:
 
@@ -455,6 +507,22 @@ When requests meet:
   that sets it leaves the bit set.
 - An ``abort`` written while the core is in reset has no effect.
 - Events of one kind less than two ``clk`` cycles apart count once.
+  ``REF_WAIT_COUNT`` is not such an event count: it counts on ``clk``,
+  where two counted cycles are never adjacent.
+- A read of ``REF_WAIT_COUNT`` in a cycle in which the count moves returns
+  the count as the rule above gives it, never a mix of the old and the new
+  value.
+- ``REF_WAIT_COUNT`` is read-only. A write to 0x14 answers OKAY and changes
+  nothing.
+- A read of ``DONE_COUNT`` never sees a carry between its halves in flight:
+  ``ctl_arready`` is 0 in the ``ctl_clk`` cycle in which the upper half is
+  carried.
+- A core reset clears ``REF_WAIT_COUNT``. With ``rst_n`` low at two rising
+  ``clk`` edges in a row, a read whose address is taken at a later edge
+  returns 0 until the count moves again after the release. A read whose
+  address was taken before the reset returns the value taken with the
+  address, however long its data waits. An AXI4-Lite reset alone does not
+  clear it.
 - A write and a read may be taken in the same cycle. The read returns the
   register before the write.
 - ``AW`` and ``W`` may arrive in either order. The write is taken when both
@@ -472,10 +540,12 @@ Resets
      - What it clears
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - every register on ``clk``: receivers, walk, snapshots, result stream
+     - every register on ``clk``: receivers, walk, snapshots, result stream,
+       and ``REF_WAIT_COUNT``
    * - ``ctl_rst_n``
      - 4 ``ctl_clk`` cycles
-     - every register on ``ctl_clk``: the registers above and the AXI4-Lite state
+     - every register on ``ctl_clk``: the registers above but
+       ``REF_WAIT_COUNT``, and the AXI4-Lite state
 
 Each reset asserts at once and is released in its own clock through two
 stages. While a domain is in reset its ports accept nothing: ``src_tready``,
@@ -485,7 +555,8 @@ AXI4-Lite reset. The ports may accept a transfer in the first cycle after the
 release.
 
 A core reset alone drops every superblock in flight, and all unsent results,
-without an error. The registers keep their values. ``STATUS.core_reset`` reads
+without an error. The registers keep their values, except
+``REF_WAIT_COUNT``, which is cleared. ``STATUS.core_reset`` reads
 1 during it, and no command or event is created by it.
 
 An AXI4-Lite reset alone clears the registers and any transfer in flight on
