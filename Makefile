@@ -189,6 +189,72 @@ clock-groups: $(TILE_VIEWS)/ime_tile_slow.lib
 	  GROUPS_ODB=$(ime_RESULTS)/6_final.odb GROUPS_SPEF=$(ime_RESULTS)/6_final.spef GROUPS_SDC=constraints/ime.sdc, \
 	  scripts/clock_groups.tcl) | tee $(GROUPS_OUT)/ime.log
 
+# ECO of release 1.2 on the routed top of release 1.1: the patched sources in a
+# copy, their synthesis, the changed cones, then the edit, routing and repair
+# of the routed database and its final report and GDS (doc/plan.rst, ECO)
+ECO := build/ime_eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/ref_wait_rtl.patch eco/ref_wait_test.patch
+ECO_RESULTS := build/ime/flow/results/asap7/ime/eco
+ECO_FINAL := $(ECO)/final
+
+$(ECO_SRC)/design.json: design.json $(TOP_RTL) $(wildcard tb/* tests/reset/*) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb design.json $(ECO_SRC)/
+	cp -r tests/reset $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	sed -i 's|"rtl/|"$(ECO_SRC)/rtl/|; s|"tb/|"$(ECO_SRC)/tb/|' $(ECO_SRC)/design.json
+
+$(ECO)/synth/ime.v: $(ECO_SRC)/design.json constraints/ime.sdc tools/synth.tcl $(ime_VIEWS)
+	@echo "synthesis of the patched top"
+	mkdir -p $(ECO)/synth
+	python3 -c 'import json; print("\n".join(json.load(open("$<"))["files"]))' > $(ECO)/synth/files.f
+	$(call synthesize_into,ime,$(ECO)/synth/files.f,constraints/ime.sdc,$(ime_VIEWS),$(ime_BLACKBOXES),$(ECO)/synth)
+	@grep -h "^cells\|^registers\|^area" $(ECO)/synth/results.txt
+
+ECO_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+
+$(ECO)/cones.tcl: build/ime/synth/ime.v $(ECO)/synth/ime.v scripts/eco_cones.py build/ime_tile/synth/ime_tile.v
+	python3 scripts/eco_cones.py --base build/ime/synth/ime.v --new $(ECO)/synth/ime.v --top ime \
+	  --cell-models $(ECO_CELL_MODELS) --block-models sim/fakeram7_256x256.sv build/ime_tile/synth/ime_tile.v \
+	  --liberty $(ECO_LIBERTY) --out $@ --report $(ECO)/cones.txt
+
+$(ECO_RESULTS)/1_edit.odb: $(ime_RESULTS)/6_final.gds $(ECO)/cones.tcl flow/eco/edit.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(ime_RESULTS)/6_final.odb $(ECO_RESULTS)/0_base.odb
+	cp $(ime_RESULTS)/6_final.sdc $(ECO_RESULTS)/0_base.sdc
+	$(call layout_step,ime,FLOW_VARIANT=eco ECO_CONES=$(CURDIR)/$(ECO)/cones.tcl \
+	  ECO_CHAINS=$(CURDIR)/$(ime_RESULTS)/scan_chains.txt RUN_SCRIPT=$(CURDIR)/flow/eco/edit.tcl \
+	  RUN_LOG_NAME_STEM=1_edit run)
+	cp $(ECO_RESULTS)/0_base.sdc $(ECO_RESULTS)/1_edit.sdc
+
+$(ECO_RESULTS)/3_repair.odb: $(ECO_RESULTS)/1_edit.odb flow/eco/route.tcl tools/hooks/eco_repair.tcl
+	$(call layout_step,ime,FLOW_VARIANT=eco ECO_REPAIR_TCL=$(CURDIR)/tools/hooks/eco_repair.tcl \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=2_route run)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/3_repair.odb
+	cp $< $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/1_edit.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/1_edit.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call layout_step,ime,FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
+
+$(ECO_FINAL)/ime.gds: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	for view in def v spef sdc gds; do cp $(ECO_RESULTS)/6_final.$$view $(ECO_FINAL)/ime.$$view; done
+	cp $(ECO_RESULTS)/scan_chains.txt $(ECO_RESULTS)/eco_edit.txt $(ECO_FINAL)/
+
+.PHONY: eco eco-src equivalence-eco
+eco-src: $(ECO_SRC)/design.json
+eco: $(ECO_FINAL)/ime.gds
+
+# The ECO'd top against the patched RTL
+equivalence-eco: $(ECO_FINAL)/ime.gds
+	$(call prove_equal,ime,$(ECO_SRC)/design.json,$(ECO_FINAL)/ime.v,ime_tile,$(SRAM_LIB) $(TILE_VIEWS)/ime_tile_slow.lib,$(ECO)/synth/stages,$(ECO)/eq)
+
 # Continuous integration: function checks, the flow at full size, early sign-off
 .PHONY: ci
 ci:
@@ -256,6 +322,8 @@ help:
 	@echo 'place-tile place-top  scan stitching, placement and repair of a level'
 	@echo 'route-tile route-top  clock tree, routing, routed repair and GDS of a level'
 	@echo 'views-tile            tile abstract and Liberty at slow, typical and fast, one corner a session'
+	@echo 'eco                   the ECO of release 1.2 on the routed top, to build/ime_eco/final'
+	@echo 'equivalence-eco       the ECO'"'"'d top against the patched RTL'
 	@echo 'check-floorplan       placed layouts and flow settings against the floorplan and scan targets'
 	@echo 'equivalence-tile      routed tile netlist against the RTL (equivalence-top for the top)'
 	@echo 'ci                    the test command: function checks, both levels routed, early sign-off'

@@ -38,6 +38,8 @@ TOP_PLACED=build/ime/flow/results/asap7/ime/base/3_place.def
   step reset_four_state make reset-four-state
   signoff_step tile_function signoff/ime_tile.toml --only lock,design,bench,coverage,mutants -j 4
   signoff_step top_function signoff/ime.toml --only lock,design,bench,coverage,mutants -j 6
+  step eco_sources make eco-src
+  signoff_step eco_function signoff/ime_eco.toml --only lock,design,bench -j 4
 ) &
 function_pid=$!
 
@@ -53,6 +55,11 @@ signoff_step tile_early signoff/ime_tile.toml --early "$TILE_PLACED" -j 4
 signoff_step top_early signoff/ime.toml --early "$TOP_PLACED" -j 4
 signoff_step tile_routed signoff/ime_tile.toml --only routing,slack -j 4
 signoff_step top_routed signoff/ime.toml --only routing,slack -j 4
+
+# ECO of release 1.2 on the routed top just built
+step eco make eco
+step eco_equivalence make equivalence-eco
+signoff_step eco_routed signoff/ime_eco.toml --only routing,slack -j 4
 
 wait "$function_pid"
 

@@ -2,7 +2,9 @@
 
 POWER_BUILD := build/power
 POWER_WORKLOADS := full half idle
-POWER_LEVELS ?= ime_tile ime
+# The top's configuration: ime, or ime_eco for the ECO'd top of release 1.2
+POWER_TOP ?= ime
+POWER_LEVELS ?= ime_tile $(POWER_TOP)
 # The maps need matplotlib and numpy
 POWER_PYTHON ?= python3
 POWER_JOBS ?= 2
@@ -10,6 +12,7 @@ POWER_JOBS ?= 2
 # Routed folder of each level
 POWER_FINAL_ime_tile ?= build/ime_tile/final
 POWER_FINAL_ime ?= build/ime/final
+POWER_FINAL_ime_eco ?= build/ime_eco/final
 
 .PHONY: power-ratios ir-maps check-power-sources
 comma := ,
@@ -17,6 +20,7 @@ comma := ,
 # The specification's drop limits at 1.25 times full load, in percent of 0.63 V
 IR_LIMIT_ime_tile := 0.375
 IR_LIMIT_ime := 2.625
+IR_LIMIT_ime_eco := 2.625
 
 # Run signoff on level $(1) with checks $(2), workload $(3), into folder $(4)
 power_run = signoff run signoff/$(1).toml --only $(2) -j $(POWER_JOBS) --out $(POWER_BUILD)/$(1)/$(4) \
@@ -31,12 +35,12 @@ power-ratios:
 	echo "power-ratios: $(level), workload $(workload)"; \
 	$(call power_run,$(level),power,$(workload),$(workload)) \
 	  || { echo "power-ratios: the run of $(level) on $(workload) FAILED"; status=1; }; )) \
-	$(POWER_PYTHON) scripts/power_ratios.py $(POWER_BUILD) || status=1; \
+	$(POWER_PYTHON) scripts/power_ratios.py $(POWER_BUILD) --top $(POWER_TOP) || status=1; \
 	exit $$status
 
 ir-maps:
 	@status=0; \
-	$(foreach level,ime_tile ime, \
+	$(foreach level,ime_tile $(POWER_TOP), \
 	echo "ir-maps: $(level), full load"; \
 	$(call power_run,$(level),power$(comma)ir,full,ir) \
 	  || { echo "ir-maps: the run of $(level) FAILED"; status=1; }; \

@@ -13,7 +13,6 @@ from pathlib import Path
 WORKLOADS = ("full", "half", "idle")
 LIMITS = {"idle": 0.15, "half": 0.60}
 TILE = "ime_tile"
-TOP = "ime"
 
 # The full window is one superblock period at full rate, and the half-rate
 # pattern repeats every two such periods
@@ -29,6 +28,9 @@ def number(value, what):
     if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
         raise Missing(f"{what} is not a number: {value!r}")
     return float(value)
+
+
+TOP = "ime"
 
 
 def level_design(level):
@@ -126,7 +128,10 @@ def standard_cells(folder, workload, macros):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("build", type=Path, help="folder that holds LEVEL/WORKLOAD/report.json")
+    parser.add_argument("--top", default="ime", help="configuration of the top: ime, or ime_eco for the ECO'd top")
     arguments = parser.parse_args()
+    global TOP
+    TOP = arguments.top
 
     block = {}
     windows = {TILE: {}, TOP: {}}

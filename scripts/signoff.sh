@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full sign-off: both levels to GDS, the sign-off command, the project's own checks
+# Full sign-off: both levels to GDS, the ECO of release 1.2, the sign-off command, the project's own checks
 set -u
 cd "$(dirname "$0")/.."
 
@@ -28,22 +28,30 @@ step() {
 # Build both levels to GDS, the tile and its views first
 step build_tile make route-tile views-tile
 step build_top make route-top
+step build_eco make eco
 
-# Judge the tile whole, then the top, whose levels check reads the tile's
-# run; each run records its figures in runs/signoff.csv
+# Judge the tile whole, then the frozen top of release 1.1 and the ECO'd
+# top, whose levels checks read the tile's run; each run records its figures
+# in runs/signoff.csv
 step signoff_tile signoff run signoff/ime_tile.toml -j 6 --record
 step signoff_top signoff run signoff/ime.toml -j 8 --record
+step signoff_eco signoff run signoff/ime_eco.toml -j 8 --record
+
+# The project's own checks, on the ECO'd top
+ECO_FINAL=build/ime_eco/final
+ECO_SRC=build/ime_eco/src
 
 # Checks that the command does not make
 step scan_flush_tile make scan-flush-tile
-step scan_flush_top make scan-flush-top
-step reset_four_state make reset-four-state reset-four-state-netlist
+step scan_flush_top make scan-flush-top SCAN_FLUSH_TOP_V=$ECO_FINAL/ime.v SCAN_FLUSH_TOP_CHAINS=$ECO_FINAL/scan_chains.txt
+step reset_four_state make reset-four-state reset-four-state-netlist RESET_SIM_RTL=$ECO_SRC/rtl \
+  RESET_SIM_DESCRIPTION=$ECO_SRC/design.json RESET_SIM_TESTS=$ECO_SRC/tests/reset RESET_SIM_NETLIST=$ECO_FINAL/ime.v
 step rows4 make rows4-sim
-step flat_timing make flat-timing
-step slvt_share make slvt-share
-step clock_gating make clock-gating
-step power_ratios make power-ratios
-step ir_maps make ir-maps
+step flat_timing make flat-timing CHECK_TOP_DIR=$ECO_FINAL
+step slvt_share make slvt-share CHECK_TOP_DIR=$ECO_FINAL
+step clock_gating make clock-gating CHECK_TOP_DIR=$ECO_FINAL
+step power_ratios make power-ratios POWER_TOP=ime_eco
+step ir_maps make ir-maps POWER_TOP=ime_eco
 step handoff make handoff check-handoff
 
 passed=$(grep -c '^PASS' "$results")
