@@ -338,3 +338,139 @@ and 2) are not listed.
      - editorial
      - Corrected, with the basis of the 2.3 mV.
      - none needed
+
+Reference wait counter
+----------------------
+
+Release 1.2 adds ``REF_WAIT_COUNT`` and ID version 0x02 as an ECO on the
+routed top (the plan's "ECO: reference wait counter" section and the
+interface specification's "Reference wait count"). One reviewer who had no
+part in the change got only the requirements, the plan and the interface
+specification, and worked the counting and read rules cycle by cycle, the
+read path's budget and the ECO stage with its targets. The cases found sound
+(back-to-back superblocks, the first-beat exclusion, dropped older tags,
+seeking, a reference error that carries a first marker, reads across both
+resets, a write to 0x14, the ID, the random compare of step 1 on this patch)
+are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A gap of ten cycles in ``ref_valid`` during a walk costs the walk 11
+       cycles, but the rule counts one cycle, while the register's
+       description said "cycles in which the walk waits".
+     - serious
+     - The rule stands, because the specification defines the count by
+       ``ref_ready`` 1 and ``ref_valid`` 0. The register table and the
+       section now say that each gap counts once, whatever its length, and
+       that a gap of ``n`` cycles costs the walk ``n + 1``.
+     - ``test=ref_wait`` (gaps of several lengths)
+   * - E2
+     - The interface let ``ref_ready`` stay 1 through a gap, in which case
+       the rule and a counter of ``ref_ready & ~ref_valid`` would differ.
+     - minor
+     - The reference stream section now states that ``ref_ready`` is 1
+       only in a cycle that follows one with ``ref_valid`` 1, which the
+       design has done since release 1.0.
+     - the bench's port monitor of ``ref_ready``
+   * - E3
+     - The cut-offs for an abort command and a source error depend on the
+       exact edges at which the walk stops, which the plan did not tie to
+       the rule. The abort's cut-off was stated one edge late.
+     - minor
+     - The abort command ends the walked beats with the beat taken at the
+       first ``clk`` edge after the write (corrected from the second); a
+       source error at edge ``s`` with the beat taken at ``s``. Both follow
+       from the toggle receiver's two registers and the source receiver's
+       error register.
+     - not checked by the bench at the cut-off beat; listed in
+       ``runs/eco.rst``
+   * - E4
+     - A beat without ``ref_first`` where a first beat is due, after a
+       complete superblock, had no owner in the rule.
+     - editorial
+     - It belongs to no superblock and never counts.
+     - none needed
+   * - E5
+     - The resets table cleared every ``ctl_clk`` register on
+       ``ctl_rst_n`` and kept the registers through a core reset, against
+       the new rule for ``REF_WAIT_COUNT``.
+     - minor
+     - The ``rst_n`` row names ``REF_WAIT_COUNT``, the ``ctl_rst_n`` row
+       excludes it and the core-reset paragraph says it is cleared.
+     - ``test=reset_core``, ``test=reset_ctl`` with the count checked
+   * - E6
+     - The bound of 546 added cells seemed to leave out the new registers'
+       own logic, taken as about 100 cells more.
+     - editorial
+     - The 238 logic cells already hold the incrementer, its clear, the
+       wait and the gate's enable with the read multiplexer; the plan now
+       says so. The ECO added 275 cells.
+     - sign-off ``frozen`` and ``goals``
+   * - E7
+     - Taking every filler out and putting them back would count tens of
+       thousands of cells as removed and added.
+     - minor
+     - Only fillers and decaps within 20 um of new cells are taken out,
+       and those that no new cell covers go back under their own names. The
+       sign-off's figures count no fill cells.
+     - sign-off ``frozen`` (``cells_removed`` 62, the cone)
+   * - E8
+     - The count of changed nets behind the ``nets_rerouted`` bound was
+       taken before the clock and scan hook-up and the repair.
+     - minor
+     - The edit step counts after the hook-up; the factor of two covers the
+       repair's nets and neighbours. The bound is 798; the ECO rerouted 476.
+     - sign-off ``goals``
+   * - E9
+     - The new sinks join existing leaf nets of the tree, which the frozen
+       clock tree would refuse, and their load moves the other sinks.
+     - minor
+     - The ``[frozen]`` table names the new cells, with the reason. Sign-off
+       times and checks port skew on the ECO'd tree.
+     - sign-off ``frozen``, ``clocks``, ``slack``, ``corners``
+   * - E10
+     - The nearest gate need not be at the tree's usual depth, and
+       ``wait_cycle`` samples ``ref_valid`` directly.
+     - minor
+     - ``wait_cycle`` is a port register like the others and falls under
+       sign-off's port skew check. The gate's clock is taken one buffer
+       above the nearest gate's net, ahead of the mean, for the read path.
+     - sign-off ``clocks``, ``slack``
+   * - E11
+     - The read path's budget took the launch at the mean and hold without
+       derates.
+     - editorial
+     - The plan's table takes the latest launch with derates (200.6 ps left)
+       and gives hold with derates (about 297 ps).
+     - sign-off ``slack`` (``runs/eco.rst``)
+   * - E12
+     - Inserting the new flops after the nearest flop can put them inside a
+       gate group, against the stitching rule.
+     - editorial
+     - The run goes where a chain passes from one gate group to the next,
+       gate group by gate group; the chain file that the scan flush reads
+       is rewritten.
+     - ``make scan-flush-top`` on the ECO'd netlist
+   * - E13
+     - The random compare of step 1 is no proof, and no reference for the
+       equivalence was named.
+     - minor
+     - The ECO'd netlist is proved against the patched RTL in the copy
+       (``make equivalence-eco``, in CI), and sign-off's ``equiv`` and
+       ``rtl`` read the copy.
+     - CI ``eco_equivalence``; sign-off ``equiv``, ``rtl``
+   * - E14
+     - The interface gave no outcome for a read of ``DONE_COUNT`` that meets
+       the carry between its halves.
+     - editorial
+     - Such a read is not taken: ``ctl_arready`` is 0 in that cycle, as
+       since release 1.0. The interface now says so.
+     - none needed

@@ -1125,3 +1125,158 @@ The tile's cell area after routing is 3,563 um2 (3,585 um2 with taps), so
 the core of 5,319 um2 is used as the plan's 68% asked. The top's outline is
 set by four tiles and their channels across and by the 1.6:1 ratio, not by
 its own cells, which fill 14% of the spine.
+
+ECO: reference wait counter
+---------------------------
+
+Release 1.2 adds ``REF_WAIT_COUNT`` (interface specification, Reference wait
+count) and ID version 0x02 to the signed-off top of release 1.1 as an ECO.
+Release 1.1's RTL, constraints and layout scripts and the whole tile stay as
+they are, so ``make`` still builds 1.1's databases. The change lives in
+``eco/``: ``ref_wait_rtl.patch`` for the RTL and the design description,
+``ref_wait_test.patch`` for the testbench. ``make eco`` applies both to a
+copy of the sources in ``build/ime_eco/src`` and runs the ECO stage on the
+routed top of 1.1.
+
+Logic
+~~~~~
+
+A new unit ``ime_ref_wait`` on ``clk`` registers ``ref_ready & ~ref_valid &
+walking`` into ``wait_cycle``, and a clock gate opened by ``wait_cycle``
+advances the 32-bit ``count`` by one. ``walking`` is the sequencer's walk
+register, which is set the cycle after a superblock starts and cleared the
+cycle after its last candidate is taken or an abort is seen. The unit has a
+reset register of its own, ``wait_rst_n``, as every unit does. ``ref_valid``
+reaches the design 370 ps into the cycle, which leaves a clock gate's enable
+no time (Clock gates), so the wait is registered first. The count then moves
+one cycle after the wait, and a read sees the cycles up to the previous
+``ctl_clk`` edge. The whole word is incremented in one cycle, so a read never
+meets a carry in flight, as it could with ``DONE_COUNT``'s split halves.
+
+``ime_csr`` reads ``count`` through its read multiplexer at 0x14 and answers
+OKAY to reads and writes there. No synchronizer is needed, because the two
+clocks are timed as synchronous (Clocks, resets and modes). Synthesis of the
+patched RTL gives 34 new registers and one clock gate, and changes the next
+state of 34 existing registers: ``ctl_rdata[31:0]``, ``read_error`` and
+``write_error``. The cones of the changed registers and of the new ones (the
+read multiplexer, the incrementer with its clear, the wait and the gate's
+enable) hold 238 logic cells, so the patch's own synthesized cells are
+273.
+
+Read path
+~~~~~~~~~
+
+The read path starts at a ``count`` register on ``clk`` and ends at a
+``ctl_rdata`` register on ``ctl_clk``. Its capture edge is the ``ctl_clk``
+edge one ``clk`` period after the launch. ``ctl_clk``'s tree is 371 to 375 ps
+shorter than the mean of ``clk`` (Clock tree), so the path has about half a
+period. At the slow corner, with the latest ``clk`` register at +29.7 ps of
+the mean (585.8 ps) and the ``ctl_clk`` registers at 181.0 ps, the 5%
+derates taken against the path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - ``clk`` period
+     - 740.7
+   * - capture clock, 181.0 at 0.95
+     - +172.0
+   * - launch clock, 585.8 at 1.05
+     - -615.1
+   * - setup uncertainty
+     - -22
+   * - clock to output and setup of the registers
+     - -75
+   * - left for the multiplexer and its wires
+     - 200.6
+
+Two levels of AND-OR logic take about 90 ps at the slow corner, so the ECO
+places the counter beside the registers and keeps the wires short. Hold on
+the same path starts from the earliest launch, about 525 ps at 0.95, against
+the capture at 184.7 ps at 1.05 with 8 ps of uncertainty: about 297 ps in
+hand. The slack that counts is the sign-off's, in ``runs/eco.rst``.
+
+ECO stage
+~~~~~~~~~
+
+``make eco`` runs the stage in ``flow/eco`` on ``6_final.odb`` of the routed
+top. Every step finds its objects by name or query, so the stage applies to
+a rebuilt 1.1 top as well.
+
+1. ``scripts/eco_cones.py`` compares the synthesized netlist of 1.1 with
+   that of the patched RTL. Registers and ports are matched by name, both
+   netlists are simulated from the same random words at the registers and
+   ports (in segments of several densities, so that address decodes are
+   hit), and every endpoint whose value differs is changed. Synthesis does
+   not keep the structure of unchanged logic from one run to the next, so a
+   structural compare would change thousands of endpoints. The compare is
+   no proof: the equivalence check of the ECO'd netlist against the patched
+   RTL is.
+2. ``flow/eco/edit.tcl`` copies the new registers and the cones of the
+   changed and new registers from the patched netlist into the database,
+   with new logic cells named ``eco_*``. Their inputs attach to the outputs
+   of the matching registers and to the nets that the input buffers drive.
+   The old cone cells that then drive nothing are removed and listed in
+   ``eco_edit.txt``.
+3. The new clock gate takes its clock from the tree net of the nearest
+   existing gate of ``clk``, and the two new ungated registers from the net
+   of the nearest register that no gate drives, so that they stand at the
+   tree's usual depth. No tree builder runs after the ECO, so the gate is
+   sized for its 32 registers (ICGx5).
+4. The 34 new flops become scan flops. They form one run, gate group by
+   gate group, on the ``clk`` chain with room that passes from one gate
+   group to the next nearest to them. The chain grows from 213 to 247 flops,
+   and the scan ports do not change.
+5. The new cells are placed near the mean of their pins and legalized with
+   every start cell locked. Only the filler and decap cells within 20 um of
+   them are taken out first. Those that no new cell covers go back under
+   their own names, and the gaps are filled.
+6. ``flow/eco/route.tcl`` routes the nets without wires: those created and
+   those whose pins changed, whose wires the edit removed. Timing is then
+   repaired on extracted wires with every start cell and every untouched net
+   dont_touch and locked, and fill is taken out and put back around the
+   repair's cells in the same way.
+7. The flow's final report writes the database, netlist, parasitics and
+   GDS of the ECO'd top into ``build/ime_eco/final``.
+
+Targets
+~~~~~~~
+
+``signoff/ime_eco.toml`` holds the ECO's goals, and its ``[frozen]`` table
+keeps the ports, pin shapes, pin order, outline, placement and clock tree of
+the 1.1 top, except for the new cells and the removed cone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Reason
+   * - ``cells_moved``
+     - 0
+     - every start cell is locked while the new cells are placed
+   * - ``cells_removed``
+     - 62, the replaced cone only
+     - the old cells that drive nothing once the 34 endpoints are moved,
+       named under ``except`` in the ``[frozen]`` table
+   * - ``cells_added``
+     - at most 546
+     - twice the patch's 273 synthesized cells, for repair buffers
+   * - ``nets_rerouted``
+     - at most 798
+     - derived below
+
+The bound on ``nets_rerouted`` is twice the number of nets that the edit
+step creates or whose pins it changes, after the clock and scan hook-up and
+before any routing runs. For this patch that is 273 new nets and 126
+changed ones, so the bound is 798. The factor allows the router to rip up a
+neighbouring net for each changed net where a new wire needs its track, and
+covers the nets of the repair's buffers. Filler and decap cells carry no
+signal and are not counted by the figures.
+
+The new sinks join two leaf nets of the ``clk`` tree, which the ``[frozen]``
+table allows by naming the new cells. The registers already on those nets
+keep their place in the tree, and sign-off's clock and port skew checks
+judge the ECO'd tree as they judged 1.1's.

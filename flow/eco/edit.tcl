@@ -313,9 +313,9 @@ foreach inst [$block getInsts] {
   if {[string match ICG* $master]} { lappend start_gates $inst }
 }
 
-# Hang each new clock pin on the tree: a gate beside the nearest gate of
-# its clock, a register on the net of the nearest register that no gate
-# drives, so that each stands at the tree's usual depth
+# Hang each new clock pin on the tree: a gate near the nearest gate of its
+# clock, a register on the net of the nearest register that no gate drives,
+# so that each stands about at the tree's usual depth
 foreach entry $clock_pins {
   lassign $entry iterm root
   set inst [$iterm getInst]
@@ -335,6 +335,15 @@ foreach entry $clock_pins {
   }
   if {$best eq ""} { fail "no tree net of $root for [$inst getName]" }
   set net [[$best findITerm CLK] getNet]
+
+  # Take a new gate's clock one buffer further up the tree: its registers
+  # launch the read path to ctl_clk, which has half a period, and on the
+  # leaf net they stood 50 ps after the mean
+  if {$is_gate} {
+    set input [[[driver_of $net] getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { fail "no tree net above [$net getName]" }
+    set net [$input getNet]
+  }
   $iterm connect $net
   dict set touched_nets [$net getName] 1
   note "clock of [$inst getName]: [$net getName], as [$best getName]"
