@@ -178,15 +178,17 @@ $(TILE_VIEWS)/ime_tile_%.lib: $(TILE_FINAL).gds constraints/ime_tile.sdc flow/vi
 .PHONY: views-tile
 views-tile: $(addprefix $(TILE_VIEWS)/ime_tile,.lef _slow.lib _typical.lib _fast.lib)
 
-# Clock arrival by gate group of each routed level, at the slow corner
-GROUPS_OUT := build/clock_groups
+# Clock arrival by gate group of each routed level, at the slow corner;
+# GROUPS_TOP=$(ECO_RESULTS) takes the ECO'd top
+GROUPS_OUT ?= build/clock_groups
+GROUPS_TOP ?= $(ime_RESULTS)
 .PHONY: clock-groups
 clock-groups: $(TILE_VIEWS)/ime_tile_slow.lib
 	mkdir -p $(GROUPS_OUT)
 	$(call layout_script,GROUPS_LIBS="$(call cell_libs,SS)" GROUPS_ODB=$(TILE_FINAL).odb GROUPS_SPEF=$(TILE_FINAL).spef \
 	  GROUPS_SDC=constraints/ime_tile.sdc,scripts/clock_groups.tcl) | tee $(GROUPS_OUT)/ime_tile.log
 	$(call layout_script,GROUPS_LIBS="$(call cell_libs,SS) $(SRAM_LIB) $(TILE_VIEWS)/ime_tile_slow.lib" \
-	  GROUPS_ODB=$(ime_RESULTS)/6_final.odb GROUPS_SPEF=$(ime_RESULTS)/6_final.spef GROUPS_SDC=constraints/ime.sdc, \
+	  GROUPS_ODB=$(GROUPS_TOP)/6_final.odb GROUPS_SPEF=$(GROUPS_TOP)/6_final.spef GROUPS_SDC=constraints/ime.sdc, \
 	  scripts/clock_groups.tcl) | tee $(GROUPS_OUT)/ime.log
 
 # ECO of release 1.2 on the routed top of release 1.1: the patched sources in a

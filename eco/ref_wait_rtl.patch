@@ -1,3 +1,5 @@
+Reference wait counter and ID version 2 of release 1.2
+
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
