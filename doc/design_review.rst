@@ -441,8 +441,12 @@ are not listed.
        ``wait_cycle`` samples ``ref_valid`` directly.
      - minor
      - ``wait_cycle`` is a port register like the others and falls under
-       sign-off's port skew check. The gate's clock is taken one buffer
-       above the nearest gate's net, ahead of the mean, for the read path.
+       sign-off's port skew check. The gate stays on the leaf net of the
+       nearest gate, where its registers stand about 50 ps after the mean.
+       One level up they stood at the mean, but the gate's 2.4 fF on the
+       upper net took flat hold at FF on a ``res_tready`` path from +5.7 to
+       +1.9 ps, and a buffer between the two gave the read path back what
+       the level had won (``runs/eco.rst``).
      - sign-off ``clocks``, ``slack``
    * - E11
      - The read path's budget took the launch at the mean and hold without

@@ -313,9 +313,9 @@ foreach inst [$block getInsts] {
   if {[string match ICG* $master]} { lappend start_gates $inst }
 }
 
-# Hang each new clock pin on the tree: a gate near the nearest gate of its
-# clock, a register on the net of the nearest register that no gate drives,
-# so that each stands about at the tree's usual depth
+# Hang each new clock pin on the tree: a gate beside the nearest gate of
+# its clock, a register on the net of the nearest register that no gate
+# drives, so that each stands at the tree's usual depth
 foreach entry $clock_pins {
   lassign $entry iterm root
   set inst [$iterm getInst]
@@ -336,28 +336,6 @@ foreach entry $clock_pins {
   if {$best eq ""} { fail "no tree net of $root for [$inst getName]" }
   set net [[$best findITerm CLK] getNet]
 
-  # Take a new gate's clock one level further up the tree, through a small
-  # buffer of its own: its registers launch the read path to ctl_clk, which
-  # has half a period, and on the leaf net they stood 50 ps after the mean.
-  # The buffer's input loads the upper net with 0.6 fF, not the gate's 2.4.
-  if {$is_gate} {
-    set input [[[driver_of $net] getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} { fail "no tree net above [$net getName]" }
-    set upper [$input getNet]
-    set buffer_name "[string range [$inst getName] 0 [string last . [$inst getName]]]eco_clock_buffer"
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $buffer_name]
-    set net [odb::dbNet_create $block "${buffer_name}_net"]
-    dict set new_nets [$net getName] 1
-    [$buffer findITerm A] connect $upper
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    lappend new_cells $buffer
-    dict set touched_nets [$upper getName] 1
-    $iterm connect $net
-    note "clock of [$inst getName]: [$upper getName] through $buffer_name, above the net of [$best getName]"
-    continue
-  }
   $iterm connect $net
   dict set touched_nets [$net getName] 1
   note "clock of [$inst getName]: [$net getName], as [$best getName]"

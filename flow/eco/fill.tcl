@@ -41,6 +41,11 @@ proc restore_fillers {block cells fillers} {
   set covered 0
   foreach filler $fillers {
     lassign $filler name master x y orient
+    # A filler that a step placed since may hold the name already
+    if {[$block findInst $name] ne "NULL"} {
+      incr covered
+      continue
+    }
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     $inst setOrient $orient
     $inst setLocation $x $y
