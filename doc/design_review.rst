@@ -390,8 +390,9 @@ are not listed.
        source error at edge ``s`` with the beat taken at ``s``. Both follow
        from the toggle receiver's two registers and the source receiver's
        error register.
-     - not checked by the bench at the cut-off beat; listed in
-       ``runs/eco.rst``
+     - ``test=ref_wait``: two superblocks end by ``src_tlast`` and two by
+       the abort command, each with a reference beat taken at the ending
+       edge or at the edge after it and a gap behind it
    * - E4
      - A beat without ``ref_first`` where a first beat is due, after a
        complete superblock, had no owner in the rule.

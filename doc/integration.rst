@@ -10,6 +10,30 @@ You program it over AXI4-Lite. The stream formats, the result format and the
 registers are given in the interface specification, and the layout in the
 plan (Floorplan).
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 is release 1.1 with a functional ECO on the top's routed layout
+(``runs/eco.rst``). The tile is unchanged. For chip integration:
+
+* A new read-only register, ``REF_WAIT_COUNT`` at offset 0x14 on
+  ``ctl_clk``, counts the ``clk`` cycles in which the walk waits for a
+  reference beat (interface specification, Registers and Reference wait
+  count). A core reset clears it; the control reset does not. Software that
+  read 0x14 in release 1.1 got SLVERR and 0; a read now answers OKAY with
+  the count, and a write answers OKAY and changes nothing. Every other
+  address answers as in release 1.1.
+* ``ID`` bits 15:8 read 0x02.
+* Ports, pin places, the outline, the supply straps and the bump feed points
+  are those of release 1.1, and the tiles are the same cells. Inside the top,
+  the ECO added cells in free sites and rerouted their nets, and no other
+  cell moved. Take every hand-off view of release 1.2 (GDS, LEF, Liberty,
+  netlist, SPEF, SDC): the GDS, netlist and parasitics differ from 1.1's.
+* Scan chain 179 holds 247 flops in place of 213 (see Scan). The scan ports
+  are unchanged.
+* Test programs that check the ID or the unmapped-address answer at 0x14
+  need the new values.
+
 Ports
 -----
 
@@ -271,49 +295,267 @@ Scan
 Scan is full, with muxed scan flops, and each chain holds flops of one clock
 and edge. There are 200 chains. Chain ``20n + j`` is chain ``j`` of tile
 ``n``, and chains 160 to 199 are the top's own. The lengths below are those
-of the chain files that the routed levels' stitching wrote
-(``scan_chains.txt`` in ``build/ime_tile/flow/results/asap7/ime_tile/base``
-and ``build/ime/flow/results/asap7/ime/base``).
-The longest chain holds 276 flops, against a limit of 300.
+of the chain files of the routed tile
+(``build/ime_tile/flow/results/asap7/ime_tile/base/scan_chains.txt``) and of
+the ECO'd top (``build/ime_eco/final/scan_chains.txt``), listed by
+``scripts/chain_lengths.py`` from the build of run release-4. The longest
+chain holds 297 flops, against a limit of 300. Release 1.2 adds the 34 flops
+of the reference wait counter and its reset register to chain 179, which
+grows from 213 to 247 flops and still inverts; every other chain is as in
+release 1.1.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
-     - Level
+   * - Chain
      - Clock
      - Length (flops)
      - Inverts
-   * - ``20n + j``, ``j`` = 9 or 19
-     - tile ``n``
-     - ``clk``
+   * - ``20n + 0``
+     - ``clk`` (rise)
+     - 279
+     - yes
+   * - ``20n + 1``
+     - ``clk`` (rise)
      - 276
      - no
-   * - ``20n + j``, other ``j``
-     - tile ``n``
-     - ``clk``
-     - 275
-     - yes
-   * - 160, 169, 179, 190
-     - top
-     - ``clk``
-     - 266
+   * - ``20n + 2``
+     - ``clk`` (rise)
+     - 276
      - no
-   * - the other 35 of 160 to 199
-     - top
-     - ``clk``
+   * - ``20n + 3``
+     - ``clk`` (rise)
+     - 276
+     - no
+   * - ``20n + 4``
+     - ``clk`` (rise)
+     - 276
+     - no
+   * - ``20n + 5``
+     - ``clk`` (rise)
+     - 256
+     - no
+   * - ``20n + 6``
+     - ``clk`` (rise)
+     - 280
+     - no
+   * - ``20n + 7``
+     - ``clk`` (rise)
+     - 256
+     - no
+   * - ``20n + 8``
+     - ``clk`` (rise)
+     - 290
+     - no
+   * - ``20n + 9``
+     - ``clk`` (rise)
+     - 276
+     - no
+   * - ``20n + 10``
+     - ``clk`` (rise)
+     - 276
+     - no
+   * - ``20n + 11``
+     - ``clk`` (rise)
+     - 280
+     - no
+   * - ``20n + 12``
+     - ``clk`` (rise)
+     - 279
+     - yes
+   * - ``20n + 13``
+     - ``clk`` (rise)
+     - 236
+     - no
+   * - ``20n + 14``
+     - ``clk`` (rise)
+     - 276
+     - no
+   * - ``20n + 15``
+     - ``clk`` (rise)
+     - 271
+     - yes
+   * - ``20n + 16``
+     - ``clk`` (rise)
+     - 286
+     - no
+   * - ``20n + 17``
+     - ``clk`` (rise)
+     - 286
+     - no
+   * - ``20n + 18``
+     - ``clk`` (rise)
+     - 285
+     - yes
+   * - ``20n + 19``
+     - ``clk`` (rise)
+     - 286
+     - no
+   * - 160
+     - ``clk`` (rise)
+     - 256
+     - no
+   * - 161
+     - ``clk`` (rise)
+     - 259
+     - yes
+   * - 162
+     - ``clk`` (rise)
+     - 276
+     - no
+   * - 163
+     - ``clk`` (rise)
+     - 256
+     - no
+   * - 164
+     - ``clk`` (rise)
+     - 286
+     - no
+   * - 165
+     - ``clk`` (rise)
+     - 279
+     - yes
+   * - 166
+     - ``clk`` (rise)
+     - 268
+     - no
+   * - 167
+     - ``clk`` (rise)
      - 267
      - yes
+   * - 168
+     - ``clk`` (rise)
+     - 271
+     - yes
+   * - 169
+     - ``clk`` (rise)
+     - 267
+     - yes
+   * - 170
+     - ``clk`` (rise)
+     - 260
+     - no
+   * - 171
+     - ``clk`` (rise)
+     - 279
+     - yes
+   * - 172
+     - ``clk`` (rise)
+     - 289
+     - yes
+   * - 173
+     - ``clk`` (rise)
+     - 276
+     - no
+   * - 174
+     - ``clk`` (rise)
+     - 267
+     - yes
+   * - 175
+     - ``clk`` (rise)
+     - 267
+     - yes
+   * - 176
+     - ``clk`` (rise)
+     - 269
+     - yes
+   * - 177
+     - ``clk`` (rise)
+     - 277
+     - yes
+   * - 178
+     - ``clk`` (rise)
+     - 262
+     - no
+   * - 179
+     - ``clk`` (rise)
+     - 247
+     - yes
    * - 180
-     - top
-     - ``ctl_clk``
+     - ``clk`` (rise)
+     - 268
+     - no
+   * - 181
+     - ``clk`` (rise)
+     - 271
+     - yes
+   * - 182
+     - ``clk`` (rise)
+     - 267
+     - yes
+   * - 183
+     - ``clk`` (rise)
+     - 274
+     - no
+   * - 184
+     - ``clk`` (rise)
+     - 273
+     - yes
+   * - 185
+     - ``clk`` (rise)
+     - 289
+     - yes
+   * - 186
+     - ``clk`` (rise)
+     - 234
+     - no
+   * - 187
+     - ``clk`` (rise)
+     - 238
+     - no
+   * - 188
+     - ``clk`` (rise)
+     - 217
+     - yes
+   * - 189
+     - ``clk`` (rise)
+     - 256
+     - no
+   * - 190
+     - ``clk`` (rise)
+     - 297
+     - yes
+   * - 191
+     - ``clk`` (rise)
+     - 260
+     - no
+   * - 192
+     - ``ctl_clk`` (rise)
      - 100
      - no
+   * - 193
+     - ``clk`` (rise)
+     - 279
+     - yes
+   * - 194
+     - ``clk`` (rise)
+     - 297
+     - yes
+   * - 195
+     - ``clk`` (rise)
+     - 250
+     - no
+   * - 196
+     - ``clk`` (rise)
+     - 259
+     - yes
+   * - 197
+     - ``clk`` (rise)
+     - 242
+     - no
+   * - 198
+     - ``clk`` (rise)
+     - 297
+     - yes
+   * - 199
+     - ``clk`` (rise)
+     - 297
+     - yes
 
-Each tile holds 5,502 scan flops in its 20 chains and the top 10,509 in its
-40, for 54,525 in the block. A chain inverts when its length is odd, because
-each link joins a flop's inverted output to the next scan input through
-buffers only (scan flush record, ``runs/scan_flush.rst``).
+Each tile holds 5,502 scan flops in its 20 chains and the top 10,543 in its
+40 (10,509 in release 1.1), for 54,559 in the block. A chain inverts when its
+length is odd, because each link joins a flop's inverted output to the next
+scan input through buffers only (scan flush record, ``runs/scan_flush.rst``).
 
 Each chain's ``scan_in`` and ``scan_out`` sit side by side, beside the tile
 or the part of the spine whose flops the chain holds. From south to north the
@@ -469,8 +711,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/ime``
-and ``build/handoff/ime_tile`` from the routed databases, and ``make
-check-handoff`` reads each back against the DEF and the netlist
+and ``build/handoff/ime_tile`` from the routed databases, the top's from the
+ECO'd top of release 1.2 (``build/ime/flow/results/asap7/ime/eco``), and
+``make check-handoff`` reads each back against the DEF and the netlist
 (``runs/handoff.rst``). You need the tile's views only to rebuild the top.
 
 .. list-table::

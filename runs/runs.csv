@@ -22,7 +22,7 @@ top-7,ime,routed,-75.4,-9667,-20.3,3956,0,78012.8,55.6,93083,stock clock tree
 ci-1,ime_tile,routed (sign-off routing and slack),16.8,0,5.8,0,0,,,,make ci on a clean checkout; setup and hold from signoff's slack check
 rows4-1,ime_tile,synthesis,,,,,,1331.4,,8072,2577 registers; SOURCE_ROWS 4; worst slack -74.5 ps before repair
 rows4-1,ime,synthesis,,,,,,56514.8,,35553,12780 registers; SOURCE_ROWS 4; tiles timed by the 8-row tile view; worst slack -211.0 ps before repair
-rows4-1,ime,synthesis,,,,,,55406.2,,29038,10513 registers; SOURCE_ROWS 8 from the same RTL, for comparison
+rows4-1,ime,synthesis,,,,,,55406.2,,29038,10513 registers; SOURCE_ROWS 8 from the same RTL; for comparison
 top-8,ime,routed,-75.7,-1348.5,-0.9,80,,,,,bank gates moved up the tree; upper-layer reserve 15%; worst ref_valid to the head gate enable
 top-9,ime,routed,-49.3,-6160.8,0.0,93,,78348.9,55.8,96102,stream gates open on ready; hold repair put 115 ps on each ref_data bit; TNS from the final report metrics
 top-10,ime,routed,-68.8,-3220.7,0.0,118,,78178.0,55.7,93784,reference lanes gated apart; bank macros 58 to 86 ps early; TNS from the final report metrics
@@ -51,3 +51,8 @@ snap-1,ime,routed,11.4,0,-3.0,,0,,,57006,experiment: snapshot gates moved up to 
 snap-2,ime,routed,13.6,0,10.1,,0,,,56674,experiment: snapshot gates moved up to 20 ps ahead; 2441 hold buffers; dropped
 release-3,ime_tile,signed off,22.7,0,9.2,,0,,,19786,make signoff on a clean checkout of f6a4bda (release 1.1); sign-off slack over both modes and three corners; SIGNOFF PASS and --release PASS (runs/release.rst)
 release-3,ime,signed off,15.4,0,7.7,,0,,,56590,make signoff on a clean checkout of f6a4bda (release 1.1); SIGNOFF PASS and --release PASS; 2243 hold buffers; drop 1.943% of 0.63 V at 1.25 x (runs/release.rst)
+eco-up,ime,routed,,,1.9,,0,,,,experiment: ECO clock gate one tree level up; hold column is flat FF hold: +1.94 ps on res_tready to u_result.count[2]; not kept (runs/eco.rst)
+eco-buf2,ime,routed,,,5.1,,0,,,,experiment: ECO gate one level up behind a BUFx2 of its own; read path +10.4 ps in the flow view; hold is flat FF; not kept
+eco-buf4,ime,routed,,,4.0,,0,,,,experiment: ECO gate one level up behind a BUFx4f; read path +13.7 ps in the flow view; hold is flat FF; not kept
+eco-margin40,ime,routed,,,-1.4,,0,,,,experiment: ECO repair margin 40 ps; hold column is flat FF hold (-1.37 ps); not kept
+eco-1,ime,routed,10.9,0,8.5,,0,,,56803,ECO gate on the nearest gate's leaf net; flow view; 275 cells added and 62 removed; flat FF hold +6.20 ps; 1 hold buffer; kept (runs/eco.rst)
