@@ -20,6 +20,27 @@ ime,setup_slack_ns,0.015409
 ime,synth_cells,30097
 ime,timed_endpoints,61746
 ime,wire_length_um,1.21026e+06
+ime_eco,bench_full_end_ns,25287
+ime_eco,bench_full_start_ns,12808
+ime_eco,bench_half_end_ns,37766
+ime_eco,bench_half_period_cycles,33728
+ime_eco,bench_half_start_ns,12808
+ime_eco,bench_idle_end_ns,3045
+ime_eco,bench_idle_start_ns,85
+ime_eco,bench_superblock_cycles,16864
+ime_eco,cell_area_um2,6946.87
+ime_eco,core_area_um2,140302
+ime_eco,die_area_um2,141134
+ime_eco,excepted_endpoints,11125
+ime_eco,exceptions,7
+ime_eco,hold_slack_ns,0.007105
+ime_eco,max_delays_ns,12.2221
+ime_eco,period_ns,0.7407
+ime_eco,power_mw,165.762
+ime_eco,setup_slack_ns,0.016174
+ime_eco,synth_cells,30212
+ime_eco,timed_endpoints,61919
+ime_eco,wire_length_um,1.21232e+06
 ime_tile,bench_full_end_ns,24978
 ime_tile,bench_full_start_ns,12498
 ime_tile,bench_half_end_ns,49936
