@@ -296,7 +296,7 @@ signoff: setup
 # Layout pictures of both routed levels (doc/images)
 PICTURE_PYTHON ?= python3
 PICTURE_TILE_GDS ?= build/ime_tile/final/ime_tile.gds
-PICTURE_TOP_GDS ?= build/ime/final/ime.gds
+PICTURE_TOP_GDS ?= build/ime_eco/final/ime.gds
 
 .PHONY: pictures picture-tile picture-top
 pictures: picture-tile picture-top
