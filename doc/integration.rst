@@ -578,10 +578,10 @@ To shift, hold ``scan_en`` at 1 for the whole shift and run both clocks at
 1. In every functional cycle ``scan_en`` must be 0. The constraints time
 ``scan_en`` only at the shift rate, in ``shift`` mode. Switch it only while
 the clocks run at 100 MHz. Capture at 1.35 GHz after a change of ``scan_en`` is
-not timed. The scan flush of both routed levels shifted random patterns
-through every chain with ``scan_en`` at 1, the resets released and all other
-inputs at 0, and passed 20 of 20 chains in the tile and 200 of 200 in the
-top (``runs/scan_flush.rst``). No test patterns have been generated, and the
+not timed. The scan flush of the routed tile and of the ECO'd top in run
+release-4 shifted random patterns through every chain with ``scan_en`` at 1,
+the resets released and all other inputs at 0, and passed 20 of 20 chains
+in the tile and 200 of 200 in the block (``runs/scan_flush.rst``). No test patterns have been generated, and the
 stuck-at coverage is not yet measured.
 
 Supply
@@ -635,8 +635,8 @@ The derivation is in the plan's "Power grid" section.
 Each bump feeds the mesh at 24 points under its 16 um pad, listed in
 ``signoff/ime.power.toml`` (``make check-power-sources`` holds the grid
 step to them). Static IR drop at full load, from the sign-off drop check of
-run release-3, is 0.215% of 0.7 V in the tile (VDD) and 1.399% at the top
-(VSS). At 1.25 times full load against 0.63 V (``make ir-maps``) that is
+run release-4 on the tile and the ECO'd top, is 0.215% of 0.7 V in the tile
+(VDD) and 1.399% at the top (VSS), as at release 1.1. At 1.25 times full load against 0.63 V (``make ir-maps``) that is
 0.298% against the tile's 0.375% and 1.943% against the top's 2.625%, 2.241%
 of the 3% together. The figures are estimates, because the
 bank macros' power rests on their typical-only view.
@@ -664,28 +664,29 @@ The block's figure is the top's own cells plus eight times the tile.
    * - full load
      - 36.70
      - 14.89
-     - 155.83
+     - 155.84
      -
      -
      - 163.3
    * - half rate
-     - 20.22
+     - 20.23
      - 7.71
-     - 81.89
-     - 52.55%
+     - 81.90
+     - 52.56%
      - 60%
      - 86.2
    * - idle, clocks running
-     - 2.82
+     - 2.83
      - 0.31
-     - 5.32
+     - 5.33
      - 3.42%
      - 15%
      - 6.5
 
-The figures come from ``make power-ratios`` in run release-3, on the routed
-netlists of commit f6a4bda (``runs/release.rst``). Release 1.0 gave 157.17
-mW at full load, 3.25% at idle and 52.46% at half rate. The last column adds the
+The figures come from ``make power-ratios`` in run release-4, on the routed
+tile and the ECO'd top of commit 2ed6a8c (``runs/release.rst``). Release 1.1
+gave 155.83 mW at full load, 3.42% at idle and 52.55% at half rate, and
+release 1.0 157.17 mW, 3.25% and 52.46%. The last column adds the
 bank macros at the specification's estimate, 3.0 mW when enabled every
 cycle and 0.15 mW when disabled, at their duties: 30.4% for each lo macro and
 24.3% for each hi macro at full load (7.44 mW for the eight), half of that
@@ -701,8 +702,8 @@ figure errs high by up to the tiles' 2.5 mW.
 
 With the tiles at their own full-load power (14.892 mW each, the tile's
 whole run) and the bank macros at their Liberty power, the sign-off power
-check of run release-3 gives 165.75 mW for the whole block at full load at
-TT, of which 9.92 mW are the bank macros. Their Liberty view thus gives more than the specification's
+check of run release-4 gives 165.76 mW for the whole block at full load at
+TT (165.75 mW at release 1.1), of which 9.92 mW are the bank macros. Their Liberty view thus gives more than the specification's
 7.44 mW. The bank macros' figures rest on their typical-only view or on the
 specification's estimate, so every figure that includes them is an
 estimate.
@@ -775,6 +776,5 @@ Not yet measured
 * Power at the slow corner (SS, 0.63 V, 100 C), and the half-rate ratio.
 * Stuck-at test coverage.
 * Current density in the grid, for which ASAP7's LEF gives no limits.
-* A hand-off built from the present constraints.
 
 The block is not signed off. The open items stand in ``signoff/pending``.

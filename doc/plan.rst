@@ -1276,6 +1276,10 @@ neighbouring net for each changed net where a new wire needs its track, and
 covers the nets of the repair's buffers. Filler and decap cells carry no
 signal and are not counted by the figures.
 
+In run release-4 the ECO came out at 275 cells added, 62 removed, 0 moved,
+0 start cells resized and 476 nets rerouted, and the read path met setup by
+16.5 ps at SS (``runs/eco.rst``).
+
 The new sinks join two leaf nets of the ``clk`` tree, which the ``[frozen]``
 table allows by naming the new cells. The registers already on those nets
 keep their place in the tree, and sign-off's clock and port skew checks

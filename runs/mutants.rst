@@ -296,3 +296,32 @@ What was not run
 * Mutants of the 4-row build.
 * A second draw with another ``--seed`` for the top. The tile's second draw
   is in the table.
+
+The ECO'd top of release 1.2
+----------------------------
+
+``signoff/ime_eco.toml`` judges the patched copy of the RTL and bench
+(``eco/``). In the whole run of run release-4 its bench caught 27 of 30
+mutants over all modules and 17 of 20 in control logic, one more proved
+equivalent, against the bars of 26 and 14. The new expressions renumbered the
+draw: 1.1's survivor 25 is number 26 here, and 9, 94, 104 and 106 are those
+of the table above, with the same reasons. One survivor is new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 16
+     - ``u_ref_wait.count[22]`` stuck at 0
+     - No test, and a miss: the bench never sets bit 22. The count moves
+       by one a counted cycle and only a core reset clears it, so the bit
+       first reads 1 after 2^22 = 4,194,304 counted cycles, 3.1 ms of
+       simulated time at 1.35 GHz. The ``idle`` run of this bench (with
+       ``ref_wait`` inside it) simulated 60 us in 3.04 s of wall time in
+       that run's log, about 20 us a second, so a run that reaches bit 22
+       would take some 160 s, four times the 40 s that the sign-off command
+       allows for all runs together, and the bench may not reach inside the
+       design to preload the count. The ``ref_wait`` run takes the count to
+       18,127, so bits 15 to 31 are seen only at 0 (``runs/eco.rst``).
