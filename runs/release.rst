@@ -4,6 +4,70 @@ Release runs
 Each release is judged from a clean checkout with ``build/`` empty, beside
 the locked limits, so that the ``lock`` check compares them.
 
+Release 1.2 (run release-4)
+---------------------------
+
+``make signoff`` on a clean checkout of commit 2ed6a8c, the release commit,
+beside the locked limits and with ``build/`` empty, ran from 00:04 to
+02:52 (168 minutes), with the flow at 6 threads, the tile's whole sign-off at ``-j 6``
+and the top's and the ECO's at ``-j 8``. Every step passed::
+
+   PASS build_tile          1 min
+   PASS build_top           3 min
+   PASS build_eco           1 min
+   PASS signoff_tile        SIGNOFF PASS ime_tile: 27 passed, 11 min
+   PASS signoff_top         SIGNOFF PASS ime: 29 passed, 48 min
+   PASS signoff_eco         SIGNOFF PASS ime_eco: 30 passed, 49 min
+   PASS scan_flush_tile     20 of 20 chains (5,502 flops)
+   PASS scan_flush_top      200 of 200 chains (54,559 flops), ECO'd top
+   PASS reset_four_state    7 of 7 cases, patched RTL and ECO'd netlist
+   PASS rows4               3,741 of 3,741 beats
+   PASS flat_timing         both modes at both corners, ECO'd top
+   PASS slvt_share          8.98%, 13.32%, flat 9.92%
+   PASS clock_gating        99.57%
+   PASS power_ratios        idle 3.42%, half 52.56%, 32 min
+   PASS ir_maps             tile 0.298%, ECO'd top 1.943% of 0.63 V
+   PASS handoff             16 of 16 at each level, the top's from the ECO'd top
+   signoff: 16 passed, 0 failed
+
+The three whole runs wrote their figures to ``runs/signoff.csv`` with
+``--record``; the tile's and the top's rows came out as release-3 wrote
+them, and the ECO's are new. The flow's netlists and DEFs equal run
+release-3's byte for byte (top ``ime.v`` sha256 ``65f11267ae02e67c``,
+``ime.def`` ``2124693a4baeea4c``, tile ``ime_tile.v`` ``76c40ce5b083e130``,
+``ime_tile.def`` ``919ccf0fc2984a47``), and the ECO'd top's are ``ime.def``
+``21652b9f42743a2c`` and ``ime.v`` ``d0f0c2e5cdb2bdd7``, as in CI on the
+same commit. The build of all three took under six minutes; the sign-off
+runs took the rest.
+
+The release runs followed on this build, one at a time, each into a folder
+of its own, beside the last steps of ``make signoff``::
+
+  signoff run signoff/ime_tile.toml -j 6 --release --out build/release/ime_tile
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS ime_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  signoff run signoff/ime.toml -j 8 --release --out build/release/ime
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS ime: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  signoff run signoff/ime_eco.toml -j 8 --release --out build/release/ime_eco
+  PASS  frozen       7 of 7 items passed, 296 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS ime_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The tile's took 8 minutes, the top's 46 and the ECO'd top's 50, from 01:57
+to 03:41.
+
+With ``--release`` the ``record`` check compared each run's figures with
+``runs/signoff.csv`` as the ``make signoff`` run had written it, and every
+figure matched.
+
+The ECO's figures against release 1.1 are in ``runs/eco.rst``. Not run or
+not judged, as in release 1.1: the top's DRC deck ran on the sign-off
+command's sample of its windows, crosstalk, the slow corner's power and
+current density were not analysed, stuck-at coverage was not measured, and
+every figure through the bank macros is an estimate.
+
 Release 1.1 (run release-3)
 ---------------------------
 

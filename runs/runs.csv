@@ -56,3 +56,6 @@ eco-buf2,ime,routed,,,5.1,,0,,,,experiment: ECO gate one level up behind a BUFx2
 eco-buf4,ime,routed,,,4.0,,0,,,,experiment: ECO gate one level up behind a BUFx4f; read path +13.7 ps in the flow view; hold is flat FF; not kept
 eco-margin40,ime,routed,,,-1.4,,0,,,,experiment: ECO repair margin 40 ps; hold column is flat FF hold (-1.37 ps); not kept
 eco-1,ime,routed,10.9,0,8.5,,0,,,56803,ECO gate on the nearest gate's leaf net; flow view; 275 cells added and 62 removed; flat FF hold +6.20 ps; 1 hold buffer; kept (runs/eco.rst)
+release-4,ime_tile,signed off,22.7,0,9.2,,0,,,19786,make signoff on a clean checkout of 2ed6a8c (release 1.2); tile unchanged from release-3; SIGNOFF PASS and --release PASS (runs/release.rst)
+release-4,ime,signed off,15.4,0,7.7,,0,,,56590,make signoff on a clean checkout of 2ed6a8c; the frozen start of the ECO; netlist and DEF equal release-3's; SIGNOFF PASS and --release PASS
+release-4,ime_eco,signed off,16.2,0,7.1,,0,,,56803,make signoff on a clean checkout of 2ed6a8c; ECO'd top: 275 cells added and 62 removed; 476 nets rerouted; read path +16.5 ps at SS; 2244 hold buffers; drop 1.943% of 0.63 V at 1.25 x; SIGNOFF PASS and --release PASS (runs/eco.rst)
