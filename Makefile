@@ -6,6 +6,7 @@ include tools/reset_sim.mk
 include tools/scan_flush.mk
 include tools/rows4.mk
 include tools/netlist_checks.mk
+include tools/ref_wait.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -312,6 +313,9 @@ picture-top: $(PICTURE_TOP_GDS)
 	  PICTURE_WIDTH=800 PICTURE_HEIGHT=500 $(PICTURE_PYTHON) flow/picture.py
 include scripts/power.mk
 
+# Stuck-at scan test of both levels and the flat block (make stuck-at-tile, stuck-at-flat)
+include dft/stuck_at.mk
+
 # Hand-off views of both routed levels (make handoff) and their read-back check (make check-handoff)
 include tools/handoff.mk
 
@@ -346,3 +350,11 @@ help:
 	@echo 'handoff               GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff'
 	@echo 'check-handoff         every hand-off view read back against its database'
 	@echo 'pictures              layout pictures of both routed levels in doc/images (picture-tile, picture-top)'
+	@echo 'ref-wait-unit         unit test of the reference wait counter on the patched RTL, and its mutants'
+	@echo 'stuck-at-patterns-tile  random scan patterns of the tile from dft/seeds.txt (-flat: the flat block)'
+	@echo 'stuck-at-faultsim-tile  fault simulation of the chain test and the random patterns (-flat likewise)'
+	@echo 'stuck-at-topoff-tile    deterministic top-off and the good responses (-flat likewise)'
+	@echo 'stuck-at-tile         stuck-at coverage report of the tile against the aims (stuck-at-flat likewise)'
+	@echo 'stuck-at-self-check   the scan test'"'"'s own checks run on bad inputs'
+	@echo 'stuck-at-replay-tile  replay of sample patterns and fault injections in the simulator (-flat likewise)'
+	@echo 'handoff-test          scan patterns and coverage reports in build/handoff/test'

@@ -10,7 +10,7 @@ read -r -a pythons <<< "${SETUP_PYTHONS:-python3}"
 modules=(numpy:numpy matplotlib:matplotlib klayout.db:klayout klayout.lay:klayout)
 
 # Commands and the Debian packages that hold them
-commands=(tclsh:tcl klayout:klayout rsync:rsync)
+commands=(tclsh:tcl klayout:klayout rsync:rsync g++:g++ gzip:gzip awk:mawk)
 
 check_only=0
 [ "${1:-}" = "--check" ] && check_only=1
