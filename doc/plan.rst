@@ -1284,3 +1284,191 @@ The new sinks join two leaf nets of the ``clk`` tree, which the ``[frozen]``
 table allows by naming the new cells. The registers already on those nets
 keep their place in the tree, and sign-off's clock and port skew checks
 judge the ECO'd tree as they judged 1.1's.
+
+Scan test
+---------
+
+The block's production test is a stuck-at scan test of the routed netlists
+as built: the tile of release 1.1 and the ECO'd top of release 1.2, with
+eight tiles in the flat block. The design has no test logic beyond its scan
+chains and the test enables of its clock gates, and this section describes
+the test that those allow. The patterns come from LFSRs and a deterministic
+top-off, and the project's own fault simulator in ``dft/`` grades them.
+
+Procedure
+~~~~~~~~~
+
+A pattern is a load, one capture and an unload, and the unload of one
+pattern is the load of the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - ``scan_en``
+     - Clocks
+     - Inputs
+     - Compared
+   * - load
+     - 1
+     - ``clk`` and ``ctl_clk`` together, one rising edge a cycle, 100 MHz,
+       one cycle for each flop of the longest chain
+     - ``scan_in[c]`` takes chain c's next bit; every other data input holds
+       the pattern's value; ``rst_n`` and ``ctl_rst_n`` are 1
+     - nothing
+   * - capture
+     - 0
+     - one rising edge of ``clk`` and of ``ctl_clk`` at the same time, as in
+       the functional relation, where each ``ctl_clk`` edge meets a ``clk`` edge
+     - ``scan_in`` is 0, the rest as in the load
+     - every output port, before the capture edge
+   * - unload
+     - 1
+     - as in the load
+     - as in the load
+     - every ``scan_out[c]``, before each shift edge
+
+The longest chain sets the shift length: 297 cycles in the flat block and
+290 in the tile. A shorter chain takes its first bits straight through to
+its output, and those bits are not compared. The resets stay released, so
+the two reset synchronizers (``u_core_reset``, ``u_ctl_reset``), the only
+flops off the chains, hold their released state through the test.
+
+In the capture, ``scan_en`` is 0 at the clock gates' test enables, so each
+gate passes the capture edge only where its enable, latched while the clock
+is low, is 1. A flop behind a closed gate keeps its loaded value, and the
+unload shows that value. The tiles' clock pins are gated at the top, so a
+tile flop captures only where both its tile's gate and its own are open.
+
+The test loads no memory contents, so the bank macros' read data is unknown
+in every capture, and their inputs are not observed. Every value that
+depends on the read data is masked where it reaches an output or a flop.
+
+The first pattern is the chain test: a load and an unload in one, with
+``scan_en`` at 1 for twice the shift length and no capture. Each chain must
+show its input bits after its own length, with its polarity.
+
+Fault model
+~~~~~~~~~~~
+
+The faults are stuck-at-0 and stuck-at-1 on every pin of every cell of the
+routed netlists: the standard cells, the clock tree and hold buffers, the tie
+cells and the bank macros' pins. Filler, tap and decap cells are not in the
+netlists and carry no signal. A flat block has 1,541,752 faults, and a tile
+alone 153,448.
+
+The list is collapsed by equivalence (A Modified Parallel Fault Simulator
+for Combinational Circuits, chapter III, Fault Collapsing and Classification):
+a net with one reader joins its driver's output fault to the reader's pin
+fault, and an input stuck at a value that fixes a single-output cell's
+output joins that output fault. Cell functions are read from the kit's
+Liberty, where it lies, when the model is built.
+
+The fault simulator grades 64 patterns a word in three-valued logic, with
+the bank macros' read data unknown, and drops each fault at its first
+detection (the same reference, chapter II, Parallel Simulation). Every fault
+ends in one class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Meaning, and the proof where untestable
+   * - detected (capture)
+     - a random or top-off pattern gives a known output or captured bit that
+       differs from the good one
+   * - detected (chain test)
+     - the pin lies on a chain's shift path (``SI``, ``QN`` and the buffers
+       between flops) or on the clock path of a chain flop, where either
+       stuck value makes the chain's output constant or the flops still;
+       or a flop's ``SE`` stuck at 0, where a cycle-by-cycle simulation of
+       the chain test shows the flop loading ``D`` to a known, wrong value
+   * - untestable, tied
+     - the node holds the stuck value in every pattern (a tie cell or a
+       released reset)
+   * - untestable, no path
+     - no path from the pin to a compared point (an output, or a flop's
+       ``D``, ``SI``, ``SE`` or clock gate enable)
+   * - untestable, macro data
+     - a bank macro's read data pin, unknown in every pattern
+   * - untestable, duplicate pin
+     - the pin shares its net with another pin of the same cell, and the
+       cell's function with the pin stuck equals its function with the pin
+       on the net, for every value of its other inputs
+   * - untestable, redundant or blocked
+     - a complete search (PODEM) finds no test; a second search with the
+       macros' read data free tells blocking by the macros from redundancy
+   * - not detected
+     - the search gave up at its backtrack limit, or the fault shows only in
+       shift (a scan enable net at its capture value, a clock gate's test
+       enable at 0, a flop's ``SE`` at 0 whose chain-test run stays unknown)
+
+Fault coverage is the detected faults over all faults. Test coverage is the
+detected faults over all but the untestable ones. Every figure counts the
+uncollapsed faults.
+
+Patterns
+~~~~~~~~
+
+Each chain has an LFSR of its own with the primitive polynomial
+x^32 + x^22 + x^2 + x + 1 in Galois form (Optimal Design of VLSI Structures
+with Built-In Self Test Based on Reduced Pseudo-Exhaustive Testing, chapter
+2, Shift Register with Linear Feedback and Primitive Polynomials). It steps
+once a shift cycle, and its output bit is that cycle's ``scan_in`` bit. The
+LFSR of chain c starts 2^24 c steps after the chain seed on the same
+sequence, so no two chains share bits within the 2^24 bits that each uses.
+One more LFSR with the same polynomial, from the input seed, gives the data
+inputs their values, one step a bit in port order, once a pattern. The
+seeds and the pattern counts are in ``dft/seeds.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Random patterns
+     - Chain seed
+     - Input seed
+     - Top-off fill seed
+   * - ``tile``
+     - 1,024
+     - 0x1d5a7c01
+     - 0x2e6b8d02
+     - 0x5eed0001
+   * - ``flat``
+     - 4,096
+     - 0x1d5a7c01
+     - 0x2e6b8d02
+     - 0x5eed0001
+
+The top-off targets the faults that the random patterns leave with PODEM,
+2,000 backtracks a fault and again with the larger limit of
+``dft/seeds.txt`` for those that give up. Each test found is extended to
+other faults of its group of 512 before its free bits are filled from the
+fill LFSR, and every batch of patterns is fault-simulated to drop what it
+catches.
+
+A pattern costs one shift length plus one capture cycle, and the chain test
+two shift lengths. With a final unload, the tester time at 100 MHz is
+(3 + P) L + P cycles of 10 ns for P capture patterns and shift length L.
+
+Aims
+~~~~
+
+The aims are the test's and not the specification's: a test coverage of at
+least 95% from the random patterns, and of at least 98% after the top-off,
+for the tile alone (its ports as the tester's), for the top's own logic and
+for the flat block, which is the figure that counts. The top's own logic is
+graded in the flat block, with the tiles around it.
+
+Checks of the test
+~~~~~~~~~~~~~~~~~~
+
+* The response file's writer fault-simulates every fault proven untestable
+  on every pattern, and fails if a pattern detects one.
+* The replay runs a sample of the patterns (the chain test, random and
+  top-off patterns) in the simulator on the routed netlists through the
+  scan ports and compares every unloaded and compared bit with the good
+  responses, unknowns masked.
+* The replay injects single faults one at a time: faults marked detected
+  must fail at exactly the bits that the fault simulator predicts, and
+  faults marked untestable or not detected must pass.
