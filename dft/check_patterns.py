@@ -38,6 +38,7 @@ def check(level, pattern_path, report_path):
     kinds = {"chain": 0, "random": 0, "topoff": 0}
     current = None
     seen = set()
+    held = set()
 
     def close(pattern):
         if pattern is None:
@@ -78,6 +79,12 @@ def check(level, pattern_path, report_path):
                     header[key] = fields[1] if key == "level" else int(fields[1])
                 elif key == "input":
                     inputs += 1
+                elif key in ("clock", "scan_enable"):
+                    held.add(fields[1])
+                elif key == "hold":
+                    held.add(fields[1])
+                    if fields[2] not in ("0", "1"):
+                        problems.append(f"{where}: hold value {fields[2]}")
                 elif key == "output":
                     outputs += 1
                 elif key == "chain":
@@ -114,6 +121,8 @@ def check(level, pattern_path, report_path):
         problems.append(f"header says {header.get('patterns')} patterns, file holds {len(seen)}")
     if kinds["chain"] != 1 or kinds["random"] != want_random or kinds["topoff"] != want_topoff:
         problems.append(f"patterns {kinds}, the report says 1 chain test, {want_random} random, {want_topoff} top-off")
+    if not held:
+        problems.append("no clock, scan enable or held input listed")
     if chains and max(chains.values()) != header.get("shift"):
         problems.append("shift length is not the longest chain")
     say(f"{level}: {len(seen)} patterns ({kinds['random']} random, {kinds['topoff']} top-off), "
