@@ -315,6 +315,7 @@ include scripts/power.mk
 
 # Stuck-at scan test of both levels and the flat block (make stuck-at-tile, stuck-at-flat)
 include dft/stuck_at.mk
+include tools/stuck_at.mk
 
 # Hand-off views of both routed levels (make handoff) and their read-back check (make check-handoff)
 include tools/handoff.mk

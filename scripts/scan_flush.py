@@ -905,13 +905,15 @@ def model_files(modules, library, macro_models, out):
 
 # ---------------------------------------------------------------- run and judge
 
-def run_simulation(command, out, files):
-    """Run the bench; return its output lines."""
+def run_simulation(command, out, files, top=BENCH_TOP, report=None):
+    """Run the bench `top`; return its output lines. Progress goes to
+    `report` (say by default)."""
+    report = report or say
     filelist = os.path.join(out, "files.f")
     with open(filelist, "w") as handle:
         handle.write("\n".join(os.path.abspath(f) for f in files) + "\n")
-    line = command.format(files=shlex.quote(filelist), top=BENCH_TOP, dir=shlex.quote(out))
-    say(f"simulating: {line}")
+    line = command.format(files=shlex.quote(filelist), top=top, dir=shlex.quote(out))
+    report(f"simulating: {line}")
     log_path = os.path.join(out, "sim.log")
     start = time.time()
     lines = []
@@ -921,11 +923,11 @@ def run_simulation(command, out, files):
         for text in process.stdout:
             log.write(text)
             lines.append(text.rstrip("\n"))
-            if text.startswith("scan_flush_tb:"):
-                say("  " + text.rstrip("\n").split(":", 1)[1].strip())
+            if text.startswith(f"{top}:"):
+                report("  " + text.rstrip("\n").split(":", 1)[1].strip())
         code = process.wait()
     seconds = time.time() - start
-    say(f"simulation ended with exit {code} after {seconds:.1f} s (log {log_path})")
+    report(f"simulation ended with exit {code} after {seconds:.1f} s (log {log_path})")
     return code, lines, seconds
 
 
