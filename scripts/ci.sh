@@ -39,6 +39,7 @@ TOP_PLACED=build/ime/flow/results/asap7/ime/base/3_place.def
   signoff_step tile_function signoff/ime_tile.toml --only lock,design,bench,coverage,mutants -j 4
   signoff_step top_function signoff/ime.toml --only lock,design,bench,coverage,mutants -j 6
   step eco_sources make eco-src
+  step ref_wait_unit make ref-wait-unit
   signoff_step eco_function signoff/ime_eco.toml --only lock,design,bench -j 4
 ) &
 function_pid=$!
@@ -47,6 +48,11 @@ function_pid=$!
 step tile_route make place-tile route-tile
 step tile_equivalence make equivalence-tile
 step tile_views make views-tile
+
+# Stuck-at test of the routed tile on a short random set, with its replay and injections
+step stuck_at_tile make stuck-at-tile_short STUCK_AT_THREADS=4
+step stuck_at_self_check make stuck-at-self-check STUCK_AT_SELF_RUN=tile_short STUCK_AT_THREADS=4
+step stuck_at_replay make stuck-at-replay-tile_short
 step top_route make place-top route-top
 step top_equivalence make equivalence-top
 step floorplan make check-floorplan

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full sign-off: both levels to GDS, the ECO of release 1.2, the sign-off command, the project's own checks
+# Full sign-off: both levels to GDS, the ECO of release 1.2, the sign-off command, the project's own checks and the scan test
 set -u
 cd "$(dirname "$0")/.."
 
@@ -52,6 +52,18 @@ step slvt_share make slvt-share CHECK_TOP_DIR=$ECO_FINAL
 step clock_gating make clock-gating CHECK_TOP_DIR=$ECO_FINAL
 step power_ratios make power-ratios POWER_TOP=ime_eco
 step ir_maps make ir-maps POWER_TOP=ime_eco
+step ref_wait_unit make ref-wait-unit
+
+# Stuck-at scan test of the tile alone and the flat block: patterns, fault
+# simulation, top-off and coverage, then the replay of a sample with its
+# fault injections
+step stuck_at_patterns make stuck-at-patterns-tile stuck-at-patterns-flat
+step stuck_at_faultsim make stuck-at-faultsim-tile stuck-at-faultsim-flat
+step stuck_at_topoff make stuck-at-topoff-tile stuck-at-topoff-flat
+step stuck_at_coverage make stuck-at-tile stuck-at-flat
+step stuck_at_self_check make stuck-at-self-check
+step stuck_at_replay_tile make stuck-at-replay-tile
+step stuck_at_replay_flat make stuck-at-replay-flat
 step handoff make handoff check-handoff
 
 passed=$(grep -c '^PASS' "$results")
