@@ -325,3 +325,10 @@ of the table above, with the same reasons. One survivor is new:
        allows for all runs together, and the bench may not reach inside the
        design to preload the count. The ``ref_wait`` run takes the count to
        18,127, so bits 15 to 31 are seen only at 0 (``runs/eco.rst``).
+       The draw's survivor stays as it is. Beside it, the unit test of
+       ``ime_ref_wait`` (``make ref-wait-unit``, ``tests/ref_wait``) counts
+       2^22 + 5,000 cycles on the patched RTL, preloads the count to pass
+       the carry into bit 31 and the wrap at 2^32, and fails on this
+       mutant: at cycle 4,215,018 it reads 0x00000000 where 0x00400000 is
+       due. It also fails on ``count[31]`` stuck at 0, on a saturating
+       count and on a reset left out of the gate's enable.

@@ -59,3 +59,7 @@ eco-1,ime,routed,10.9,0,8.5,,0,,,56803,ECO gate on the nearest gate's leaf net; 
 release-4,ime_tile,signed off,22.7,0,9.2,,0,,,19786,make signoff on a clean checkout of 2ed6a8c (release 1.2); tile unchanged from release-3; SIGNOFF PASS and --release PASS (runs/release.rst)
 release-4,ime,signed off,15.4,0,7.7,,0,,,56590,make signoff on a clean checkout of 2ed6a8c; the frozen start of the ECO; netlist and DEF equal release-3's; SIGNOFF PASS and --release PASS
 release-4,ime_eco,signed off,16.2,0,7.1,,0,,,56803,make signoff on a clean checkout of 2ed6a8c; ECO'd top: 275 cells added and 62 removed; 476 nets rerouted; read path +16.5 ps at SS; 2244 hold buffers; drop 1.943% of 0.63 V at 1.25 x; SIGNOFF PASS and --release PASS (runs/eco.rst)
+stuck-at-1,ime_tile,scan test,,,,,,,,19018,first top-off: 5488 of 7248 open classes left undecided by the search; fixed by treating a dead frontier as a conflict and branching on any free source (runs/stuck_at.rst)
+stuck-at-2,ime,scan test,,,,,,,,194453,flat replay: injections 36 of 37; a tie net driving eleven outputs was predicted at one; aborted classes were not re-graded on later top-off patterns; both fixed
+stuck-at-3,ime_tile,scan test,,,,,,,,19018,tile alone: TC 98.02% random (1024 patterns) and 99.18% after 353 top-off patterns; FC 95.46%; replay and injections 37 of 37 (runs/stuck_at.rst)
+stuck-at-3,ime,scan test,,,,,,,,194453,flat block: TC 98.23% random (4096 patterns) and 99.19% after 1916 top-off patterns; top's own logic 96.13% and 98.30%; FC 93.97%; 17.925 ms at 100 MHz; replay and injections 37 of 37
