@@ -10,6 +10,20 @@ You program it over AXI4-Lite. The stream formats, the result format and the
 registers are given in the interface specification, and the layout in the
 plan (Floorplan).
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 is release 1.2's design with its stuck-at scan test. The RTL,
+the constraints, the layout and every view but the new test files are
+release 1.2's. For chip integration:
+
+* The hand-off adds the scan patterns and their coverage reports in
+  ``build/handoff/test`` (see Scan test): the chain test, 4,096 random and
+  1,916 top-off patterns for the flat block, 17.925 ms at 100 MHz, with a
+  test coverage of 99.19% (``runs/stuck_at.rst``).
+* The test needs nothing beyond the scan ports, the clocks and the resets
+  held released. It does not test the bank macros.
+
 Changes in release 1.2
 ----------------------
 
@@ -581,8 +595,79 @@ the clocks run at 100 MHz. Capture at 1.35 GHz after a change of ``scan_en`` is
 not timed. The scan flush of the routed tile and of the ECO'd top in run
 release-4 shifted random patterns through every chain with ``scan_en`` at 1,
 the resets released and all other inputs at 0, and passed 20 of 20 chains
-in the tile and 200 of 200 in the block (``runs/scan_flush.rst``). No test patterns have been generated, and the
-stuck-at coverage is not yet measured.
+in the tile and 200 of 200 in the block (``runs/scan_flush.rst``).
+
+Scan test
+---------
+
+The hand-off carries the block's stuck-at scan test, for the flat block and
+for the tile alone: ``build/handoff/test/flat_scan_patterns.txt.gz`` and
+``tile_scan_patterns.txt.gz``, each with its coverage report
+(``flat_coverage.txt``, ``tile_coverage.txt``). ``make handoff`` writes
+them and ``make check-handoff`` reads each back whole. The procedure, the
+fault model and the pattern generation are in the plan (Scan test), and the
+figures in ``runs/stuck_at.rst``. Use the flat file for the block. The tile
+file treats the tile's ports as the tester's and serves only a tile on its
+own.
+
+Each pattern is applied as follows, at a shift period of 10 ns:
+
+1. Set the data inputs to the pattern's ``pi`` values and hold them through
+   the pattern, with ``rst_n`` and ``ctl_rst_n`` at 1 and ``scan_en`` at 1.
+2. Shift ``shift`` cycles. In cycle m, drive bit m of chain c's ``load`` on
+   ``scan_in[c]`` and give one rising edge of ``clk`` and ``ctl_clk`` together.
+3. Set ``scan_en`` and every ``scan_in`` to 0, strobe the outputs and compare
+   them with ``po`` where its mask is 1, then give one rising edge of ``clk``
+   and ``ctl_clk`` together.
+4. Set ``scan_en`` to 1 and shift ``shift`` cycles. In cycle m, strobe
+   ``scan_out[c]`` before the edge and compare it with bit m of chain c's
+   ``unload`` where its mask is 1.
+
+A tester overlaps step 4 with the next pattern's step 2. Pattern 0 is the
+chain test: ``scan_en`` stays 1 for ``2 x shift`` cycles, and in cycle m you
+drive load bit m, strobe and compare unload bit m, then shift. It has no
+capture and no ``po`` line.
+
+The file is text. A line starting with ``#`` is a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Meaning
+   * - ``level L``, ``shift S``, ``chains C``, ``inputs I``, ``outputs O``, ``patterns P``
+     - the level, the shift length (the longest chain) and the counts
+   * - ``clock NAME``, ``scan_enable NAME``, ``hold NAME VALUE``
+     - a clock port, the scan enable, and an input held at VALUE through the
+       whole test (the resets)
+   * - ``input k NAME``
+     - data input k, a port bit such as ``ref_data[511]``; bit k of ``pi``
+   * - ``output k NAME``
+     - compared output k; bit k of ``po``
+   * - ``chain c SCAN_IN SCAN_OUT LENGTH``
+     - chain c, its ports and its number of flops
+   * - ``pattern n KIND``
+     - pattern n, KIND ``chain``, ``random`` or ``topoff``
+   * - ``pi HEX``
+     - the data inputs' values
+   * - ``load c HEX``
+     - bit m is ``scan_in[c]`` in shift cycle m
+   * - ``po VALUE MASK``
+     - the outputs' values at the capture strobe, compared where MASK is 1
+   * - ``unload c VALUE MASK``
+     - bit m is ``scan_out[c]`` in unload cycle m, compared where MASK is 1
+
+HEX, VALUE and MASK are hexadecimal numbers, most significant digit first,
+in which bit m is the bit of weight 2^m. A mask is 0 where the good value is
+unknown, which is where it depends on the bank macros' read data, and in the
+cycles of a chain shorter than the shift length that show the next load.
+The scan inputs are driven by the ``load`` records, and every other input
+port is listed.
+
+The capture runs at the shift rate, 10 ns after ``scan_en`` falls, so the
+test is a stuck-at test and screens no delay faults. It loads no memory
+contents, so the bank macros are not tested by it. A memory test of the
+macros, transition and small-delay faults and IDDQ are not covered.
 
 Supply
 ------
@@ -751,10 +836,9 @@ the slow corner. The top's GDS holds an empty ``fakeram7_256x256`` cell,
 because the kit has no layout for the bank macros. The chip's DRC and LVS
 need a layout of the macro in its place.
 
-In the recorded hand-off the tile passed all 16 checks and the top 13 of 16.
-The top's three Liberty views had no setup check on ``scan_en`` and
-``scan_in``. The constraints now keep those arcs in the timing views, but no
-hand-off has been built and checked from them yet.
+In run release-4 both levels' views passed all 16 checks of
+``make check-handoff`` (``runs/release.rst``), the top's read from the ECO'd
+top.
 
 Estimates
 ~~~~~~~~~
@@ -773,8 +857,8 @@ These figures rest on estimates and not on a model of the real part:
 Not yet measured
 ----------------
 
-* Power at the slow corner (SS, 0.63 V, 100 C), and the half-rate ratio.
-* Stuck-at test coverage.
+* Power at the slow corner (SS, 0.63 V, 100 C), and the half-rate ratio at
+  that corner.
 * Current density in the grid, for which ASAP7's LEF gives no limits.
-
-The block is not signed off. The open items stand in ``signoff/pending``.
+* Transition and small-delay fault coverage, and a memory test of the bank
+  macros.
