@@ -610,7 +610,9 @@ static Matrix multiply(const Matrix &a, const Matrix &b) {
 }
 
 // Chain c starts 2^24 c steps after the seed on the same sequence, so that
-// no two chains share bits within the first 2^24 that each one uses.
+// no two chains share bits within the first 2^24 that each one uses; the
+// inputs and the top-off's fill take stretches 200 and 201 on.
+static const int INPUT_STRETCH = 200, FILL_STRETCH = 201;
 static uint32_t chain_seed(uint32_t master, int index) {
   Matrix step(32);
   for (int j = 0; j < 32; j++) {
@@ -750,13 +752,13 @@ static std::vector<Pattern> read_stimulus(const Model &m, const std::string &pat
 
 enum Class {
   C_OPEN, C_DT_CAPTURE, C_DT_CHAIN, C_DT_TOPOFF, C_UT_TIED, C_UT_NOPATH, C_UT_MACRO, C_UT_SEARCH,
-  C_UT_REDUNDANT, C_UT_BLOCKED, C_UT_DUPLICATE,
+  C_UT_REDUNDANT, C_UT_BLOCKED, C_UT_DUPLICATE, C_ND_HELD,
   C_ND_ABORT, C_ND_SHIFT, C_ND_HELD_CLOCK, C_ND_INCOMPLETE, C_ND_LEFT, C_COUNT
 };
 static const char *class_names[] = {
   "open", "detected_capture", "detected_chain_test", "detected_topoff", "untestable_tied",
   "untestable_no_path", "untestable_macro_unknown", "untestable_search", "untestable_redundant",
-  "untestable_macro_blocked", "untestable_duplicate_pin", "not_detected_aborted",
+  "untestable_macro_blocked", "untestable_duplicate_pin", "not_detected_reset_held", "not_detected_aborted",
   "not_detected_shift_only", "not_detected_held_clock", "not_detected_search_incomplete", "not_detected_left"};
 
 struct ClassState {
@@ -805,8 +807,10 @@ static ClassState read_state(const Model &m, const std::string &path) {
 // ------------------------------------------------------------------ structure
 
 struct Structure {
-  std::vector<char> constant_known;    // node value fixed in every pattern
+  std::vector<char> constant_known;    // node value fixed by the ties and the held resets
   std::vector<uint8_t> constant_value;
+  std::vector<char> tie_known;         // node value fixed by the tie cells alone
+  std::vector<uint8_t> tie_value;
   std::vector<char> observable;        // node reaches a compared point
   std::vector<char> clock_to_chain;    // clock node reaches a scan flop
   std::vector<char> clock_to_held;
@@ -814,24 +818,30 @@ struct Structure {
   std::vector<char> scan_enable_inverted;
   std::vector<char> controllable;      // node depends on a data input or a scan flop
   std::vector<char> controllable_macro;   // the same, with the bank macros' read data
+  std::vector<char> controllable_all;     // the same, with the held resets too
 };
 
 static Structure analyse(const Model &m) {
   Structure st;
-  // constants of the test: ties and held inputs, all else unknown
-  std::vector<V> v(m.nodes, VX);
-  for (int n = 0; n < m.nodes; n++)
-    if (m.source_kind[n] == S_HIGH) v[n] = V1;
-  for (int c : m.order) {
-    const Cell &cell = m.cells[c];
-    for (size_t o = 0; o < cell.outs.size(); o++)
-      v[cell.outs[o]] = run_code(cell.codes[o], [&](int k) { return v[cell.ins[k]]; });
-  }
-  st.constant_known.assign(m.nodes, 0);
-  st.constant_value.assign(m.nodes, 0);
-  for (int n = 0; n < m.nodes; n++) {
-    if (v[n].one & 1) st.constant_known[n] = 1, st.constant_value[n] = 1;
-    else if (v[n].zero & 1) st.constant_known[n] = 1, st.constant_value[n] = 0;
+  // constants of the test by propagation alone: from the tie cells, then
+  // from the tie cells and the held resets; every other source unknown
+  for (int pass = 0; pass < 2; pass++) {
+    std::vector<V> v(m.nodes, VX);
+    for (int n = 0; n < m.nodes; n++)
+      if (pass == 1 && m.source_kind[n] == S_HIGH) v[n] = V1;
+    for (int c : m.order) {
+      const Cell &cell = m.cells[c];
+      for (size_t o = 0; o < cell.outs.size(); o++)
+        v[cell.outs[o]] = run_code(cell.codes[o], [&](int k) { return v[cell.ins[k]]; });
+    }
+    auto &known = pass == 0 ? st.tie_known : st.constant_known;
+    auto &value = pass == 0 ? st.tie_value : st.constant_value;
+    known.assign(m.nodes, 0);
+    value.assign(m.nodes, 0);
+    for (int n = 0; n < m.nodes; n++) {
+      if (v[n].one & 1) known[n] = 1, value[n] = 1;
+      else if (v[n].zero & 1) known[n] = 1, value[n] = 0;
+    }
   }
   // observability, backwards from outputs and scan flop inputs
   st.observable.assign(m.nodes, 0);
@@ -903,13 +913,18 @@ static Structure analyse(const Model &m) {
   for (int n = 0; n < m.nodes; n++)
     if (m.source_kind[n] == S_DATA || m.source_kind[n] == S_STATE) st.controllable[n] = 1;
   st.controllable_macro = st.controllable;
-  for (int n = 0; n < m.nodes; n++)
-    if (m.source_kind[n] == S_MACRO) st.controllable_macro[n] = 1;
+  st.controllable_all = st.controllable;
+  for (int n = 0; n < m.nodes; n++) {
+    if (m.source_kind[n] == S_MACRO) st.controllable_macro[n] = st.controllable_all[n] = 1;
+    if (m.source_kind[n] == S_HIGH) st.controllable_all[n] = 1;
+  }
   for (int c : m.order) {
     const Cell &cell = m.cells[c];
-    bool any = false, any_macro = false;
-    for (int n : cell.ins) any |= st.controllable[n], any_macro |= st.controllable_macro[n];
-    for (int o : cell.outs) st.controllable[o] = any, st.controllable_macro[o] = any_macro;
+    bool any = false, any_macro = false, any_all = false;
+    for (int n : cell.ins)
+      any |= st.controllable[n], any_macro |= st.controllable_macro[n], any_all |= st.controllable_all[n];
+    for (int o : cell.outs)
+      st.controllable[o] = any, st.controllable_macro[o] = any_macro, st.controllable_all[o] = any_all;
   }
   return st;
 }
@@ -959,7 +974,8 @@ static ClassState classify_structure(const Model &m, const Structure &st) {
     else if (duplicate) cs.verdict[c] = C_UT_DUPLICATE;
     else if (cell.kind == MACRO && pin.role == R_OUT) cs.verdict[c] = C_UT_MACRO;
     else if (cell.kind == MACRO) cs.verdict[c] = C_UT_NOPATH;
-    else if (st.constant_known[node] && st.constant_value[node] == fault.value) cs.verdict[c] = C_UT_TIED;
+    else if (st.tie_known[node] && st.tie_value[node] == fault.value) cs.verdict[c] = C_UT_TIED;
+    else if (st.constant_known[node] && st.constant_value[node] == fault.value) cs.verdict[c] = C_ND_HELD;
     else {
       bool observable;
       if (pin.role == R_IN && cell.kind != SCAN) {
@@ -1085,11 +1101,25 @@ struct Podem {
   int mark_stamp = 0;
   std::vector<int> obs_distance;
   bool macros_free = false;            // the bank macros' read data as sources, to tell blocking from redundancy
+  bool resets_free = false;            // the held resets as sources too
 
-  bool controllable(int n) const { return macros_free ? st.controllable_macro[n] : st.controllable[n]; }
+  bool controllable(int n) const {
+    return resets_free ? st.controllable_all[n] : macros_free ? st.controllable_macro[n] : st.controllable[n];
+  }
   bool is_source(int n) const {
     int k = m.source_kind[n];
-    return k == S_DATA || k == S_STATE || (macros_free && k == S_MACRO);
+    return k == S_DATA || k == S_STATE || (macros_free && k == S_MACRO) || (resets_free && k == S_HIGH);
+  }
+
+  // Make the held resets free sources of the present state
+  void free_resets() {
+    std::vector<int> changed;
+    for (int n = 0; n < m.nodes; n++)
+      if (m.source_kind[n] == S_HIGH) {
+        set(n, VX, n == stem ? stuck : VX);
+        changed.push_back(n);
+      }
+    imply(changed);
   }
 
   Podem(const Model &model, const Structure &structure)
@@ -1639,7 +1669,11 @@ static int command_generate(const Options &o) {
   Model m = read_model(o.get("model"));
   int count = atoi(o.get("count").c_str());
   uint32_t master = strtoul(o.get("seed").c_str(), nullptr, 0);
-  uint32_t input_seed = strtoul(o.get("input-seed").c_str(), nullptr, 0);
+  // the inputs' LFSR starts 200 x 2^24 steps on, past every chain's stretch
+  uint32_t input_seed = chain_seed(master, INPUT_STRETCH);
+  if ((int)m.chains.size() > INPUT_STRETCH) fail("more chains than the LFSR stretches allow");
+  if ((uint64_t)(count + 2) * m.shift_cycles > (1ull << 24)) fail("patterns overrun a chain's LFSR stretch");
+  if ((uint64_t)(count + 1) * m.data_inputs.size() > (1ull << 24)) fail("patterns overrun the inputs' LFSR stretch");
   std::vector<uint32_t> lfsr(m.chains.size());
   for (size_t c = 0; c < m.chains.size(); c++) lfsr[c] = chain_seed(master, c);
   uint32_t inputs = input_seed ? input_seed : 1u;
@@ -1657,7 +1691,7 @@ static int command_generate(const Options &o) {
     patterns.push_back(pattern);
   }
   char text[200];
-  snprintf(text, sizeof text, "chain test and %d random patterns, chain seed 0x%08x, input seed 0x%08x, "
+  snprintf(text, sizeof text, "chain test and %d random patterns, seed 0x%08x (inputs from 0x%08x), "
            "x^32+x^22+x^2+x+1", count, master, input_seed);
   write_stimulus(m, o.get("out"), o.get("level"), patterns, text);
   say("wrote %s: %s", o.get("out").c_str(), text);
@@ -1758,7 +1792,8 @@ static int command_topoff(const Options &o) {
   int limit = atoi(o.get("backtracks", "64").c_str());
   int secondary_limit = atoi(o.get("secondary-backtracks", "8").c_str());
   double budget = atof(o.get("seconds", "1800").c_str());
-  uint32_t fill = strtoul(o.get("fill-seed", "0x5eed0001").c_str(), nullptr, 0);
+  // the top-off's fill LFSR starts 201 x 2^24 steps after the chain seed
+  uint32_t fill = chain_seed(strtoul(o.get("seed").c_str(), nullptr, 0), FILL_STRETCH);
   ClassState cs = read_state(m, o.get("state"));
   Structure st = analyse(m);
   std::vector<int> queue = open_classes(cs);
@@ -1834,10 +1869,20 @@ static int command_topoff(const Options &o) {
             p.inject(m.faults[cs.reps[cls]]);
             int again = p.search(limit, unused);
             p.undo(base);
-            p.macros_free = false;
             reason = again == 1 ? C_UT_BLOCKED : again == 0 ? C_UT_REDUNDANT : C_UT_SEARCH;
+            if (again == 0) {
+              // and with the held resets free: a test then means the released reset hides the fault
+              p.resets_free = true;
+              p.inject(m.faults[cs.reps[cls]]);
+              p.free_resets();
+              int third = p.search(limit, unused);
+              p.undo(base);
+              p.resets_free = false;
+              reason = third == 1 ? C_ND_HELD : third == 0 ? C_UT_REDUNDANT : C_UT_SEARCH;
+            }
+            p.macros_free = false;
           }
-          if (result == 0) chunk_verdicts[k].push_back({cls, reason});
+          if (result == 0) chunk_verdicts[k].push_back({cls, reason});  // a held reset makes it not detected
           else if (result == -1) chunk_verdicts[k].push_back({cls, C_ND_ABORT});
           else if (result == -2) chunk_verdicts[k].push_back({cls, C_ND_INCOMPLETE});
           if (result != 1) continue;

@@ -45,5 +45,15 @@ expect_failure unknown_verdict 2 python3 dft/report.py "$level" --dir "$work/low
 head -c 200000 "$run/patterns.txt" > "$work/cut_patterns.txt"
 expect_failure cut_patterns 1 python3 dft/check_patterns.py --level "$level" "$work/cut_patterns.txt" "$run/coverage.txt"
 
+# A model short of one fault disagrees with the netlist's count
+if [ "$level" = flat ]; then
+  netlists=(--tile-netlist "$STUCK_AT_TILE_V" --top-netlist "$STUCK_AT_TOP_V" --macro-models sim/fakeram7_256x256.sv)
+else
+  netlists=(--tile-netlist "$STUCK_AT_TILE_V")
+fi
+awk 'BEGIN { done = 0 } !done && /^fault / { done = 1; next } { print }' "$run/model.txt" > "$work/model_short.txt"
+expect_failure fault_count 1 python3 dft/count_faults.py --model "$work/model_short.txt" "${netlists[@]}" \
+  --liberty $STUCK_AT_LIBERTY
+
 [ "$failed" -eq 0 ] && echo "self-check: every bad input was caught"
 exit "$failed"

@@ -27,34 +27,35 @@ $(STUCK_AT_ENGINE): dft/engine.cc
 # $(3) netlists and chains as options, $(4) their files
 define stuck_at_level
 
-$(STUCK_AT)/$(1)/model.txt: dft/circuit.py scripts/scan_flush.py $(4)
+$(STUCK_AT)/$(1)/model.txt: dft/circuit.py dft/count_faults.py scripts/scan_flush.py $(4)
 	mkdir -p $$(@D)
 	$(STUCK_AT_PYTHON) dft/circuit.py $(2) $(3) --liberty $(STUCK_AT_LIBERTY) --out $$(@D) \
 	  > $$(@D)/model.log 2>&1 || { tail -20 $$(@D)/model.log; exit 1; }
 	tail -4 $$(@D)/model.log
+	$(STUCK_AT_PYTHON) dft/count_faults.py --model $$@ $(3) --liberty $(STUCK_AT_LIBERTY) || { rm -f $$@; exit 1; }
 
 # Random patterns from the level's LFSR seeds
 $(STUCK_AT)/$(1)/lfsr.pat: $(STUCK_AT)/$(1)/model.txt $(STUCK_AT_ENGINE) dft/seeds.txt
 	$(STUCK_AT_ENGINE) generate --model $$< --level $(2) --count $$(call seed_field,$(1),2) \
-	  --seed $$(call seed_field,$(1),3) --input-seed $$(call seed_field,$(1),4) --out $$@
+	  --seed $$(call seed_field,$(1),3) --out $$@
 
 # Fault simulation of the chain test and the random patterns
 $(STUCK_AT)/$(1)/state_lfsr.txt: $(STUCK_AT)/$(1)/lfsr.pat
 	$(STUCK_AT_ENGINE) simulate --model $$(@D)/model.txt --patterns $$< --threads $(STUCK_AT_THREADS) \
-	  --curve $$(@D)/curve.txt --state $$@ | tee $$(@D)/simulate.log
+	  --curve $$(@D)/curve.txt --state $$@ > $$(@D)/simulate.log 2>&1; status=$$$$?; cat $$(@D)/simulate.log; exit $$$$status
 
 # Deterministic top-off of the faults left
 $(STUCK_AT)/$(1)/state.txt: $(STUCK_AT)/$(1)/state_lfsr.txt
 	$(STUCK_AT_ENGINE) topoff --model $$(@D)/model.txt --state $$< --threads $(STUCK_AT_THREADS) --level $(2) \
-	  --backtracks $$(call seed_field,$(1),6) --retry-backtracks $$(call seed_field,$(1),7) \
-	  --chunk $$(call seed_field,$(1),8) \
-	  --fill-seed $$(call seed_field,$(1),5) --offset $$$$(( $$(call seed_field,$(1),2) + 1 )) \
-	  --out $$(@D)/topoff.pat --state-out $$@ | tee $$(@D)/topoff.log
+	  --seed $$(call seed_field,$(1),3) --backtracks $$(call seed_field,$(1),4) \
+	  --retry-backtracks $$(call seed_field,$(1),5) --chunk $$(call seed_field,$(1),6) \
+	  --offset $$$$(( $$(call seed_field,$(1),2) + 1 )) \
+	  --out $$(@D)/topoff.pat --state-out $$@ > $$(@D)/topoff.log 2>&1; status=$$$$?; cat $$(@D)/topoff.log; exit $$$$status
 
 # Good responses of every pattern; no pattern may detect a fault proven untestable
 $(STUCK_AT)/$(1)/patterns.txt: $(STUCK_AT)/$(1)/state.txt
 	$(STUCK_AT_ENGINE) respond --model $$(@D)/model.txt --patterns $$(@D)/lfsr.pat,$$(@D)/topoff.pat \
-	  --level $(2) --state $$< --threads $(STUCK_AT_THREADS) --out $$@ | tee $$(@D)/respond.log
+	  --level $(2) --state $$< --threads $(STUCK_AT_THREADS) --out $$@ > $$(@D)/respond.log 2>&1; status=$$$$?; cat $$(@D)/respond.log; exit $$$$status
 
 # Coverage by class and unit against the aims
 $(STUCK_AT)/$(1)/coverage.txt: $(STUCK_AT)/$(1)/patterns.txt dft/report.py
@@ -73,7 +74,9 @@ stuck-at-$(1): $(STUCK_AT)/$(1)/coverage.txt
 
 endef
 
-STUCK_AT_TILE_OPTIONS := --tile-netlist $(STUCK_AT_TILE_V) --tile-chains $(STUCK_AT_TILE_CHAINS)
+# The tile's rst_n is a synchronous input that the tester drives like any
+# other, while the block's two resets are asynchronous and stay released
+STUCK_AT_TILE_OPTIONS := --tile-netlist $(STUCK_AT_TILE_V) --tile-chains $(STUCK_AT_TILE_CHAINS) --held-high
 $(eval $(call stuck_at_level,tile,tile,$(STUCK_AT_TILE_OPTIONS),$(STUCK_AT_TILE_V) $(STUCK_AT_TILE_CHAINS)))
 
 # The short run of continuous integration: the tile with fewer random patterns
@@ -110,4 +113,5 @@ check-handoff-test: $(STUCK_AT_HANDOFF_FILES)
 STUCK_AT_SELF_RUN ?= tile
 .PHONY: stuck-at-self-check
 stuck-at-self-check: $(STUCK_AT)/$(STUCK_AT_SELF_RUN)/coverage.txt
-	bash dft/self_check.sh $(STUCK_AT)/$(STUCK_AT_SELF_RUN) $(STUCK_AT_ENGINE)
+	STUCK_AT_TILE_V=$(STUCK_AT_TILE_V) STUCK_AT_TOP_V=$(STUCK_AT_TOP_V) STUCK_AT_LIBERTY="$(STUCK_AT_LIBERTY)" \
+	  bash dft/self_check.sh $(STUCK_AT)/$(STUCK_AT_SELF_RUN) $(STUCK_AT_ENGINE)
