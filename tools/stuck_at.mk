@@ -16,7 +16,8 @@ STUCK_AT_REPLAY_TOP_V ?= $(or $(STUCK_AT_TOP_V),build/ime_eco/final/ime.v)
 # The kit's RVT cell models where they lie; the script derives the LVT and
 # SLVT cells in its run folder
 STUCK_AT_REPLAY_CELLS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
-STUCK_AT_REPLAY_MACROS ?= sim/fakeram7_256x256.sv
+# Bank macros that read X, as the test takes their data
+STUCK_AT_REPLAY_MACROS ?= tests/stuck_at/fakeram7_256x256_unknown.sv
 
 # Four-state event simulation at zero delay, one run for the replay and one
 # for each fault, STUCK_AT_REPLAY_JOBS at a time
