@@ -479,3 +479,104 @@ are not listed.
      - Such a read is not taken: ``ctl_arready`` is 0 in that cycle, as
        since release 1.0. The interface now says so.
      - none needed
+
+Scan test
+---------
+
+The plan's "Scan test" section, with its procedure and fault model, was
+reviewed by one reviewer who had only the requirements, the plan and the
+interface specification, and who worked concrete cases through it. Rows T1
+to T9 hold its findings. Run stuck-at-4 (``runs/stuck_at.rst``) is the run
+after the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Faults that the bank macros' read data blocks, the read data pins and
+       the macros' input pins leave the test coverage's denominator,
+       although a write capture and a read capture could test them, and the
+       macros are written in every shift.
+     - high
+     - No change of class in this release: the procedure takes the read
+       data as unknown, and these classes are named as blocked by the
+       macros, macro pins and no path. The fault coverage, which keeps them,
+       is given beside the test coverage, and a macro bypass in test mode or
+       write-then-read patterns are proposed for a later release. The plan
+       says that the macros are written in shift with data the test does
+       not model.
+     - replay injections of a blocked fault and a read data pin pass;
+       fault coverage 93.97% in stuck-at-4
+   * - T2
+     - The tile run held the tile's synchronous ``rst_n`` at 1, so its reset
+       logic looked tied, while at the top that pin comes from a scan flop.
+     - high
+     - The tile's ``rst_n`` is a data input of the tile's patterns.
+     - stuck-at-4: the tile's untestable faults fell from 5,760 to 5,675
+   * - T3
+     - With the resets released the whole test, a die whose core reset can
+       never assert passes, and its faults were counted as tied.
+     - medium
+     - Faults that only the released resets hold are now not detected, and
+       a search with the resets free sorts them from the redundant ones. A
+       reset pattern for each domain is left to a later release.
+     - stuck-at-4: 67 faults not detected for it
+   * - T4
+     - "Holds the stuck value in every pattern" could be read over the
+       patterns applied, which would put a rarely set carry among the tied.
+     - high as worded
+     - The tie rule is constant propagation from the tie cells alone, as
+       built; the plan now says so.
+     - replay injection of a tied fault passes; every other fault is
+       simulated or searched
+   * - T5
+     - Faults seen only in shift are left not detected without simulation,
+       one collapsed class could get two verdicts, and a wrong value in an
+       ``SE`` run must reach ``scan_out`` to count.
+     - medium
+     - The plan gives the order in which a class takes its verdict, and the
+       ``SE`` rule counts only a known wrong value that reaches ``scan_out``
+       within the chain test, as the simulation did. Scan enable nets and
+       clock gate test enables stuck at their capture value stay not
+       detected.
+     - replay injection of a flop's ``SE`` stuck at 0 fails the chain test;
+       8,804 faults not detected in stuck-at-4
+   * - T6
+     - The compared points named ``SI`` and ``SE``, which a capture does not
+       observe, and did not say how a gate's enable is observed.
+     - low
+     - The plan says the set is larger than a capture observes, which only
+       makes the no-path rule stricter, and that a gate's enable shows where
+       a flop behind it holds instead of loading.
+     - replay injections of no-path faults pass
+   * - T7
+     - The checks share the simulator under test, and nothing holds the
+       fault count to the netlist.
+     - medium
+     - ``dft/count_faults.py`` counts the faults from the netlist text and
+       the Liberty apart from the model, and fails on a model short of one.
+       The untestable proofs are not re-proved by a second, independent
+       search; that stays open.
+     - stuck-at-4: counts equal at both levels; ``make stuck-at-self-check``
+   * - T8
+     - A replay that masked unknowns on either side, or whose macros gave
+       written data, would pass an engine that unmasks read data.
+     - medium
+     - Only the response file's unknowns are masked, and the replay's bank
+       macros now read X. The replay stays at zero delay; the ``shift``
+       mode's constraints time the shift and the capture at 100 MHz.
+     - stuck-at-4 replay: 1,156,859 bits compared, all equal
+   * - T9
+     - The input and fill LFSRs' seeds were points of the chains' sequence
+       that nobody had placed, and could overlap a chain's bits.
+     - low
+     - They start on stretches 200 and 201 of 2^24 steps, past every
+       chain's; the generator fails where a run would overrun its stretch.
+       The chains' own linear dependences are left to the top-off.
+     - ``engine generate``; stuck-at-4

@@ -19,8 +19,8 @@ release 1.2's. For chip integration:
 
 * The hand-off adds the scan patterns and their coverage reports in
   ``build/handoff/test`` (see Scan test): the chain test, 4,096 random and
-  1,916 top-off patterns for the flat block, 17.925 ms at 100 MHz, with a
-  test coverage of 99.19% (``runs/stuck_at.rst``).
+  1,939 top-off patterns for the flat block, 17.993 ms at 100 MHz, with a
+  test coverage of 99.19% (run stuck-at-4, ``runs/stuck_at.rst``).
 * The test needs nothing beyond the scan ports, the clocks and the resets
   held released. It does not test the bank macros.
 
@@ -613,7 +613,8 @@ own.
 Each pattern is applied as follows, at a shift period of 10 ns:
 
 1. Set the data inputs to the pattern's ``pi`` values and hold them through
-   the pattern, with ``rst_n`` and ``ctl_rst_n`` at 1 and ``scan_en`` at 1.
+   the pattern, with the ``hold`` inputs (``rst_n`` and ``ctl_rst_n`` of
+   the block) at their values and ``scan_en`` at 1.
 2. Shift ``shift`` cycles. In cycle m, drive bit m of chain c's ``load`` on
    ``scan_in[c]`` and give one rising edge of ``clk`` and ``ctl_clk`` together.
 3. Set ``scan_en`` and every ``scan_in`` to 0, strobe the outputs and compare

@@ -1330,9 +1330,11 @@ pattern is the load of the next.
 
 The longest chain sets the shift length: 297 cycles in the flat block and
 290 in the tile. A shorter chain takes its first bits straight through to
-its output, and those bits are not compared. The resets stay released, so
-the two reset synchronizers (``u_core_reset``, ``u_ctl_reset``), the only
-flops off the chains, hold their released state through the test.
+its output, and those bits are not compared. The block's two resets are
+asynchronous and stay released, so the two reset synchronizers
+(``u_core_reset``, ``u_ctl_reset``), the only flops off the chains, hold
+their released state through the test. A tile alone has a synchronous
+``rst_n``, which its patterns drive like any other data input.
 
 In the capture, ``scan_en`` is 0 at the clock gates' test enables, so each
 gate passes the capture edge only where its enable, latched while the clock
@@ -1340,9 +1342,10 @@ is low, is 1. A flop behind a closed gate keeps its loaded value, and the
 unload shows that value. The tiles' clock pins are gated at the top, so a
 tile flop captures only where both its tile's gate and its own are open.
 
-The test loads no memory contents, so the bank macros' read data is unknown
-in every capture, and their inputs are not observed. Every value that
-depends on the read data is masked where it reaches an output or a flop.
+The bank macros are written in every shift cycle with data that the test
+does not model, so their read data is taken as unknown in every capture,
+and their inputs are not observed. Every value that depends on the read
+data is masked where it reaches an output or a flop.
 
 The first pattern is the chain test: a load and an unload in one, with
 ``scan_en`` at 1 for twice the shift length and no capture. Each chain must
@@ -1384,11 +1387,14 @@ ends in one class:
        or a flop's ``SE`` stuck at 0, where a cycle-by-cycle simulation of
        the chain test shows the flop loading ``D`` to a known, wrong value
    * - untestable, tied
-     - the node holds the stuck value in every pattern (a tie cell or a
-       released reset)
+     - the stuck value is the node's value by constant propagation from the
+       tie cells alone, whatever the inputs and the flops hold
    * - untestable, no path
-     - no path from the pin to a compared point (an output, or a flop's
-       ``D``, ``SI``, ``SE`` or clock gate enable)
+     - no path from the pin to an output or to a chain flop's ``D``, ``SI``,
+       ``SE`` or clock gate enable (the gate's ``ENA`` or ``SE``, which a
+       capture shows where a flop behind it holds instead of loading); in
+       a capture only ``D`` and the gate enable are observed, so the set is
+       larger than needed and the rule stricter
    * - untestable, macro data
      - a bank macro's read data pin, unknown in every pattern
    * - untestable, duplicate pin
@@ -1397,11 +1403,22 @@ ends in one class:
        on the net, for every value of its other inputs
    * - untestable, redundant or blocked
      - a complete search (PODEM) finds no test; a second search with the
-       macros' read data free tells blocking by the macros from redundancy
+       macros' read data free tells blocking by the macros from redundancy,
+       and a third with the resets free too moves a fault that the released
+       resets hide to not detected
    * - not detected
-     - the search gave up at its backtrack limit, or the fault shows only in
-       shift (a scan enable net at its capture value, a clock gate's test
-       enable at 0, a flop's ``SE`` at 0 whose chain-test run stays unknown)
+     - the search gave up at its backtrack limit; the released resets hold
+       the node at the stuck value; or the fault shows only in shift (a
+       scan enable net at its capture value, a clock gate's test enable at
+       0, a flop's ``SE`` at 0 whose chain-test run stays unknown)
+
+A class takes the first verdict of this order: the shift or clock path of a
+chain flop, the clock of a flop off the chains (not detected), duplicate
+pin, macro pin, tie, release, no path, the chain test's ``SE`` simulation,
+shift only, the random patterns, the top-off's search. A
+flop's ``SE`` stuck at 0 counts as detected only where the chain test
+simulation gives a known, wrong value that reaches ``scan_out`` within the
+chain test's cycles.
 
 Fault coverage is the detected faults over all faults. Test coverage is the
 detected faults over all but the untestable ones. Every figure counts the
@@ -1415,30 +1432,26 @@ x^32 + x^22 + x^2 + x + 1 in Galois form (Optimal Design of VLSI Structures
 with Built-In Self Test Based on Reduced Pseudo-Exhaustive Testing, chapter
 2, Shift Register with Linear Feedback and Primitive Polynomials). It steps
 once a shift cycle, and its output bit is that cycle's ``scan_in`` bit. The
-LFSR of chain c starts 2^24 c steps after the chain seed on the same
-sequence, so no two chains share bits within the 2^24 bits that each uses.
-One more LFSR with the same polynomial, from the input seed, gives the data
-inputs their values, one step a bit in port order, once a pattern. The
-seeds and the pattern counts are in ``dft/seeds.txt``:
+LFSR of chain c starts 2^24 c steps after the seed on the same sequence, so
+no two chains share bits within the 2^24 bits that each uses (the flat
+block's longest run uses 1.22 million). One more LFSR on the same sequence,
+2^24 x 200 steps after the seed, gives the data inputs their values, one
+step a bit in port order, once a pattern, and the top-off fills its free
+bits from 2^24 x 201 steps on. The seed and the pattern counts are in
+``dft/seeds.txt``:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Random patterns
-     - Chain seed
-     - Input seed
-     - Top-off fill seed
+     - Seed
    * - ``tile``
      - 1,024
      - 0x1d5a7c01
-     - 0x2e6b8d02
-     - 0x5eed0001
    * - ``flat``
      - 4,096
      - 0x1d5a7c01
-     - 0x2e6b8d02
-     - 0x5eed0001
 
 The top-off targets the faults that the random patterns leave with PODEM,
 2,000 backtracks a fault and again with the larger limit of
@@ -1463,12 +1476,16 @@ graded in the flat block, with the tiles around it.
 Checks of the test
 ~~~~~~~~~~~~~~~~~~
 
+* The fault count must equal twice the pins of the routed netlists' cells,
+  counted from the netlist text and the kit's Liberty apart from the model.
 * The response file's writer fault-simulates every fault proven untestable
   on every pattern, and fails if a pattern detects one.
 * The replay runs a sample of the patterns (the chain test, random and
   top-off patterns) in the simulator on the routed netlists through the
   scan ports and compares every unloaded and compared bit with the good
-  responses, unknowns masked.
+  responses. Only the response file's unknowns are masked, and the bank
+  macros read X there, so a bit that depends on read data but is not
+  masked fails.
 * The replay injects single faults one at a time: faults marked detected
   must fail at exactly the bits that the fault simulator predicts, and
   faults marked untestable or not detected must pass.

@@ -63,3 +63,5 @@ stuck-at-1,ime_tile,scan test,,,,,,,,19018,first top-off: 5488 of 7248 open clas
 stuck-at-2,ime,scan test,,,,,,,,194453,flat replay: injections 36 of 37; a tie net driving eleven outputs was predicted at one; aborted classes were not re-graded on later top-off patterns; both fixed
 stuck-at-3,ime_tile,scan test,,,,,,,,19018,tile alone: TC 98.02% random (1024 patterns) and 99.18% after 353 top-off patterns; FC 95.46%; replay and injections 37 of 37 (runs/stuck_at.rst)
 stuck-at-3,ime,scan test,,,,,,,,194453,flat block: TC 98.23% random (4096 patterns) and 99.19% after 1916 top-off patterns; top's own logic 96.13% and 98.30%; FC 93.97%; 17.925 ms at 100 MHz; replay and injections 37 of 37
+stuck-at-4,ime_tile,scan test,,,,,,,,19018,after the review: tile rst_n driven as data; TC 98.14% random (1024 patterns) and 99.24% after 316 top-off patterns; FC 95.57%; replay and injections 37 of 37 (runs/stuck_at.rst)
+stuck-at-4,ime,scan test,,,,,,,,194453,after the review: TC 98.24% random (4096 patterns) and 99.19% after 1939 top-off patterns; top's own logic 96.18% and 98.27%; FC 93.97%; 17.993 ms at 100 MHz; replay with X macros and injections 37 of 37
