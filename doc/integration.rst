@@ -827,6 +827,10 @@ ECO'd top of release 1.2 (``build/ime/flow/results/asap7/ime/eco``), and
    * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - one file a mode
+   * - scan test, in ``build/handoff/test``
+     - ``flat_scan_patterns.txt.gz``, ``tile_scan_patterns.txt.gz``,
+       ``flat_coverage.txt``, ``tile_coverage.txt``
+     - the flat block, and the tile alone (see Scan test)
 
 Each Liberty view is written in a session of its own corner, with only that
 corner's libraries, from a copy of the constraints without their

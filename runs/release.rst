@@ -4,6 +4,76 @@ Release runs
 Each release is judged from a clean checkout with ``build/`` empty, beside
 the locked limits, so that the ``lock`` check compares them.
 
+Release 1.3 (run release-5)
+---------------------------
+
+``make signoff`` on a clean checkout of commit ec09584, the release commit,
+beside the locked limits and with ``build/`` empty, ran from 06:51 to 09:14
+(143 minutes), with the flow at 6 threads, the tile's whole sign-off at
+``-j 6``, the top's and the ECO's at ``-j 8`` and the scan test's engine at 8
+threads. Every step passed::
+
+   PASS build_tile          1 min
+   PASS build_top           3 min
+   PASS build_eco           1 min
+   PASS signoff_tile        SIGNOFF PASS ime_tile: 27 passed, 9 min
+   PASS signoff_top         SIGNOFF PASS ime: 29 passed, 38 min
+   PASS signoff_eco         SIGNOFF PASS ime_eco: 30 passed, 39 min
+   PASS scan_flush_tile     20 of 20 chains (5,502 flops)
+   PASS scan_flush_top      200 of 200 chains (54,559 flops), ECO'd top
+   PASS reset_four_state    7 of 7 cases, patched RTL and ECO'd netlist
+   PASS rows4               3,741 of 3,741 beats
+   PASS flat_timing         both modes at both corners, ECO'd top
+   PASS slvt_share          8.98%, 13.32%, flat 9.92%
+   PASS clock_gating        99.57%
+   PASS power_ratios        idle 3.42%, half 52.56%, 27 min
+   PASS ir_maps             tile 0.298%, ECO'd top 1.943% of 0.63 V
+   PASS ref_wait_unit       patched RTL passes, 4 of 4 mutants fail
+   PASS stuck_at_patterns   tile 1,024 and flat 4,096 random patterns
+   PASS stuck_at_faultsim   random patterns graded
+   PASS stuck_at_topoff     316 and 1,939 top-off patterns, untestable check clean
+   PASS stuck_at_coverage   tile 98.14% / 99.24%, flat 98.24% / 99.19% test coverage
+   PASS stuck_at_self_check 5 of 5 bad inputs caught
+   PASS stuck_at_replay_tile  21 patterns, 37 of 37 injections
+   PASS stuck_at_replay_flat  21 patterns, 37 of 37 injections
+   PASS handoff             16 of 16 at each level, both pattern files read back
+   signoff: 24 passed, 0 failed
+
+The design is release 1.2's. The rebuilt netlists and DEFs equal run
+release-4's byte for byte (tile ``ime_tile.v`` sha256 ``76c40ce5b083e130``,
+``ime_tile.def`` ``919ccf0fc2984a47``; top ``ime.v`` ``65f11267ae02e67c``,
+``ime.def`` ``2124693a4baeea4c``; ECO'd top ``ime.def`` ``21652b9f42743a2c``,
+``ime.v`` ``d0f0c2e5cdb2bdd7``), the ``--record`` runs left
+``runs/signoff.csv`` as it was, and the scan test's coverage reports and
+pattern files equal those of run stuck-at-4 (``runs/stuck_at.rst``).
+
+The release runs followed on this build, one at a time, each into a folder
+of its own, beside the last steps of ``make signoff``::
+
+  signoff run signoff/ime_tile.toml -j 6 --release --out build/release/ime_tile
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS ime_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  signoff run signoff/ime.toml -j 8 --release --out build/release/ime
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS ime: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  signoff run signoff/ime_eco.toml -j 8 --release --out build/release/ime_eco
+  PASS  frozen       7 of 7 items passed, 176 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS ime_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The tile's took 6 minutes, the top's 39 and the ECO'd top's 50, from
+08:22 to 09:57. ``signoff/pending`` has no rows.
+
+Local CI from an empty ``HOME`` passed 25 of 25 steps on the release commit
+in 29 minutes, beside the first part of ``make signoff``.
+
+Not run or not judged: the top's DRC deck ran on the sign-off command's
+sample of its windows; crosstalk, the slow corner's power and current
+density were not analysed; every figure through the bank macros is an
+estimate; and the scan test covers stuck-at faults only, with the untestable
+proofs checked by simulation and not by a second search.
+
 Release 1.2 (run release-4)
 ---------------------------
 
@@ -65,8 +135,9 @@ figure matched.
 The ECO's figures against release 1.1 are in ``runs/eco.rst``. Not run or
 not judged, as in release 1.1: the top's DRC deck ran on the sign-off
 command's sample of its windows, crosstalk, the slow corner's power and
-current density were not analysed, stuck-at coverage was not measured, and
-every figure through the bank macros is an estimate.
+current density were not analysed, stuck-at coverage was not measured (it
+was first measured for release 1.3), and every figure through the bank
+macros is an estimate.
 
 Release 1.1 (run release-3)
 ---------------------------

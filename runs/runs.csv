@@ -65,3 +65,6 @@ stuck-at-3,ime_tile,scan test,,,,,,,,19018,tile alone: TC 98.02% random (1024 pa
 stuck-at-3,ime,scan test,,,,,,,,194453,flat block: TC 98.23% random (4096 patterns) and 99.19% after 1916 top-off patterns; top's own logic 96.13% and 98.30%; FC 93.97%; 17.925 ms at 100 MHz; replay and injections 37 of 37
 stuck-at-4,ime_tile,scan test,,,,,,,,19018,after the review: tile rst_n driven as data; TC 98.14% random (1024 patterns) and 99.24% after 316 top-off patterns; FC 95.57%; replay and injections 37 of 37 (runs/stuck_at.rst)
 stuck-at-4,ime,scan test,,,,,,,,194453,after the review: TC 98.24% random (4096 patterns) and 99.19% after 1939 top-off patterns; top's own logic 96.18% and 98.27%; FC 93.97%; 17.993 ms at 100 MHz; replay with X macros and injections 37 of 37
+release-5,ime_tile,signed off,22.7,0,9.2,,0,,,19786,make signoff on a clean checkout of ec09584 (release 1.3); tile unchanged from release-3; SIGNOFF PASS and --release PASS; stuck-at test coverage 99.24% (runs/release.rst)
+release-5,ime,signed off,15.4,0,7.7,,0,,,56590,make signoff on a clean checkout of ec09584; the ECO's frozen start; netlist and DEF equal release-4's; SIGNOFF PASS and --release PASS
+release-5,ime_eco,signed off,16.2,0,7.1,,0,,,56803,make signoff on a clean checkout of ec09584; ECO'd top equal to release-4's; SIGNOFF PASS and --release PASS; flat stuck-at test coverage 99.19% after 4096 random and 1939 top-off patterns; 24 of 24 own steps
