@@ -312,6 +312,8 @@ picture-top: $(PICTURE_TOP_GDS)
 	PICTURE_LAYERS="20 30 40 235" PICTURE_GDS=$< PICTURE_PNG=doc/images/ime.png \
 	  PICTURE_WIDTH=800 PICTURE_HEIGHT=500 $(PICTURE_PYTHON) flow/picture.py
 include scripts/power.mk
+include tools/crosstalk.mk
+include tools/noise.mk
 
 # Stuck-at scan test of both levels and the flat block (make stuck-at-tile, stuck-at-flat)
 include dft/stuck_at.mk
