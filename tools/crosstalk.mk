@@ -61,10 +61,27 @@ crosstalk-$(1): $(CROSSTALK_OUT)/spef/ime_tile.spef $(if $(filter tile,$(1)),,$(
 	  log=$(CROSSTALK_OUT)/logs/$(1)_$$$${mode}_$$$$corner.log; \
 	  echo "crosstalk: $(1), $$$$mode, $$$$corner, log in $$$$log"; \
 	  $(call crosstalk_run,$(1)) > $$$$log 2>&1 || failed="$$$$failed $$$${mode}_$$$$corner"; \
-	  grep "^crosstalk_timing: \(quiet\|data\|clock\|both\|FAIL\) " $$$$log | grep -v "took\|arrival" \
+	  grep "^crosstalk_timing: \(quiet\|window\|tool\|FAIL\) " $$$$log | grep -v "took\|arrival" \
 	    || tail -3 $$$$log; \
 	done; done; \
 	if [ -n "$$$$failed" ]; then echo "crosstalk timing of $(1) failed:$$$$failed"; exit 1; fi
 endef
 
 $(foreach level,tile top flat,$(eval $(call crosstalk_level,$(level))))
+
+# Summary of the levels, the reproduction of sign-off and the worst victims
+CROSSTALK_LEVELS ?= tile top flat
+CROSSTALK_FLAT_REFERENCE ?= build/netlist_checks/flat
+# --aims fails the report where a slack with crosstalk is under 0
+CROSSTALK_AIMS ?= --aims
+
+.PHONY: crosstalk crosstalk-report
+crosstalk: $(addprefix crosstalk-,$(CROSSTALK_LEVELS))
+
+crosstalk-report:
+	python3 si/crosstalk_report.py $(CROSSTALK_AIMS) --out $(CROSSTALK_OUT) --levels "$(CROSSTALK_LEVELS)" \
+	  --modes "$(CROSSTALK_MODES)" --corners "$(CROSSTALK_CORNERS)" \
+	  --tile-signoff $(CROSSTALK_TILE_SIGNOFF) --top-signoff $(CROSSTALK_TOP_SIGNOFF) \
+	  $(if $(filter flat,$(CROSSTALK_LEVELS)),--flat-reference $(CROSSTALK_FLAT_REFERENCE)) \
+	  --tile-netlist $(CROSSTALK_TILE_DIR)/ime_tile.v --top-netlist $(CROSSTALK_TOP_DIR)/ime.v \
+	  --top-def $(CROSSTALK_TOP_DIR)/ime.def --tile-lef $(CROSSTALK_TILE_LEF)
