@@ -60,6 +60,12 @@ step power_sources make check-power-sources
 signoff_step tile_early signoff/ime_tile.toml --early "$TILE_PLACED" -j 4
 signoff_step top_early signoff/ime.toml --early "$TOP_PLACED" -j 4
 signoff_step tile_routed signoff/ime_tile.toml --only routing,slack -j 4
+
+# Crosstalk timing of the routed tile against sign-off's run just made, and
+# the noise bound's check on a planted coupling
+step crosstalk_tile make crosstalk-tile crosstalk-report CROSSTALK_LEVELS=tile CROSSTALK_AIMS= \
+  CROSSTALK_TILE_SIGNOFF=build/ci/tile_routed
+step noise_self_check make noise-self-check
 signoff_step top_routed signoff/ime.toml --only routing,slack -j 4
 
 # ECO of release 1.2 on the routed top just built

@@ -54,6 +54,13 @@ step power_ratios make power-ratios POWER_TOP=ime_eco
 step ir_maps make ir-maps POWER_TOP=ime_eco
 step ref_wait_unit make ref-wait-unit
 
+# Crosstalk timing and the noise bound of the routed levels, against the
+# sign-off runs above
+step crosstalk_timing make crosstalk
+step crosstalk_report make crosstalk-report
+step noise_bound make noise
+step noise_self_check make noise-self-check
+
 # Stuck-at scan test of the tile alone and the flat block: patterns, fault
 # simulation, top-off and coverage, then the replay of a sample with its
 # fault injections

@@ -109,23 +109,26 @@ if {$level eq "flat"} {
   }
 }
 
-# Read one set of parasitics
-proc read_parasitics {sides} {
+# Read one set of parasitics: the extraction, or the late and early files
+# that a view of the crosstalk made of it
+proc read_parasitics {view} {
   global level spefs tiles out
-  foreach side $sides {
-    set option [expr {$side eq "both" ? {} : [list -[expr {$side eq "late" ? "max" : "min"}]]}]
-    foreach part [expr {$level eq "flat" ? {top tile} : [dict keys $spefs]}] {
-      set spef [lindex [dict get $spefs $part] 0]
-      if {$side ne "both"} {
-        set spef $out/${part}_$side.spef
+  foreach part [expr {$level eq "flat" ? {top tile} : [dict keys $spefs]}] {
+    set spef [lindex [dict get $spefs $part] 0]
+    set instances [expr {$level eq "flat" && $part eq "tile" ? $tiles : [list ""]}]
+    foreach instance $instances {
+      set path [expr {$instance eq "" ? {} : [list -path $instance]}]
+      if {$view eq "extracted"} {
+        read_spef -keep_capacitive_coupling {*}$path $spef
+        continue
       }
-      if {$level eq "flat" && $part eq "tile"} {
-        foreach instance $tiles {
-          read_spef -keep_capacitive_coupling {*}$option -path $instance $spef
-        }
+      if {$view eq "clock"} {
+        set prefix $out/$part
       } else {
-        read_spef -keep_capacitive_coupling {*}$option $spef
+        set prefix $out/${part}[expr {$instance eq "" ? "" : "_$instance"}]_$view
       }
+      read_spef -keep_capacitive_coupling -max {*}$path ${prefix}_late.spef
+      read_spef -keep_capacitive_coupling -min {*}$path ${prefix}_early.spef
     }
   }
 }
@@ -284,14 +287,100 @@ dict for {part entry} $spefs {
 
 # Time every view of the crosstalk
 # quiet: no crosstalk, as sign-off times it
-# data: the timer's crosstalk on data nets, from the neighbours' windows
-# clock: the clock nets' couplings switched
-# both: data and clock crosstalk together
+# window: couplings count twice late and not at all early where the
+# neighbours' switching windows meet, clock nets' always
+# tool: the timer's own crosstalk terms on data nets, with the clock nets'
+# couplings switched as in the window view
+proc make_window_parasitics {} {
+  global level spefs tiles out python clock_nets
+  set period ""
+  foreach clock [all_clocks] {
+    if {$period eq "" || [get_property $clock period] < $period} {
+      set period [get_property $clock period]
+    }
+  }
+  set clock_set {}
+  foreach name $clock_nets {
+    dict set clock_set $name 1
+  }
+
+  # Write each net's window: the earliest and latest arrival at its driver
+  set handles {}
+  set parts [expr {$level eq "flat" ? [list top {*}$tiles] : [list [lindex [dict keys $spefs] 0]]}]
+  foreach part $parts {
+    set handle [open $out/windows_$part.tsv w]
+    puts $handle "net\tkind\tearly_ps\tlate_ps\tslew_ps"
+    dict set handles $part $handle
+  }
+  set slew_handle [open $out/nets.tsv w]
+  puts $slew_handle "net\trise_slew_ps\tfall_slew_ps"
+  set drivers [concat [get_pins -hierarchical * -filter "direction == output"] [all_inputs]]
+  set written 0
+  foreach driver $drivers {
+    set net [get_nets -quiet -of_objects $driver]
+    if {![llength $net] || [catch {get_full_name $net} name]} continue
+    set part [lindex $parts 0]
+    set local $name
+    if {$level eq "flat"} {
+      set head [lindex [split $name /] 0]
+      if {$head in $tiles} {
+        set part $head
+        set local [string range $name [string length $head/] end]
+      }
+    }
+    set early {}
+    set late {}
+    foreach edge {rise fall} {
+      if {![catch {get_property $driver arrival_min_$edge} value] && [string is double -strict $value] && abs($value) < 1e20} {
+        lappend early $value
+      }
+      if {![catch {get_property $driver arrival_max_$edge} value] && [string is double -strict $value] && abs($value) < 1e20} {
+        lappend late $value
+      }
+    }
+    set kind [expr {[dict exists $clock_set $name] ? "clock" : "data"}]
+    if {![llength $early] || ![llength $late]} {
+      puts [dict get $handles $part] "$local\tquiet\t0\t0\t0"
+      incr written
+      continue
+    }
+    set slew 0.0
+    set slews {}
+    foreach edge {rise fall} {
+      if {![catch {get_property $driver slew_max_$edge} value] && [string is double -strict $value]} {
+        lappend slews [format %.3f $value]
+        if {$value > $slew} { set slew $value }
+      } else {
+        lappend slews nan
+      }
+    }
+    puts $slew_handle [join [list $name {*}$slews] \t]
+    puts [dict get $handles $part] [format "%s\t%s\t%.3f\t%.3f\t%.3f" $local $kind \
+      [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] $slew]
+    incr written
+  }
+  dict for {part handle} $handles {
+    close $handle
+  }
+  close $slew_handle
+  note "switching windows of $written nets, clock period [format %.1f $period] ps"
+
+  # Switch the couplings by the windows
+  foreach part $parts {
+    set spef [lindex [dict get $spefs [expr {$part in $tiles ? "tile" : $part}]] 0]
+    set prefix $out/[expr {$part in $tiles ? "tile_$part" : $part}]_window
+    if {[catch {exec $python si/window_coupling.py $spef --windows $out/windows_$part.tsv --period $period \
+        --late ${prefix}_late.spef --early ${prefix}_early.spef 2>@1} message]} {
+      fail "window couplings of $part: $message"
+    }
+    note [string trim $message]
+  }
+}
+
 set runs {
-  quiet {both 0}
-  data {both 1}
-  clock {{late early} 0}
-  both {{late early} 1}
+  quiet {extracted 0}
+  window {window 0}
+  tool {clock 1}
 }
 set results {}
 set worst_paths {}
@@ -302,11 +391,11 @@ proc pin_name {pin} {
   get_full_name $pin
 }
 foreach {run setting} $runs {
-  lassign $setting sides crosstalk
+  lassign $setting view crosstalk
   set started [clock milliseconds]
   utl::teeStringBegin
   set status [catch {
-    read_parasitics $sides
+    read_parasitics $view
     crosstalk_terms $crosstalk
   } message]
   set messages [utl::teeStringEnd]
@@ -386,7 +475,7 @@ foreach {run setting} $runs {
   report_checks -path_delay min -fields {slew cap} -digits 3 > $out/${run}_hold.rpt
 
   # Keep the nets of every failing path of the crosstalk view
-  if {$run eq "both"} {
+  if {$run eq "window"} {
     set handle [open $out/failing_nets.tsv w]
     puts $handle "check\tend\tslack_ps\tnets"
     foreach {side check} {max setup min hold} {
@@ -409,7 +498,7 @@ foreach {run setting} $runs {
   }
 
   # Keep the worst paths of the crosstalk view, point by point
-  if {$run eq "both"} {
+  if {$run eq "window"} {
     foreach {side check} {max setup min hold} {
       foreach end [find_timing_paths -path_delay $side -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack] {
         set points {}
@@ -420,11 +509,45 @@ foreach {run setting} $runs {
       }
     }
   }
+  # Time the named victims' stages, from the driver's latest input to each receiver
+  foreach victim [setting XT_VICTIMS ""] {
+    set net [get_nets -quiet $victim]
+    if {![llength $net]} {
+      fail "no victim net $victim"
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set inputs [expr {[llength $driver] ? [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] : {}}]
+    foreach receiver [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      foreach {side kind} {max late min early} {
+        set start ""
+        foreach input $inputs {
+          if {[get_property $input is_clock]} continue
+          foreach edge {rise fall} {
+            if {[catch {get_property $input arrival_${side}_$edge} value] || ![string is double -strict $value] || abs($value) > 1e20} continue
+            if {$start eq "" || ($side eq "max" ? $value > $start : $value < $start)} { set start $value }
+          }
+        }
+        set end ""
+        foreach edge {rise fall} {
+          if {[catch {get_property $receiver arrival_${side}_$edge} value] || ![string is double -strict $value] || abs($value) > 1e20} continue
+          if {$end eq "" || ($side eq "max" ? $value > $end : $value < $end)} { set end $value }
+        }
+        if {$start ne "" && $end ne ""} {
+          lappend victim_rows [list $run $victim [pin_name $receiver] $kind [expr {$end - $start}]]
+        }
+      }
+    }
+  }
+
+  # Make the window view's parasitics from the quiet run's switching windows
+  if {$run eq "quiet"} {
+    make_window_parasitics
+  }
   note "run $run took [expr {([clock milliseconds] - $started) / 1000.0}] s"
 }
 
 # Time the same paths without crosstalk
-read_parasitics both
+read_parasitics extracted
 crosstalk_terms 0
 set stage_rows {}
 set path_rows {}
@@ -446,24 +569,39 @@ foreach entry $worst_paths {
   if {$quiet eq ""} {
     fail "the $check path to $to is not found without crosstalk"
   }
-  set quiet_points [lmap point [get_property $quiet points] { list [pin_name [get_property $point pin]] [get_property $point arrival] }]
-  if {[llength $quiet_points] != [llength $points]} {
-    fail "the $check path to $to has [llength $quiet_points] points without crosstalk and [llength $points] with it"
+  set quiet_arrivals {}
+  foreach point [get_property $quiet points] {
+    dict set quiet_arrivals [pin_name [get_property $point pin]] [get_property $point arrival]
+  }
+  if {![dict exists $quiet_arrivals $from]} {
+    fail "the $check path to $to does not start at $from without crosstalk"
   }
   lappend path_rows [list $check $from $to [get_property $quiet slack] $slack \
-    [expr {[lindex $points 0 1] - [lindex $quiet_points 0 1]}]]
+    [expr {[lindex $points 0 1] - [dict get $quiet_arrivals $from]}]]
 
   # Charge each stage's change to the net that it drives
   for {set index 1} {$index < [llength $points]} {incr index} {
     set pin [lindex $points $index 0]
+    set previous [lindex $points [expr {$index - 1}] 0]
+    if {![dict exists $quiet_arrivals $pin] || ![dict exists $quiet_arrivals $previous]} continue
     set change [expr {([lindex $points $index 1] - [lindex $points [expr {$index - 1}] 1]) \
-      - ([lindex $quiet_points $index 1] - [lindex $quiet_points [expr {$index - 1}] 1])}]
+      - ([dict get $quiet_arrivals $pin] - [dict get $quiet_arrivals $previous])}]
     set object [get_pins -quiet $pin]
     if {![llength $object]} { set object [get_ports $pin] }
     set net [get_nets -quiet -of_objects $object]
     if {![llength $net]} continue
     lappend stage_rows [list $check [get_full_name $net] $change $to]
   }
+}
+
+# Write the named victims' stage delays
+if {[info exists victim_rows]} {
+  set handle [open $out/victims.tsv w]
+  puts $handle "view\tnet\treceiver\tside\tstage_ps"
+  foreach row $victim_rows {
+    puts $handle [format "%s\t%s\t%s\t%s\t%.3f" {*}$row]
+  }
+  close $handle
 }
 
 # Write the summary
@@ -487,24 +625,29 @@ close $handle
 
 # Write every end whose slack crosstalk takes below its quiet value
 set handle [open $out/ends.tsv w]
-puts $handle "check\tend\tquiet_ps\tdata_ps\tclock_ps\tboth_ps"
+puts $handle "check\tend\tquiet_ps\twindow_ps\ttool_ps"
 foreach check {setup hold} {
   set quiet [lindex [dict get $results quiet $check] 3]
-  set data [lindex [dict get $results data $check] 3]
-  set clock [lindex [dict get $results clock $check] 3]
-  set both [lindex [dict get $results both $check] 3]
-  dict for {end slack} $both {
-    if {$slack >= 0 && (![dict exists $quiet $end] || [dict get $quiet $end] - $slack < 1.0)} continue
-    puts $handle [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $check $end \
-      [expr {[dict exists $quiet $end] ? [dict get $quiet $end] : "nan"}] \
-      [expr {[dict exists $data $end] ? [dict get $data $end] : "nan"}] \
-      [expr {[dict exists $clock $end] ? [dict get $clock $end] : "nan"}] $slack]
+  set window [lindex [dict get $results window $check] 3]
+  set tool [lindex [dict get $results tool $check] 3]
+  foreach end [lsort -unique [concat [dict keys $window] [dict keys $tool]]] {
+    set worst {}
+    foreach view [list $window $tool] {
+      if {[dict exists $view $end]} { lappend worst [dict get $view $end] }
+    }
+    set worst [tcl::mathfunc::min {*}$worst]
+    if {$worst >= 0 && (![dict exists $quiet $end] || [dict get $quiet $end] - $worst < 1.0)} continue
+    set row [list $check $end]
+    foreach view [list $quiet $window $tool] {
+      lappend row [expr {[dict exists $view $end] ? [format %.3f [dict get $view $end]] : "nan"}]
+    }
+    puts $handle [join $row \t]
   }
 }
 close $handle
 
 set handle [open $out/paths.tsv w]
-puts $handle "check\tstart\tend\tquiet_ps\tboth_ps\tlaunch_clock_change_ps"
+puts $handle "check\tstart\tend\tquiet_ps\twindow_ps\tlaunch_clock_change_ps"
 foreach row $path_rows {
   lassign $row check from to quiet both launch
   puts $handle [format "%s\t%s\t%s\t%.3f\t%.3f\t%.3f" $check $from $to $quiet $both $launch]

@@ -1,0 +1,94 @@
+# Signal-integrity ECO of a routed level
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 0_base.odb 0_base.sdc
+source $::env(SI_FIXES)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc note {text} {
+  puts "si eco: $text"
+}
+
+proc fail {text} {
+  puts "si eco: FAIL $text"
+  exit 1
+}
+
+# Swap weak drivers of late victims to a faster threshold
+# The three thresholds of a cell share one layout, so no cell moves and no
+# wire changes.
+set swapped 0
+foreach {name master_name} $si_swaps {
+  set inst [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    fail "cannot swap $name to $master_name"
+  }
+  if {[[$inst getMaster] getWidth] != [$master getWidth]} {
+    fail "$master_name is wider than the master of $name"
+  }
+  $inst swapMaster $master
+  incr swapped
+}
+note "$swapped drivers swapped"
+
+# Give the victims twice the spacing and take their wires away
+create_ndr -name si_spacing -spacing *2
+set spaced {}
+foreach name $si_spaced_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    fail "no net $name"
+  }
+  assign_ndr -ndr si_spacing -net $name
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  dict set spaced $name 1
+}
+note "[dict size $spaced] nets to route with twice the spacing"
+
+# Keep every cell and every other net
+set cells {}
+set start_status {}
+foreach inst [$block getInsts] {
+  lappend cells $inst
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+  if {[$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $spaced [$net getName]]} {
+    lappend kept_nets $net
+  }
+}
+set_dont_touch $cells
+set_dont_touch $kept_nets
+
+# Route the victims
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/si_congestion.rpt -verbose
+set_propagated_clock [all_clocks]
+set route_args [list -output_drc $::env(REPORTS_DIR)/si_route_drc.rpt -verbose 1]
+foreach {variable option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer OR_SEED -or_seed} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend route_args $option $::env($variable)
+  }
+}
+detailed_route {*}$route_args
+
+# Put the cells back as they were
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} {
+    $inst setPlacementStatus [dict get $start_status [$inst getName]]
+  }
+}
+unset_dont_touch $cells
+unset_dont_touch $kept_nets
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/2_route.odb
