@@ -10,6 +10,8 @@ SI_OUT ?= build/si
 SI_SHARE ?= 0.3
 SI_CLOCKS ?= --clocks
 SI_SWAP ?=
+# Earlier fix lists to keep, and the list that the ECO applies
+SI_ALSO ?=
 
 # One level: $(1) design, $(2) crosstalk level, $(3) results of the start, $(4) start netlist
 define si_level
@@ -17,14 +19,15 @@ define si_level
 si-fixes-$(1):
 	mkdir -p $(SI_OUT)/$(1)
 	python3 si/si_fixes.py $(CROSSTALK_OUT)/$(2) --spef $(CROSSTALK_OUT)/spef/$(1).spef --netlist $(4) \
-	  $(SI_CLOCKS) $(SI_SWAP) --share $(SI_SHARE) --out $(SI_OUT)/$(1)/fixes.tcl
+	  $(SI_CLOCKS) $(SI_SWAP) --share $(SI_SHARE) $(SI_ALSO:%=--also %) --out $(SI_OUT)/$(1)/fixes.tcl
 
-si-eco-$(1): si-fixes-$(1)
+si-eco-$(1):
 	rm -rf build/$(1)/flow/results/asap7/$(1)/si build/$(1)/flow/logs/asap7/$(1)/si
 	mkdir -p build/$(1)/flow/results/asap7/$(1)/si
 	cp $(3)/6_final.odb build/$(1)/flow/results/asap7/$(1)/si/0_base.odb
 	cp $(3)/6_final.sdc build/$(1)/flow/results/asap7/$(1)/si/0_base.sdc
-	$$(call layout_step,$(1),FLOW_VARIANT=si SI_FIXES=$(CURDIR)/$(SI_OUT)/$(1)/fixes.tcl \
+	mkdir -p $(SI_OUT)/$(1)
+	$$(call layout_step,$(1),FLOW_VARIANT=si SI_FIXES=$$(abspath $$(or $$(SI_FIXES),$(SI_OUT)/$(1)/fixes.tcl)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/si/route.tcl RUN_LOG_NAME_STEM=2_route run)
 	$$(call layout_script,SI_ODB=build/$(1)/flow/results/asap7/$(1)/si/2_route.odb SI_DEF=$(SI_OUT)/$(1)/$(1).def \
 	  SI_NETLIST=$(SI_OUT)/$(1)/$(1).v,flow/si/export.tcl)
@@ -32,3 +35,23 @@ endef
 
 $(eval $(call si_level,ime_tile,tile,build/ime_tile/flow/results/asap7/ime_tile/base,build/ime_tile/final/ime_tile.v))
 $(eval $(call si_level,ime,top,build/ime/flow/results/asap7/ime/eco,build/ime_eco/final/ime.v))
+
+# Repair of an ECO'd level against its own window view, then its views:
+# SI_WINDOW_SLOW and SI_WINDOW_FAST are the crosstalk runs of the ECO'd level
+SI_HOLD_MARGIN ?= 2
+SI_SETUP_MARGIN ?= 2
+
+define si_repair
+.PHONY: si-repair-$(1)
+si-repair-$(1):
+	$$(call layout_step,$(1),FLOW_VARIANT=si SI_HOOKS=$(CURDIR)/tools/hooks/crosstalk.tcl \
+	  SI_WINDOW_SLOW=$(CURDIR)/$$(SI_WINDOW_SLOW) SI_WINDOW_FAST=$(CURDIR)/$$(SI_WINDOW_FAST) SI_WINDOW_PREFIX=$(2) \
+	  SI_HOLD_MARGIN=$(SI_HOLD_MARGIN) SI_SETUP_MARGIN=$(SI_SETUP_MARGIN) \
+	  RUN_SCRIPT=$(CURDIR)/flow/si/repair.tcl RUN_LOG_NAME_STEM=3_repair run)
+	mkdir -p $(SI_OUT)/$(1)
+	$$(call layout_script,SI_ODB=build/$(1)/flow/results/asap7/$(1)/si/3_repair.odb SI_DEF=$(SI_OUT)/$(1)/$(1).def \
+	  SI_NETLIST=$(SI_OUT)/$(1)/$(1).v,flow/si/export.tcl)
+endef
+
+$(eval $(call si_repair,ime_tile,tile))
+$(eval $(call si_repair,ime,top))
