@@ -315,6 +315,7 @@ include scripts/power.mk
 include tools/crosstalk.mk
 include tools/noise.mk
 include tools/si_eco.mk
+include si/spice.mk
 
 # Stuck-at scan test of both levels and the flat block (make stuck-at-tile, stuck-at-flat)
 include dft/stuck_at.mk

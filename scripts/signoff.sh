@@ -60,6 +60,8 @@ step crosstalk_timing make crosstalk
 step crosstalk_report make crosstalk-report
 step noise_bound make noise
 step noise_self_check make noise-self-check
+step spice_check make spice-check
+step spice_victims make spice-victims
 
 # Stuck-at scan test of the tile alone and the flat block: patterns, fault
 # simulation, top-off and coverage, then the replay of a sample with its

@@ -10,7 +10,7 @@ import re
 import sys
 
 LEVELS = {"tile": "ime_tile", "top": "ime", "flat": "ime"}
-RUNS = ("quiet", "window", "tool")
+RUNS = ("quiet", "fixed", "window", "tool")
 
 
 def fail(text):
@@ -241,9 +241,10 @@ def main():
             print(text, flush=True)
             handle.write(text + "\n")
 
-        emit("Worst slack in ps without crosstalk (quiet), with the couplings switched where windows meet (window),")
-        emit("and with the layout tool's own crosstalk terms (tool); failing ends of the window and tool views")
-        emit(f"{'level':6} {'mode':6} {'corner':6} {'check':6} {'quiet':>10} {'window':>10} {'tool':>10} "
+        emit("Worst slack in ps without crosstalk (quiet), with the port budgets fixed at their quiet values (fixed),")
+        emit("with the couplings switched where windows meet (window), and with the layout tool's own crosstalk")
+        emit("terms (tool); the window and tool views keep the fixed budgets. Failing ends of the window and tool views")
+        emit(f"{'level':6} {'mode':6} {'corner':6} {'check':6} {'quiet':>10} {'fixed':>10} {'window':>10} {'tool':>10} "
              f"{'failing':>8} {'tool':>7}")
         for row in rows:
             for check in ("setup", "hold"):

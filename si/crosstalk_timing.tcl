@@ -287,6 +287,7 @@ dict for {part entry} $spefs {
 
 # Time every view of the crosstalk
 # quiet: no crosstalk, as sign-off times it
+# fixed: no crosstalk, with the port budgets fixed at their quiet values
 # window: couplings count twice late and not at all early where the
 # neighbours' switching windows meet, clock nets' always
 # tool: the timer's own crosstalk terms on data nets, with the clock nets'
@@ -370,6 +371,7 @@ proc make_window_parasitics {} {
     set spef [lindex [dict get $spefs [expr {$part in $tiles ? "tile" : $part}]] 0]
     set prefix $out/[expr {$part in $tiles ? "tile_$part" : $part}]_window
     if {[catch {exec $python si/window_coupling.py $spef --windows $out/windows_$part.tsv --period $period \
+        --factor [setting XT_LATE_FACTOR 2] --early-factor [setting XT_EARLY_FACTOR 0] \
         --late ${prefix}_late.spef --early ${prefix}_early.spef 2>@1} message]} {
       fail "window couplings of $part: $message"
     }
@@ -377,8 +379,55 @@ proc make_window_parasitics {} {
   }
 }
 
+# Count the port budgets from the reference registers' quiet arrival
+# A budget is the chip's contract with the block, and the register outside
+# that launches or captures a port's data is not on the block's clock tree,
+# so the block's own crosstalk must not move it. Each budget that counts
+# from a register is set anew from the quiet clock's edge.
+proc fix_budgets {} {
+  global out
+  set handle [open $out/effective.sdc]
+  set lines {}
+  foreach line [split [read $handle] \n] {
+    if {[string match "set_*put_delay *-reference_pin*" $line]} {
+      lappend lines $line
+    }
+  }
+  close $handle
+  set changes {}
+  foreach line $lines {
+    if {![regexp {^set_(input|output)_delay ([-0-9.e]+) -clock \[get_clocks \{([^\}]*)\}\] (.*)-(min|max) -add_delay -reference_pin \[get_pins \{([^\}]*)\}\] \[get_ports \{([^\}]*)\}\]$} \
+        $line -> kind value clock flags side reference port]} {
+      fail "unread budget: $line"
+    }
+    set fall [expr {[string match "*-clock_fall*" $flags] ? "-clock_fall" : ""}]
+    set edge [expr {$fall eq "" ? "rise" : "fall"}]
+    set pin [get_pins $reference]
+
+    # Inputs count from the launching register's late or early clock,
+    # outputs from the capturing register's early or late one
+    set late [expr {($kind eq "input") == ($side eq "max")}]
+    set arrival [get_property $pin arrival_[expr {$late ? "max" : "min"}]_rise]
+    if {![string is double -strict $arrival]} {
+      fail "no clock arrival at $reference for the budget of $port"
+    }
+    set delay [expr {$kind eq "input" ? $value + $arrival : $value - $arrival}]
+    lappend changes [list $kind $clock $fall $side $delay $port]
+  }
+  foreach change $changes {
+    lassign $change kind clock fall side delay port
+    unset_${kind}_delay -clock [get_clocks $clock] {*}$fall -$side [get_ports $port]
+  }
+  foreach change $changes {
+    lassign $change kind clock fall side delay port
+    set_${kind}_delay $delay -clock [get_clocks $clock] {*}$fall -$side -add_delay [get_ports $port]
+  }
+  note "[llength $changes] port budgets set from the quiet arrival of their reference registers"
+}
+
 set runs {
   quiet {extracted 0}
+  fixed {extracted 0}
   window {window 0}
   tool {clock 1}
 }
@@ -542,6 +591,7 @@ foreach {run setting} $runs {
   # Make the window view's parasitics from the quiet run's switching windows
   if {$run eq "quiet"} {
     make_window_parasitics
+    fix_budgets
   }
   note "run $run took [expr {([clock milliseconds] - $started) / 1000.0}] s"
 }

@@ -64,6 +64,7 @@ def main():
     parser.add_argument("--share", type=float, default=0.3, help="least coupled share of a spaced victim")
     parser.add_argument("--clocks", action="store_true", help="space every clock net")
     parser.add_argument("--swap", action="store_true", help="give weak drivers of late victims a faster threshold")
+    parser.add_argument("--also", action="append", default=[], help="earlier fix list whose fixes are kept")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -126,6 +127,35 @@ def main():
             base, threshold = master.rsplit("_", 1)
             if threshold in faster and re.search(r"x(p\d+|1|2)\b", base.split("_")[0]):
                 swaps.append((unescape(instance), f"{base}_{faster[threshold]}"))
+
+    # Keep the fixes of earlier lists
+    swapped = {instance for instance, _ in swaps}
+    unique = []
+    for instance, master in swaps:
+        if instance not in [one for one, _ in unique]:
+            unique.append((instance, master))
+    swaps = unique
+    for path in args.also:
+        if not os.path.isfile(path):
+            fail(f"missing fix list {path}")
+        section = None
+        with open(path) as handle:
+            for line in handle:
+                if line.startswith("set si_spaced_nets"):
+                    section = "nets"
+                elif line.startswith("set si_swaps"):
+                    section = "swaps"
+                elif line.startswith("}"):
+                    section = None
+                elif section == "nets":
+                    spaced.add(line.strip()[1:-1])
+                elif section == "swaps":
+                    match = re.match(r"\s*\{(.*)\}\s+(\S+)\s*$", line)
+                    if not match:
+                        fail(f"unread line of {path}: {line.strip()}")
+                    if match.group(1) not in swapped:
+                        swapped.add(match.group(1))
+                        swaps.append((match.group(1), match.group(2)))
 
     # Write the fixes for the layout script
     with open(args.out, "w") as handle:

@@ -55,7 +55,8 @@ def main():
     parser.add_argument("--period", type=float, required=True, help="shortest clock period of the mode, ps")
     parser.add_argument("--late", required=True, help="SPEF for the late side")
     parser.add_argument("--early", required=True, help="SPEF for the early side")
-    parser.add_argument("--factor", type=float, default=2.0, help="Miller factor of a coupling whose windows meet")
+    parser.add_argument("--factor", type=float, default=2.0, help="late Miller factor of a coupling whose windows meet")
+    parser.add_argument("--early-factor", type=float, default=0.0, help="early Miller factor of such a coupling")
     args = parser.parse_args()
 
     windows, clocks = read_windows(args.windows, args.period)
@@ -136,7 +137,7 @@ def main():
                     together = any(meet(one, two, args.period) for one in victim_span for two in aggressor_span)
                 counts["meet" if together else "apart"] += 1
                 late_factor = args.factor if together else 1.0
-                early_factor = 0.0 if together else 1.0
+                early_factor = args.early_factor if together else 1.0
                 body_late.append(f"{fields[0]} {own} {value * late_factor:g}\n")
                 body_early.append(f"{fields[0]} {own} {value * early_factor:g}\n")
                 change_late += value * (late_factor - 1.0)

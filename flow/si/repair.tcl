@@ -1,0 +1,110 @@
+# Repair of a routed level against its window view of crosstalk
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 2_route.odb 0_base.sdc
+source $::env(PROJECT_ROOT)/flow/eco/fill.tcl
+source $::env(SI_HOOKS)
+set block [ord::get_db_block]
+
+proc note {text} {
+  puts "si repair: $text"
+}
+
+# Read the window view's parasitics of each corner
+# The couplings are grounded at twice their value late and at none early
+# where switching windows meet, so the timer sees the crosstalk as the
+# project's analysis does.
+crosstalk_terms 0
+foreach {corner folder} [list slow $::env(SI_WINDOW_SLOW) fast $::env(SI_WINDOW_FAST)] {
+  read_spef -corner $corner -max $folder/$::env(SI_WINDOW_PREFIX)_window_late.spef
+  read_spef -corner $corner -min $folder/$::env(SI_WINDOW_PREFIX)_window_early.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# Lock every start cell and clear the fillers around the failing ends
+set start_status {}
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+  if {[$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set failing {}
+foreach side {max min} {
+  foreach end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $end endpoint]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell]} {
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst ne "NULL"} { dict set failing [$inst getName] $inst }
+    }
+  }
+}
+set fillers [take_fillers $block [dict values $failing]]
+note "[dict size $failing] cells at failing ends, [llength $fillers] fillers taken around them"
+
+# Repair hold, then setup, with the start cells kept in place and unsized
+set start_cells [lmap name [dict keys $start_status] { get_cells $name }]
+set_dont_touch $start_cells
+set terms {}
+foreach net [$block getNets] {
+  dict set terms [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+}
+repair_timing -hold -hold_margin $::env(SI_HOLD_MARGIN) -skip_pin_swap
+repair_timing -setup -setup_margin $::env(SI_SETUP_MARGIN) -skip_pin_swap
+detailed_placement
+report_worst_slack -max
+report_worst_slack -min
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]]} {
+    lappend added $inst
+  }
+}
+note "[llength $added] cells added"
+
+# Name the new cells apart, so that the frozen check can except them
+foreach inst $added {
+  $inst rename si_[$inst getName]
+}
+
+unset_dont_touch $start_cells
+
+# Route the new and changed nets
+set kept_nets {}
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $terms $name] && [dict get $terms $name] eq [lsort [lmap iterm [$net getITerms] { $iterm getName }]]} {
+    lappend kept_nets $net
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+note "$changed new or changed nets to route"
+set_dont_touch $kept_nets
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/si_repair_congestion.rpt -verbose
+set route_args [list -output_drc $::env(REPORTS_DIR)/si_repair_drc.rpt -verbose 1]
+foreach {variable option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer OR_SEED -or_seed} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend route_args $option $::env($variable)
+  }
+}
+detailed_route {*}$route_args
+unset_dont_touch $kept_nets
+
+# Put the cells and fillers back
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} {
+    $inst setPlacementStatus [dict get $start_status [$inst getName]]
+  }
+}
+note "fillers under the new cells: [restore_fillers $block $added $fillers]"
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/3_repair.odb

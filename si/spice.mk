@@ -1,0 +1,82 @@
+# Noise margins and ngspice crosstalk cross-checks
+
+SPICE_PYTHON ?= python3
+SPICE_BUILD := build/spice
+
+# One victim per call: make spice-crosstalk SPICE_NET=net401 SPICE_MODE=delay
+SPICE_LEVEL ?= ime_tile
+SPICE_NET ?= net401
+SPICE_MODE ?= glitch
+SPICE_CORNER ?= SS
+SPICE_TIMING_MODE ?= func
+SPICE_NETLIST_ime_tile := build/ime_tile/final/ime_tile.v
+SPICE_NETLIST_ime_eco := build/ime_eco/final/ime.v
+SPICE_SPEF ?= build/crosstalk/spef/$(SPICE_LEVEL).spef
+SPICE_SLEWS ?= $(wildcard build/crosstalk/$(SPICE_LEVEL)/$(SPICE_TIMING_MODE)_$(SPICE_CORNER)/nets.tsv)
+
+SPICE_CASES := tests/cases/spice_pair
+
+.PHONY: noise-margins spice-crosstalk spice-check
+
+noise-margins:
+	$(SPICE_PYTHON) si/noise_margin.py --margins si/noise_margins.tsv --out $(SPICE_BUILD)/noise_margin.tsv
+
+spice-crosstalk:
+	$(SPICE_PYTHON) si/spice_crosstalk.py --netlist $(SPICE_NETLIST_$(SPICE_LEVEL)) --spef $(SPICE_SPEF) \
+	  --net $(SPICE_NET) --mode $(SPICE_MODE) --corner $(SPICE_CORNER) --level $(SPICE_LEVEL) \
+	  $(if $(SPICE_SLEWS),--slews $(SPICE_SLEWS))
+
+# Run both scripts on the small coupled pair, then on inputs that must fail:
+# a cell that the kit lacks, a pin that the cell lacks and a net that the
+# SPEF lacks
+spice-check:
+	@set -e; out=$(SPICE_BUILD)/selfcheck; rm -rf $$out; mkdir -p $$out; \
+	echo "spice-check: coupled pair, glitch and delay at SS"; \
+	$(SPICE_PYTHON) si/spice_crosstalk.py --netlist $(SPICE_CASES)/pair.v --spef $(SPICE_CASES)/pair.spef \
+	  --net victim --mode glitch --corner SS --slews $(SPICE_CASES)/pair_slews.tsv --out $$out; \
+	$(SPICE_PYTHON) si/spice_crosstalk.py --netlist $(SPICE_CASES)/pair.v --spef $(SPICE_CASES)/pair.spef \
+	  --net victim --mode delay --corner SS --slews $(SPICE_CASES)/pair_slews.tsv --out $$out; \
+	echo "spice-check: noise margins of the pair's cells at SS"; \
+	$(SPICE_PYTHON) si/noise_margin.py $(SPICE_CASES)/pair.v --corners SS --out $$out/noise_margin.tsv; \
+	sed 's/INVx1_ASAP7_75t_R/INVx9_ASAP7_75t_R/' $(SPICE_CASES)/pair.v > $$out/unknown.v; \
+	sed 's/INVx1_ASAP7_75t_R/INVx9_ASAP7_75t_R/' $(SPICE_CASES)/pair.spef > $$out/unknown.spef; \
+	sed 's/BUFx2_ASAP7_75t_R u_victim_load/SDFHx9_ASAP7_75t_R u_victim_load/' $(SPICE_CASES)/pair.v > $$out/unknown_flop.v; \
+	for bad in \
+	  "si/spice_crosstalk.py --netlist $$out/unknown.v --spef $$out/unknown.spef --net victim --mode glitch --out $$out" \
+	  "si/spice_crosstalk.py --netlist $(SPICE_CASES)/pair.v --spef $(SPICE_CASES)/pair.spef --net absent --mode glitch --out $$out" \
+	  "si/noise_margin.py $$out/unknown_flop.v --corners SS --out $$out/bad.tsv" \
+	  "si/noise_margin.py --case INVx1_ASAP7_75t_R:B:low --corners SS --out $$out/bad.tsv"; do \
+	  echo "spice-check: must fail: $$bad"; \
+	  if $(SPICE_PYTHON) $$bad; then echo "spice-check: FAILED, a bad input passed"; exit 1; fi; \
+	done; \
+	echo "spice-check: passed"
+
+# The cross-checks of the crosstalk record: delay victims against the timer's
+# stage changes and glitch victims against the noise bound, at SS and FF,
+# with the timer's slews of the func mode
+SPICE_DELAY_VICTIMS ?= net1374 net121 _17438_
+SPICE_GLITCH_VICTIMS ?= net859 net308 net284
+SPICE_VICTIM_OUT ?= build/crosstalk/spice
+
+.PHONY: spice-victims
+spice-victims:
+	@mkdir -p $(SPICE_VICTIM_OUT); failed=""; \
+	for corner in SS FF; do \
+	  for net in $(SPICE_DELAY_VICTIMS); do \
+	    echo "spice-victims: tile $$net, delay, $$corner"; \
+	    $(SPICE_PYTHON) si/spice_crosstalk.py --netlist $(SPICE_NETLIST_ime_tile) --spef build/crosstalk/spef/ime_tile.spef \
+	      --net $$net --corner $$corner --mode delay --slews build/crosstalk/tile/func_$$corner/nets.tsv --jobs 4 \
+	      --out $(SPICE_VICTIM_OUT)/tile_$${net}_$${corner}_delay > $(SPICE_VICTIM_OUT)/tile_$${net}_$${corner}_delay.log 2>&1 \
+	      || failed="$$failed $$net/$$corner"; \
+	    grep "largest" $(SPICE_VICTIM_OUT)/tile_$${net}_$${corner}_delay.log; \
+	  done; \
+	  for net in $(SPICE_GLITCH_VICTIMS); do \
+	    echo "spice-victims: tile $$net, glitch, $$corner"; \
+	    $(SPICE_PYTHON) si/spice_crosstalk.py --netlist $(SPICE_NETLIST_ime_tile) --spef build/crosstalk/spef/ime_tile.spef \
+	      --net $$net --corner $$corner --mode glitch --slews build/crosstalk/tile/func_$$corner/nets.tsv --jobs 4 \
+	      --out $(SPICE_VICTIM_OUT)/tile_$${net}_$${corner}_glitch > $(SPICE_VICTIM_OUT)/tile_$${net}_$${corner}_glitch.log 2>&1 \
+	      || failed="$$failed $$net/$$corner"; \
+	    grep "largest" $(SPICE_VICTIM_OUT)/tile_$${net}_$${corner}_glitch.log; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spice-victims: failed:$$failed"; exit 1; fi
