@@ -5,7 +5,9 @@ Counts every fault of the model (not only the class representatives) in the
 class of its equivalence class, and gives fault coverage (detected over all)
 and test coverage (detected over all but the untestable) by unit, for the
 random patterns and after the top-off, the coverage against pattern count,
-the pattern counts and the tester time.
+the pattern counts and the tester time. Beside the test coverage of the level
+and of the top's logic it gives TC', which keeps the faults that the bank
+macros block and those of their read data in the denominator.
 
 Exit: 0 every aim met, 1 an aim missed, 2 the report could not be made.
 """
@@ -39,6 +41,10 @@ DESCRIPTIONS = {
     "not_detected_search_incomplete": "not detected: the search could not finish",
     "not_detected_left": "not detected: not reached by the search",
 }
+
+
+# Untestable only because the test takes the bank macros' read data as unknown
+MACRO_CLASSES = ("untestable_macro_blocked", "untestable_macro_unknown")
 
 
 class CannotReport(Exception):
@@ -100,6 +106,13 @@ def coverage(counts):
     fc = 100.0 * detected / total if total else 0.0
     tc = 100.0 * detected / (total - untestable) if total > untestable else 0.0
     return total, detected, untestable, fc, tc
+
+
+def coverage_macro_kept(counts):
+    total, detected, untestable, _, _ = coverage(counts)
+    kept = sum(counts.get(k, 0) for k in MACRO_CLASSES)
+    denominator = total - untestable + kept
+    return kept, 100.0 * detected / denominator if denominator else 0.0
 
 
 def main():
@@ -199,6 +212,21 @@ def report(args):
             if tc < AIM_TOPOFF:
                 missed.append(f"{name}: test coverage after the top-off {tc:.2f}% < {AIM_TOPOFF}%")
     lines.append("")
+    # test coverage with the macros' faults counted as untestable but kept in the denominator
+    macro_kept = {}
+    lines.append("TC' keeps the faults blocked by the bank macros and those of their read data in the denominator")
+    lines.append("{:16s} {:>9s} {:>8s} {:>8s} {:>8s} {:>9s} {:>8s}".format(
+        "group", "faults", "macro", "TC rand", "TC all", "TC' rand", "TC' all"))
+    for name, counts, random_counts in groups:
+        if name not in ("level", "top logic"):
+            continue
+        kept, tc_kept = coverage_macro_kept(counts)
+        _, rtc_kept = coverage_macro_kept(random_counts)
+        group = summary["groups"][name]
+        macro_kept[name] = dict(macro_faults=kept, tc_random=round(rtc_kept, 3), tc=round(tc_kept, 3))
+        lines.append(f"{name:16s} {group['faults']:9d} {kept:8d} {group['tc_random']:7.2f}% {group['tc']:7.2f}% "
+                     f"{rtc_kept:8.2f}% {tc_kept:7.2f}%")
+    lines.append("")
     # coverage against pattern count
     total, _, untestable, _, _ = coverage(by_class)
     first_pattern.sort()
@@ -216,6 +244,7 @@ def report(args):
         curve.append((mark, position, round(fc, 3), round(tc, 3)))
         lines.append(f"  {mark:9d} {position:9d} {fc:7.2f}% {tc:7.2f}%")
     summary["curve"] = curve
+    summary["tc_macro_kept"] = macro_kept
     lines.append("")
     for miss in missed:
         lines.append(f"aim missed: {miss}")

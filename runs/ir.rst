@@ -10,10 +10,9 @@ signoff's ``ir`` check, run with its power check on the full-load window
 drop are taken at the check's default corner, TT (0.7 V, 25 C), and the check
 gives its percentages of 0.7 V. ``scripts/ir_maps.py`` scales each pin's drop
 by 1.25, gives it as a share of the specified 0.63 V supply and draws a map
-of each rail. At SS switching current falls with the supply, but leakage at
-100 C is about seven times that at TT, so the top's cells would draw about
-11% more current there. That is inside the 1.25 times of the limit, and it
-was not analysed.
+of each rail. The drop at the slow corner's power is solved in run ir-slow-1
+(``runs/ir_slow.rst``, ``make ir-slow``): the slow corner draws 7% less
+current, and its worst drop is 1.827% of 0.63 V.
 
 You repeat the runs and the maps with ``make ir-maps``, which writes
 ``build/power/LEVEL/ir`` and ``doc/images/ir_LEVEL_NET.png``.

@@ -57,6 +57,12 @@ of earlier rounds.
      - 95.57%
      - 87.12%
      - 93.97%
+   * - test coverage after the top-off with the faults that the bank
+       macros block and those of their read data kept in the denominator
+       (TC', ``dft/report.py``)
+     -
+     - 93.56% (91.57% random)
+     - 98.24% (97.31% random)
    * - patterns: random / top-off
      - 1,024 / 316
      -
