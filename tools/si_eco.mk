@@ -55,3 +55,39 @@ endef
 
 $(eval $(call si_repair,ime_tile,tile))
 $(eval $(call si_repair,ime,top))
+
+# Final report, GDS and views of a repaired level, into SI_OUT/LEVEL/final
+define si_final
+.PHONY: si-final-$(1)
+si-final-$(1):
+	cp build/$(1)/flow/results/asap7/$(1)/si/3_repair.odb build/$(1)/flow/results/asap7/$(1)/si/6_1_fill.odb
+	cp build/$(1)/flow/results/asap7/$(1)/si/0_base.sdc build/$(1)/flow/results/asap7/$(1)/si/6_1_fill.sdc
+	cp build/$(1)/flow/results/asap7/$(1)/si/0_base.sdc build/$(1)/flow/results/asap7/$(1)/si/5_route.sdc
+	$$(call layout_step,$(1),FLOW_VARIANT=si do-6_final.sdc do-6_report do-gds)
+	mkdir -p $(SI_OUT)/$(1)/final
+	for view in def v spef sdc gds; do \
+	  cp build/$(1)/flow/results/asap7/$(1)/si/6_final.$$$$view $(SI_OUT)/$(1)/final/$(1).$$$$view; done
+endef
+
+$(eval $(call si_final,ime_tile))
+$(eval $(call si_final,ime))
+
+# Equivalence of the fixed tile with the RTL
+.PHONY: equivalence-si-tile
+equivalence-si-tile:
+	$(call prove_equal,ime_tile,designs/ime_tile.json,$(SI_OUT)/ime_tile/final/ime_tile.v,,,,$(SI_OUT)/ime_tile/eq)
+
+# The tile's ECO from its committed fix list: wires and thresholds, the
+# window view of the result at SS and FF, the repair against it and the
+# final views; sign-off and the crosstalk timing of the fixed tile follow
+SI_TILE_FIXES ?= flow/si/ime_tile_fixes.tcl
+SI_TILE_SIGNOFF ?= build/signoff/ime_tile
+
+.PHONY: si-tile
+si-tile:
+	$(MAKE) --no-print-directory si-eco-ime_tile SI_FIXES=$(SI_TILE_FIXES)
+	$(MAKE) --no-print-directory crosstalk-tile CROSSTALK_OUT=$(SI_OUT)/routed CROSSTALK_TILE_DIR=$(SI_OUT)/ime_tile \
+	  CROSSTALK_TILE_SIGNOFF=$(SI_TILE_SIGNOFF) CROSSTALK_MODES=func CROSSTALK_CORNERS="SS FF"
+	$(MAKE) --no-print-directory si-repair-ime_tile SI_WINDOW_SLOW=$(SI_OUT)/routed/tile/func_SS \
+	  SI_WINDOW_FAST=$(SI_OUT)/routed/tile/func_FF
+	$(MAKE) --no-print-directory si-final-ime_tile
