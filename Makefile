@@ -312,6 +312,7 @@ picture-top: $(PICTURE_TOP_GDS)
 	PICTURE_LAYERS="20 30 40 235" PICTURE_GDS=$< PICTURE_PNG=doc/images/ime.png \
 	  PICTURE_WIDTH=800 PICTURE_HEIGHT=500 $(PICTURE_PYTHON) flow/picture.py
 include scripts/power.mk
+include scripts/ir_slow.mk
 include tools/crosstalk.mk
 include tools/noise.mk
 include tools/si_eco.mk
@@ -351,6 +352,11 @@ help:
 	@echo 'clock-groups          clock arrival by gate group of each routed level'
 	@echo 'power-ratios          full, half-rate and idle power of both levels and their ratios'
 	@echo 'ir-maps               VDD and VSS drop maps of both levels at 1.25 times full load'
+	@echo 'ir-slow               drop of the tile, the top and both flat at TT and SS power, 1.25 times full load'
+	@echo 'crosstalk             crosstalk timing of the tile, the top and the flat block (crosstalk-report)'
+	@echo 'noise                 noise bound of the routed levels (noise-self-check on a planted coupling)'
+	@echo 'spice-victims         ngspice cross-checks of the crosstalk record (spice-check on bad inputs)'
+	@echo 'si-eco-LEVEL          signal-integrity ECO of a level (si-fixes-, si-repair-, si-final-LEVEL)'
 	@echo 'check-power-sources   bump feed points against the top grid'
 	@echo 'handoff               GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff'
 	@echo 'check-handoff         every hand-off view read back against its database'

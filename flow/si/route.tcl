@@ -19,19 +19,30 @@ proc fail {text} {
 # The three thresholds of a cell share one layout, so no cell moves and no
 # wire changes.
 set swapped 0
+set kept 0
 foreach {name master_name} $si_swaps {
   set inst [$block findInst $name]
   set master [$db findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
     fail "cannot swap $name to $master_name"
   }
+  # The release 1.2 ECO left every start cell marked untouched; a threshold
+  # swap keeps the cell's footprint and pins, so the mark is lifted for it
+  set untouched [$inst isDoNotTouch]
+  if {$untouched} {
+    $inst setDoNotTouch 0
+    incr kept
+  }
   if {[[$inst getMaster] getWidth] != [$master getWidth]} {
     fail "$master_name is wider than the master of $name"
   }
   $inst swapMaster $master
+  if {$untouched} {
+    $inst setDoNotTouch 1
+  }
   incr swapped
 }
-note "$swapped drivers swapped"
+note "$swapped drivers swapped, $kept of them marked untouched"
 
 # Give the victims twice the spacing and take their wires away
 create_ndr -name si_spacing -spacing *2
