@@ -512,7 +512,9 @@ after the fixes.
        says that the macros are written in shift with data the test does
        not model.
      - replay injections of a blocked fault and a read data pin pass;
-       fault coverage 93.97% in stuck-at-4
+       fault coverage 93.97% in stuck-at-4; TC' with the 14,017 macro
+       faults kept in the denominator: 98.24% flat, 93.56% for the top's
+       logic (the macros' 4,272 input pin faults stay out of it)
    * - T2
      - The tile run held the tile's synchronous ``rst_n`` at 1, so its reset
        logic looked tied, while at the top that pin comes from a scan flop.
@@ -580,3 +582,117 @@ after the fixes.
        chain's; the generator fails where a run would overrun its stretch.
        The chains' own linear dependences are left to the top-off.
      - ``engine generate``; stuck-at-4
+
+Signal integrity review
+-----------------------
+
+A fresh reviewer read the requirements, the plan's "Signal integrity"
+section and the interface specification, and nothing else, before any fix
+was released. Rows X1 to X12 hold its findings. Run xtalk-1 and the ECO
+trials si-1 and si-2 (``runs/crosstalk.rst``) are the runs so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Couplings between the top's wires over the tiles and in the channels
+       and the tiles' own wires are extracted by neither level, and one
+       tile result stands for eight instances under different wiring.
+     - high
+     - Open. A flat extraction of the top's DEF with the eight tiles'
+       DEFs merged, then the window view and the noise bound on it, will
+       show the endpoints that move.
+     - planned: flat extraction and window view
+   * - X2
+     - Miller factors of 2 and 0 are not bounds where victim and aggressor
+       slews differ: a weak victim with a fast aggressor can see up to
+       about 3, and -1 on the early side.
+     - high
+     - Open in part. Three tile victims in ngspice show the window view at
+       or above the simulated change at both corners.
+     - xtalk-1 cross-check; planned: a run with factors 3 and -1 and a
+       victim with a 3 times faster aggressor
+   * - X3
+     - The noise bound's charge-sharing term divides by the whole net's
+       capacitance, which is not a bound where the coupling sits behind
+       wire resistance.
+     - high
+     - Open. The term is to take the capacitance on the coupling's side of
+       the wire's resistance, or be dropped.
+     - planned: ngspice on a long top net coupled at its far end
+   * - X4
+     - Glitches into logic are listed and not propagated, and the bank
+       macros' pins and the output ports have no margin class.
+     - high
+     - Open. Propagation through the receiving gate to the next register
+       or macro pin, and classes for macro pins and output ports with a
+       stated margin.
+     - planned
+   * - X5
+     - No fix rule serves a net that fails only on noise, and the 30%
+       share and the doubled spacing are not derived from the margins.
+     - high
+     - Open. si-1 measured what doubled spacing gives (``net1374``: 4.94 to
+       1.39 fF of coupling); a spacing rule derived from the margin table
+       is to follow.
+     - si-1
+   * - X6
+     - The plan states no pass criterion for the window view.
+     - medium
+     - The aim is setup and hold slack of at least 0 in the window view,
+       with sign-off's uncertainty and 5% derates applied on top of the
+       switched couplings; ``make crosstalk-report`` fails where it is not
+       met.
+     - ``make crosstalk-report``
+   * - X7
+     - The reproduction leaves out the output ends, and the flat block has
+       no tolerance.
+     - medium
+     - Output ends are compared and listed apart (7 to 31 ps at the tile);
+       sign-off does time TT, and the rule covers all three corners. The
+       flat block is compared with the project's flat timing without a
+       tolerance. Closing the output difference is open.
+     - ``make crosstalk-report``
+   * - X8
+     - The windows come from one quiet run, and a port whose minimum and
+       maximum delay are equal has a point window.
+     - medium
+     - Open. The ports' windows run from their minimum delay (0 ps) to
+       their maximum; iterating the windows from the window view's own
+       arrivals is planned.
+     - planned: second window pass
+   * - X9
+     - Three delay victims are few, and a two-sided tolerance lets a timer
+       that understates by 20% agree.
+     - medium
+     - Open in part: the delay victims will be chosen by class (clock, tile
+       port, top bus, weak driver, hold) and the rule made one-sided.
+     - xtalk-1 cross-check
+   * - X10
+     - Respacing the clock nets moves every insertion delay, and the plan
+       names no rerun after the ECO.
+     - medium
+     - Confirmed by si-2, whose quiet run failed by 58.7 ps in hold at SS.
+       Clock nets keep their wires after routing; the window view and the
+       quiet run are rerun on every fixed database.
+     - si-2
+   * - X11
+     - Faster thresholds may break the SLVT share of 25% and the idle
+       budget, and hold buffers may find no room.
+     - medium
+     - Open. No threshold swap has been made; the swap count is to be
+       checked against the SLVT share before any is.
+     - planned
+   * - X12
+     - The planted coupling of 159 fF is far above any real one, and the
+       asynchronous reset held low has no margin.
+     - low
+     - Open. A plant just above and just below the margin in each class,
+       and a sweep of the reset pins held low, are to follow.
+     - planned

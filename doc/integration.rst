@@ -845,6 +845,42 @@ In run release-4 both levels' views passed all 16 checks of
 ``make check-handoff`` (``runs/release.rst``), the top's read from the ECO'd
 top.
 
+Crosstalk
+~~~~~~~~~
+
+Release 1.3's layouts were timed with crosstalk by the project's own
+analysis (the plan's "Signal integrity" section, ``runs/crosstalk.rst``).
+Each level was extracted with its couplings by net pair, as sign-off
+extracts it, and timed in every mode at SS, TT and FF with each coupling
+grounded at twice its value on the late side and at none on the early side
+wherever the victim's and the neighbour's switching windows meet. A net's
+window runs from its earliest to its latest arrival plus its slew, taken
+from the timing without crosstalk. At the ports the windows come from the
+budgets (see Port budgets): an input switches from its minimum input delay
+to its maximum, counted from the quiet clock of its reference register, and
+the budgets themselves do not move with the block's own clock crosstalk.
+Clock nets are taken to meet every neighbour that switches.
+
+The hand-off SPEF files carry the couplings by net pair (147,198 coupling
+entries in the tile's and 2,097,648 in the top's), so that the chip's
+timing can redo crosstalk with its own windows. They come from the layout
+tool's extraction; ``make crosstalk`` writes sign-off's extraction of each
+level, which the analysis reads, in ``build/crosstalk/spef``.
+
+The block uses every layer of the kit: M1 to M7 for its signals and M8 and
+M9 for its VDD and VSS mesh, so no chip route can cross it, and the
+analysis assumes none. A chip route beside the block's edge couples only to
+the block's port wires, whose windows the budgets give. The analysis
+extracts each level against the other's abstract, so the couplings between
+the top's wires over the tiles and the tiles' M6 wires are not in either
+file.
+
+The released layouts do not meet the aim of zero slack with crosstalk: at
+SS the top misses by 139 ps in setup and 78 ps in hold, and the tile by
+5.8 ps and 14 ps. Treat the quiet sign-off slacks of release 1.3 (top +16.2
+ps setup and +7.1 ps hold) as the margins left before crosstalk, not after
+it. Release 1.4 will carry the fixes.
+
 Estimates
 ~~~~~~~~~
 

@@ -807,11 +807,13 @@ tile's share is held by its own measured drop, not derived here (see
 Result).
 
 The check takes power at the typical corner (0.7 V), which the specification
-leaves open. At the slow corner (0.63 V, 100 C) the top's cells would draw
-about 11% more current, because dynamic current falls with the supply by
-about a tenth while leakage rises about sevenfold (1.1 mW of the top's 36.7
-mW at the typical corner, run merge-1 of ``runs/ir_margin.rst``). That stays
-inside the 1.25 times of the limit but is not analysed.
+leaves open. ``make ir-slow`` solves the drop at the slow corner's power too,
+at both levels and in one grid that holds the top with the eight tiles flat
+in it (run ir-slow-1, ``runs/ir_slow.rst``). The slow corner draws 7% less
+current than the typical one, not more: the leakage that rises at 100 C is
+mostly the bank macros', which have a typical view only. The block's worst
+drop at 1.25 times full load is 1.827% of 0.63 V at SS and 1.943% at TT,
+both in the top's spine.
 
 The grid is laid out to keep a tenth of each share in hand, so that a new
 placement or an ECO can move the worst point without reaching the limit. The
@@ -1489,3 +1491,268 @@ Checks of the test
 * The replay injects single faults one at a time: faults marked detected
   must fail at exactly the bits that the fault simulator predicts, and
   faults marked untestable or not detected must pass.
+
+Signal integrity
+----------------
+
+Sign-off times the extracted layout by the cell tables alone, so a
+neighbour that switches in a net's window is not seen. The block's wires
+are dense: on the top's buses over the tiles up to 80% of a net's wire
+capacitance is to its neighbours, and on the tile's port nets about 70%.
+This section states how the project times crosstalk, bounds glitches, and
+fixes what fails. Release 1.4 applies it to the released layouts.
+
+Extraction
+~~~~~~~~~~
+
+Each routed level is extracted as sign-off extracts it: OpenRCX with the
+platform's rules, the cut resistance of the platform's RC script, and every
+coupling above the extractor's threshold kept by net pair
+(``si/extract_pairs.tcl``). The tile's file equals sign-off's byte for byte
+apart from its date. ASAP7 has one set of rules, so one file serves the
+three corners. The flat block reads the tile's file under each of the eight
+instances.
+
+Views of the timing
+~~~~~~~~~~~~~~~~~~~
+
+Every level is timed in every mode at SS, TT and FF in three views, which
+differ only in their parasitics and the timer's crosstalk terms
+(``si/crosstalk_timing.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Couplings
+   * - quiet
+     - grounded at their value, as sign-off reads them
+   * - window
+     - grounded at twice their value on the late side and at zero on the
+       early side where the victim's switching window meets the
+       aggressor's, at their value elsewhere; a clock net's couplings
+       always switch
+   * - tool
+     - the layout tool's own crosstalk terms on data nets, with the clock
+       nets' couplings switched as in the window view
+
+The window view is the project's crosstalk figure. A Miller factor of 2 is
+the usual bound for a neighbour that switches the other way with the same
+slew, and 0 for one that switches the same way (A. B. Kahng, S. Muddu and
+E. Sarto, "On switch factor based analysis of coupled RC interconnects",
+DAC 2000). A net's window runs from its driver's earliest arrival to its
+latest arrival plus its slowest slew, taken from the quiet run and folded
+onto the mode's shortest clock period. A clock net switches twice a period,
+and every neighbour that switches at all meets it. A net that never
+switches (a tie, a constant) meets nothing. A coupling to a net that has no
+window counts as meeting.
+
+The aim is a setup and hold slack of at least 0 in the window view, in
+every mode at SS, TT and FF, for the tile, the top and the flat block, with
+the constraints' clock uncertainty and 5% derates applied on top of the
+switched couplings (``make crosstalk-report`` fails where it is not met).
+
+The tool view is kept beside it because the layout tool's timer was built
+for this job, and its figure is what a repair under its crosstalk terms
+would chase. Its model is not documented in physical terms: it leaves
+propagated clock nets out, and on the tile it adds up to 20 ps to a stage
+whose net has 0.04 fF of coupling. The ngspice cross-check below judges
+both views.
+
+The quiet run must reproduce sign-off before any crosstalk figure is used:
+the worst setup and hold slack at the registers within 0.5 ps in every mode
+and corner, against sign-off's own figures for the tile and the ECO'd top.
+The port budgets are taken from sign-off's effective constraints, because
+the constraints' helper picks the budgets' reference register from the mean
+clock arrival, and in the layout tool it leaves the tiles' registers out of
+that mean. Output ends are compared too but listed apart: the two timers
+take the reference register's clock on opposite sides for an output budget,
+which moves the tile's output slack by 7 to 31 ps. The flat block has no
+sign-off figure. Its quiet run is compared with the project's flat timing
+and the differences are listed.
+
+Crosstalk on the clock trees is reported as the change of the latest and
+earliest arrival at the registers and of the skew. The clock nets are
+routed with the default rule: they have neither extra spacing nor shields.
+
+Cross-check in ngspice
+~~~~~~~~~~~~~~~~~~~~~~
+
+At least three delay victims and three glitch victims are built in ngspice
+from the kit's device models and cell netlists: the victim's driver and
+receivers, its extracted RC and couplings, and its strongest aggressors,
+each driven by its own cell and RC, switching against it
+(``si/spice_crosstalk.py``). The aggressors' alignment is swept for the
+worst delay. A timer figure agrees with ngspice where the delay change is
+within 20% or 2 ps of ngspice's, whichever is larger, and a glitch bound
+agrees where it is at or above ngspice's peak. A disagreement is listed with
+its figures.
+
+Noise
+~~~~~
+
+No tool reports glitches, so the project bounds them for every net with a
+coupling (``si/noise_bound.py``). For a victim held low (or high) by its
+driver, the peak is at most
+
+.. math::
+
+   V_{peak} \le \min\Bigl(V_{DD}\sum_i \frac{C_{c,i}\,(R_{hold} + R_{wire,i})}{t_{r,i}},\;
+   V_{DD}\,\frac{\sum_i C_{c,i}}{C_{total}}\Bigr)
+
+The first term is Devgan's metric (A. Devgan, "Efficient coupled noise
+estimation for on-chip interconnects", ICCAD 1997), an upper bound for RC
+trees with ramp aggressors. The second is the charge-sharing limit of a
+step. Each term comes from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Source
+   * - :math:`C_{c,i}`
+     - the couplings to aggressor i in the extracted file
+   * - :math:`R_{wire,i}`
+     - the least resistance from the driver to the coupling node
+   * - :math:`R_{hold}`
+     - the driver's largest delay and transition slope against load at the
+       smallest input slew in the corner's Liberty, over every arc, divided
+       by ln 2 and by the ln of the transition thresholds; a port takes its
+       driving cell; a tie cell's net takes the charge-sharing limit
+   * - :math:`t_{r,i}`
+     - the aggressor's fastest slew at the corner
+   * - :math:`C_{total}`
+     - the net's extracted capacitance and its receivers' pin capacitance
+
+Every aggressor is taken to switch at once in the same direction. The bound
+is held against the noise margin of the receiving pin's class, from a DC
+sweep of the kit's cell netlists in ngspice (``si/noise_margin.py``, which
+writes ``si/noise_margins.tsv``). The margin is the unity-gain noise margin
+of the pin's input stage (J. M. Rabaey, A. Chandrakasan and B. Nikolic,
+Digital Integrated Circuits, 2nd ed., section 5.3): the input voltage at
+which the stage's gain reaches -1, against the held level. The smallest
+margin of each class, in volts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - SS held low
+     - SS held high
+     - FF held low
+     - FF held high
+   * - clock pin
+     - 0.231
+     - 0.275
+     - 0.279
+     - 0.339
+   * - clock gate
+     - 0.276
+     - 0.279
+     - 0.323
+     - 0.364
+   * - asynchronous reset
+     - not swept
+     - 0.249
+     - not swept
+     - 0.287
+   * - scan enable
+     - 0.192
+     - 0.275
+     - 0.221
+     - 0.338
+   * - register data
+     - 0.212
+     - 0.245
+     - 0.248
+     - 0.284
+   * - logic input
+     - 0.194
+     - 0.234
+     - 0.231
+     - 0.289
+
+A glitch counts where it reaches a clock pin or a clock gate, an
+asynchronous reset, ``scan_en`` or a register's data pin. A data pin counts
+only where an aggressor's window meets the register's window, from the
+capture edge less its setup time to the edge plus its hold time. A net
+through buffers and inverters counts in the highest class that its tree
+reaches. A net into other logic over its gate's margin is listed and not
+counted. Every net over its margin that counts gets the ngspice check, the
+worst first.
+
+The noise script must fail on a planted net: a copy of the tile's
+extraction with a 159 fF coupling from the clock port's net to a fast data
+net (``si/noise_self_check.py``).
+
+Fixes
+~~~~~
+
+Each failing class is fixed at its cause, wires before cells, by a
+scripted ECO on the released routed databases (``flow/si/route.tcl``, then
+``flow/si/repair.tcl``), in the manner of the release 1.2 ECO. The fix
+lists are generated from the window view (``si/si_fixes.py``) and kept with
+the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Rule
+   * - data victims
+     - a net on a failing path whose coupling is 30% or more of its
+       capacitance is routed again with twice the layer's spacing; the
+       router has no shield rule, so spacing is the wire fix
+   * - clock nets
+     - keep their wires: routed again with twice the spacing after the
+       tree was balanced, they moved every insertion delay (trial si-2 in
+       ``runs/crosstalk.rst``); their crosstalk is taken up by the repair
+       below, and a spacing rule for the tree belongs to the next build
+       of a level
+   * - late victims with slow drivers
+     - every cell of drive 2 or less on a failing setup path that is on no
+       failing hold path takes the next faster threshold of the same
+       footprint, so that no cell moves
+   * - what wires and thresholds leave failing
+     - hold, then setup repair by buffers against the window view of the
+       slow and fast corners, every start cell locked and unsized; the new
+       cells are named ``si_*``
+   * - layer
+     - each level keeps its layers (M1 to M6 in the tile, M2 to M7 at the
+       top); M8 and M9 carry the power grid
+
+The repair times the window view with the layout flow's constraints, whose
+port budgets count from the reference registers' own crosstalk-shifted
+clock, so it sees more failing hold ends than the analysis and adds more
+buffers than the analysis asks for. Every fixed database is extracted and
+timed again in all three views before it is judged.
+
+The fixed tile is the start of a fixed top only where the tile changes, and
+the top and the flat block then read the fixed tile's views.
+
+The ECO keeps ports, pins, pin order, outline and placement, and moves no
+start cell. Its goals are derived from the trials before the run of record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile goal
+     - Reason
+   * - ``cells_moved``
+     - 0
+     - every start cell is locked
+   * - ``cells_removed``
+     - 0
+     - nothing is removed
+   * - ``cells_resized``
+     - at most 31
+     - the threshold swaps in ``flow/si/ime_tile_fixes.tcl``
+   * - ``cells_added``
+     - at most 810
+     - a third over trial si-6's 607 buffers
+   * - ``nets_rerouted``
+     - at most 2,700
+     - twice the 139 spaced nets and the 1,209 nets that si-6's repair
+       created or rewired, as for release 1.2's ECO, so that the router
+       may move a neighbour for each
