@@ -52,6 +52,7 @@ step slvt_share make slvt-share CHECK_TOP_DIR=$ECO_FINAL
 step clock_gating make clock-gating CHECK_TOP_DIR=$ECO_FINAL
 step power_ratios make power-ratios POWER_TOP=ime_eco
 step ir_maps make ir-maps POWER_TOP=ime_eco
+step ir_slow make ir-slow
 step ref_wait_unit make ref-wait-unit
 
 # Crosstalk timing and the noise bound of the routed levels, against the
