@@ -10,6 +10,8 @@ CROSSTALK_THREADS ?= 4
 CROSSTALK_MODES ?= func shift
 CROSSTALK_CORNERS ?= SS TT FF
 CROSSTALK_PATHS ?= 40
+# Passes of the window view: the second takes its windows from the first's arrivals
+CROSSTALK_PASSES ?= 2
 OPENROAD ?= openroad
 
 # Routed views of each level, and sign-off's run of each
@@ -42,7 +44,7 @@ crosstalk_run = XT_LEVEL=$(1) XT_MODE=$$$$mode XT_CORNER=$$$$corner XT_LIBS="$$$
   XT_TILE_V=$(CROSSTALK_TILE_DIR)/ime_tile.v XT_TILE_DEF=$(CROSSTALK_TILE_DIR)/ime_tile.def \
   XT_TOP_V=$(CROSSTALK_TOP_DIR)/ime.v XT_TOP_DEF=$(CROSSTALK_TOP_DIR)/ime.def \
   XT_TILE_SPEF=$(CROSSTALK_OUT)/spef/ime_tile.spef XT_TOP_SPEF=$(CROSSTALK_OUT)/spef/ime.spef \
-  XT_PATHS=$(CROSSTALK_PATHS) XT_OUT=$(CROSSTALK_OUT) \
+  XT_PATHS=$(CROSSTALK_PATHS) XT_WINDOW_PASSES=$(CROSSTALK_PASSES) XT_OUT=$(CROSSTALK_OUT) \
   $(LAYPNR) -exit -no_splash -threads $(CROSSTALK_THREADS) si/crosstalk_timing.tcl
 
 # Port budgets: sign-off's own constraints at the tile and the top, and the
@@ -61,7 +63,7 @@ crosstalk-$(1): $(CROSSTALK_OUT)/spef/ime_tile.spef $(if $(filter tile,$(1)),,$(
 	  log=$(CROSSTALK_OUT)/logs/$(1)_$$$${mode}_$$$$corner.log; \
 	  echo "crosstalk: $(1), $$$$mode, $$$$corner, log in $$$$log"; \
 	  $(call crosstalk_run,$(1)) > $$$$log 2>&1 || failed="$$$$failed $$$${mode}_$$$$corner"; \
-	  grep "^crosstalk_timing: \(quiet\|window\|tool\|FAIL\) " $$$$log | grep -v "took\|arrival" \
+	  grep "^crosstalk_timing: \(quiet\|first\|window\|tool\|FAIL\) " $$$$log | grep -v "took\|arrival" \
 	    || tail -3 $$$$log; \
 	done; done; \
 	if [ -n "$$$$failed" ]; then echo "crosstalk timing of $(1) failed:$$$$failed"; exit 1; fi

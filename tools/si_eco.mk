@@ -87,7 +87,7 @@ SI_TILE_SIGNOFF ?= build/signoff/ime_tile
 si-tile:
 	$(MAKE) --no-print-directory si-eco-ime_tile SI_FIXES=$(SI_TILE_FIXES)
 	$(MAKE) --no-print-directory crosstalk-tile CROSSTALK_OUT=$(SI_OUT)/routed CROSSTALK_TILE_DIR=$(SI_OUT)/ime_tile \
-	  CROSSTALK_TILE_SIGNOFF=$(SI_TILE_SIGNOFF) CROSSTALK_MODES=func CROSSTALK_CORNERS="SS FF"
+	  CROSSTALK_TILE_SIGNOFF=$(SI_TILE_SIGNOFF) CROSSTALK_MODES=func CROSSTALK_CORNERS="SS FF" CROSSTALK_PASSES=1
 	$(MAKE) --no-print-directory si-repair-ime_tile SI_WINDOW_SLOW=$(SI_OUT)/routed/tile/func_SS \
 	  SI_WINDOW_FAST=$(SI_OUT)/routed/tile/func_FF
 	$(MAKE) --no-print-directory si-final-ime_tile
