@@ -37,6 +37,12 @@ step signoff_tile signoff run signoff/ime_tile.toml -j 6 --record
 step signoff_top signoff run signoff/ime.toml -j 8 --record
 step signoff_eco signoff run signoff/ime_eco.toml -j 8 --record
 
+# Signal-integrity ECO of the tile from its fix list, against the window
+# view of the tile just signed off, then its own sign-off and proof
+step si_tile make si-tile
+step signoff_tile_si signoff run signoff/ime_tile_si.toml -j 6 --record
+step equivalence_si_tile make equivalence-si-tile
+
 # The project's own checks, on the ECO'd top
 ECO_FINAL=build/ime_eco/final
 ECO_SRC=build/ime_eco/src
@@ -59,6 +65,8 @@ step ref_wait_unit make ref-wait-unit
 # sign-off runs above
 step crosstalk_timing make crosstalk
 step crosstalk_report make crosstalk-report
+step crosstalk_si_tile make crosstalk-tile crosstalk-report CROSSTALK_OUT=build/si/crosstalk CROSSTALK_LEVELS=tile \
+  CROSSTALK_TILE_DIR=build/si/ime_tile/final CROSSTALK_TILE_SIGNOFF=build/signoff/ime_tile_si
 step noise_bound make noise
 step noise_self_check make noise-self-check
 step spice_check make spice-check

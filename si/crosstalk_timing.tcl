@@ -288,8 +288,9 @@ dict for {part entry} $spefs {
 # Time every view of the crosstalk
 # quiet: no crosstalk, as sign-off times it
 # fixed: no crosstalk, with the port budgets fixed at their quiet values
-# window: couplings count twice late and not at all early where the
-# neighbours' switching windows meet, clock nets' always
+# first, window: couplings count twice late and not at all early where the
+# neighbours' switching windows meet, clock nets' always; the window view
+# takes the windows from the first's arrivals
 # tool: the timer's own crosstalk terms on data nets, with the clock nets'
 # couplings switched as in the window view
 proc make_window_parasitics {} {
@@ -430,6 +431,12 @@ set runs {
   fixed {extracted 0}
   window {window 0}
   tool {clock 1}
+}
+
+# Take the windows a second time from a first window view's own arrivals,
+# since crosstalk moves the neighbours' edges and widens their windows
+if {[setting XT_WINDOW_PASSES 2] > 1} {
+  set runs [linsert $runs 4 first {window 0}]
 }
 set results {}
 set worst_paths {}
@@ -592,6 +599,9 @@ foreach {run setting} $runs {
   if {$run eq "quiet"} {
     make_window_parasitics
     fix_budgets
+  }
+  if {$run eq "first"} {
+    make_window_parasitics
   }
   note "run $run took [expr {([clock milliseconds] - $started) / 1000.0}] s"
 }
