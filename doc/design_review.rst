@@ -614,10 +614,14 @@ trials si-1 and si-2 (``runs/crosstalk.rst``) are the runs so far.
        slews differ: a weak victim with a fast aggressor can see up to
        about 3, and -1 on the early side.
      - high
-     - Open in part. Three tile victims in ngspice show the window view at
-       or above the simulated change at both corners.
-     - xtalk-1 cross-check; planned: a run with factors 3 and -1 and a
-       victim with a 3 times faster aggressor
+     - Kept at 2 and 0, and open in part. Three tile victims in ngspice
+       show the window view at or above the simulated change at both
+       corners. A factor of 3 takes the tile's setup at SS from -5.8 to
+       -67.6 ps (128 ends), about the layout tool's own view, which ngspice
+       puts at two to three times the real change. A factor of -1 cannot be
+       given: the timer reads a negative capacitance as 0. A victim with a
+       three times faster aggressor is still to be simulated.
+     - xtalk-1 cross-check; ``XT_LATE_FACTOR=3`` run of the tile
    * - X3
      - The noise bound's charge-sharing term divides by the whole net's
        capacitance, which is not a bound where the coupling sits behind
@@ -663,10 +667,12 @@ trials si-1 and si-2 (``runs/crosstalk.rst``) are the runs so far.
      - The windows come from one quiet run, and a port whose minimum and
        maximum delay are equal has a point window.
      - medium
-     - Open. The ports' windows run from their minimum delay (0 ps) to
-       their maximum; iterating the windows from the window view's own
-       arrivals is planned.
-     - planned: second window pass
+     - The window view now takes its windows a second time from a first
+       pass's arrivals, which moved the top's worst setup at SS from
+       -139.2 to -148.8 ps and the tile's by 0.1 ps. The ports' windows run
+       from their minimum delay (0 ps) to their maximum.
+     - ``XT_WINDOW_PASSES`` runs of the tile and the top; the default is
+       two passes
    * - X9
      - Three delay victims are few, and a two-sided tolerance lets a timer
        that understates by 20% agree.

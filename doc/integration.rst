@@ -876,8 +876,8 @@ the top's wires over the tiles and the tiles' M6 wires are not in either
 file.
 
 The released layouts do not meet the aim of zero slack with crosstalk: at
-SS the top misses by 139 ps in setup and 78 ps in hold, and the tile by
-5.8 ps and 14 ps. Treat the quiet sign-off slacks of release 1.3 (top +16.2
+SS the top misses by 149 ps in setup and 78 ps in hold, and the tile by
+5.9 ps and 14 ps. Treat the quiet sign-off slacks of release 1.3 (top +16.2
 ps setup and +7.1 ps hold) as the margins left before crosstalk, not after
 it. Release 1.4 will carry the fixes.
 

@@ -1542,7 +1542,14 @@ slew, and 0 for one that switches the same way (A. B. Kahng, S. Muddu and
 E. Sarto, "On switch factor based analysis of coupled RC interconnects",
 DAC 2000). A net's window runs from its driver's earliest arrival to its
 latest arrival plus its slowest slew, taken from the quiet run and folded
-onto the mode's shortest clock period. A clock net switches twice a period,
+onto the mode's shortest clock period. Crosstalk moves the neighbours' edges
+and widens their windows, so the window view is timed twice: the second
+pass takes its windows from the first pass's arrivals, and its figures are
+the ones of record. A third pass was not needed on the tile, where the
+second moved the worst slack by 0.1 ps. The port budgets count from their
+reference registers' quiet clock in both passes, because the register
+outside that launches or captures a port's data is not on the block's
+clock tree. A clock net switches twice a period,
 and every neighbour that switches at all meets it. A net that never
 switches (a tie, a constant) meets nothing. A coupling to a net that has no
 window counts as meeting.

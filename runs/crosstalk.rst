@@ -15,7 +15,8 @@ Method in brief
   ``si/extract_pairs.tcl``). The tile's file equals sign-off's byte for
   byte apart from the date line, and so does the ECO'd top's.
 * Views: quiet (couplings grounded at their value), window (couplings at 2
-  late and 0 early where the switching windows meet, clock nets always),
+  late and 0 early where the switching windows meet, clock nets always,
+  with the windows taken a second time from a first pass's arrivals),
   tool (the layout tool's crosstalk terms on data nets, with the window
   view's clock nets). In every view the tool's fitted terms were off, and
   inputs that carry one signal were timed one by one.
@@ -88,67 +89,70 @@ most 1 ps and a few more failing ends):
      - Hold tool
    * - tile SS
      - +22.7
-     - -5.8 (9)
+     - -5.9 (9)
      - -66.2 (140)
      - +20.9
      - -14.0 (19)
      - -22.2 (148)
    * - tile TT
      - +120.7
-     - +89.6
+     - +89.5
      - +44.5
      - +13.5
      - -10.3 (21)
      - -13.9 (195)
    * - tile FF
      - +158.1
-     - +133.5
+     - +133.4
      - +103.5
      - +9.2
      - -8.1 (46)
      - -12.2 (436)
    * - top SS
      - +16.2
-     - -139.2 (890)
+     - -148.8 (931)
      - -445.7 (9,090)
      - +12.4
-     - -77.5 (1,592)
+     - -77.5 (1,607)
      - -88.4 (1,961)
    * - top TT
      - +116.5
-     - +3.9
+     - +1.8
      - -67.6 (64)
      - +9.1
-     - -61.9 (2,315)
+     - -61.9 (2,344)
      - -66.0 (2,686)
    * - top FF
      - +171.3
-     - +53.6
+     - +38.3
      - +49.9
      - +7.1
-     - -53.8 (3,282)
+     - -53.8 (3,350)
      - -54.5 (3,692)
    * - flat SS
      - +16.2
-     - -139.2 (1,726)
+     - -148.8 (2,136)
      - -379.0 (32,995)
      - +12.4
-     - -77.5 (1,729)
+     - -77.5 (1,746)
      - -88.4 (2,259)
    * - flat TT
      - +116.5
-     - +3.9
+     - +1.8
      - -38.9 (5)
      - +9.1
-     - -61.9 (2,446)
+     - -61.9 (2,480)
      - -66.0 (2,988)
    * - flat FF
      - +171.3
-     - +53.6
+     - +38.3
      - +81.1
      - +7.1
-     - -53.8 (3,442)
+     - -53.8 (3,513)
      - -54.5 (4,173)
+
+The window figures are those of the second pass. The first pass gave the
+top -139.2 ps in setup at SS and the tile -5.8 ps; hold did not move.
 
 ``build/crosstalk/report.txt`` holds every mode, corner and view, and
 ``LEVEL/MODE_CORNER/ends.tsv`` every end that crosstalk costs 1 ps or more.
@@ -413,6 +417,11 @@ failing ends.
        threshold swaps
      - +16.2 / -1.2 (2 ends)
      - -106.9 (449) / -77.9 (1,701)
+   * - si-8
+     - top
+     - si-7 and a repair against its window view: 10,954 buffers
+     - -62.5 (690) / +9.3
+     - -172.1 (1,574) / -54.7 (44)
 
 Respacing clock nets after the tree was balanced moves every insertion
 delay, and nothing after it rebalances the tree: si-1 cost the tile 4 ps
@@ -423,17 +432,38 @@ the global route by about 90,000 tracks, and for those of 60% or more
 (2,704 nets) by about 34,000; both runs were stopped. The 390 nets of 75% or
 more overflowed by about 110 tracks and routed clean.
 
-Trial si-6 meets the tile's aim. Its sign-off (``signoff/ime_tile_si.toml``,
-run with ``-D final`` on the trial's views) passed 26 checks, with setup
-slack +29.5 ps and hold +9.216 ps, at or above release 1.3's +22.7 and
-+9.2 ps. Three failed: ``frozen``, whose ``except`` named the new cells
-although new cells need none (now removed); ``goals``, whose first bound on
-rerouted nets (1,829) was under the 1,842 measured, so the plan's
-derivation now follows release 1.2's ECO, twice the nets that the ECO
-changes; and ``record``, which wants the configuration's first recorded
-run. The fixed netlist was proved equal to the RTL (``make
-equivalence-si-tile``, exit 0 in 8 s). ``make si-tile`` rebuilds the tile
-from the committed fix list ``flow/si/ime_tile_fixes.tcl``.
+At the top the repair against the window view does not serve: its view of
+the port budgets counts from the reference registers' crosstalk-shifted
+clock, so it saw 3,892 failing hold ends where the analysis counts 1,701,
+and the 10,954 buffers it added to mend them broke the quiet setup timing
+(si-8). The top's clock crosstalk (-65 ps in setup and -71 ps in hold with
+the clock nets alone) has no fix yet that keeps the balanced tree: its
+nets cannot be respaced after routing (si-2). These three trials count as
+the first fixes of the top's classes. The next are a repair whose
+constraints fix the budgets as the analysis does and that guards the quiet
+setup slack, stronger drivers on the clock tree's most coupled nets with
+the tree's skew held, spacing of 1.5 times for the buses over the tiles,
+and stronger drivers on the bank macros' data buses.
+
+Trial si-6 meets the tile's aim. ``make si-tile`` rebuilds it from the
+committed fix list ``flow/si/ime_tile_fixes.tcl`` byte for byte (the repair
+reads the first pass's windows). Its sign-off (``signoff/ime_tile_si.toml``,
+``--record``) gave SIGNOFF PASS, 28 checks, with setup slack +29.5 ps and
+hold +9.216 ps, at or above release 1.3's +22.7 and +9.2 ps, and
+cells added 607, resized 31, moved 0, removed 0 and nets rerouted 1,842,
+within the goals. An earlier sign-off of the trial's own copy had failed
+``frozen``, whose ``except`` named the new cells although new cells need
+none, ``goals``, whose first bound on rerouted nets (1,829) was under the
+measured count, so the plan's derivation now follows release 1.2's ECO
+(twice the nets that the ECO changes, 2,700), and ``record``, before the
+first recorded run. The fixed netlist was proved equal to the RTL (``make
+equivalence-si-tile``, exit 0 in 8 s).
+
+In the window view of two passes, against the fixed tile's own sign-off
+budgets, the fixed tile meets the aim in every mode and corner: setup
++0.75 ps at SS and hold +0.49 ps at FF in ``shift`` at worst. The tool view
+still fails (setup -70.6 ps, hold -7.6 ps at SS). The noise bound flags 165
+counting nets at SS and 155 at FF, against 177 and 172 before the fix.
 
 Run times
 ---------
@@ -449,8 +479,8 @@ Unchecked
 
 * Couplings between the top's wires and the tiles' wires are not extracted:
   each level is extracted against the other's abstract.
-* The windows come from one quiet run and are not iterated, and the Miller
-  factors 2 and 0 are not bounds for unequal slews.
+* The windows are taken twice, not to convergence, and the Miller factors
+  2 and 0 are not bounds for unequal slews.
 * The noise bound's charge-sharing term uses the whole net's capacitance,
   which is not a bound for a coupling behind wire resistance.
 * Glitches are not propagated through logic, and the bank macros' pins and

@@ -70,11 +70,12 @@ release-5,ime,signed off,15.4,0,7.7,,0,,,56590,make signoff on a clean checkout 
 release-5,ime_eco,signed off,16.2,0,7.1,,0,,,56803,make signoff on a clean checkout of ec09584; ECO'd top equal to release-4's; SIGNOFF PASS and --release PASS; flat stuck-at test coverage 99.19% after 4096 random and 1939 top-off patterns; 24 of 24 own steps
 ir-slow-1,ime_tile,IR drop,,,,,,,,,TT 0.298% / SS 0.263% of 0.63 V at 1.25 times full load (runs/ir_slow.rst)
 ir-slow-1,ime_eco,IR drop,,,,,,,,,TT 1.943% / SS 1.827% of 0.63 V; flat with tiles 1.942% / 1.826%; SS current 7% below TT
-xtalk-1,ime_tile,crosstalk,-5.8,,-14.0,,,,,,window view at SS of release 1.3's tile; quiet run within 0.15 ps of sign-off at the registers; tool view -66.2/-22.2 ps (runs/crosstalk.rst)
-xtalk-1,ime_eco,crosstalk,-139.2,,-77.5,,,,,,window view at SS of release 1.3's ECO'd top; 890 setup and 1592 hold ends fail; tool view -445.7/-88.4 ps
-xtalk-1,flat,crosstalk,-139.2,,-77.5,,,,,,window view at SS of the flat block with the tile's extraction under each instance
+xtalk-1,ime_tile,crosstalk,-5.9,,-14.0,,,,,,window view at SS of release 1.3's tile; quiet run within 0.15 ps of sign-off at the registers; tool view -66.2/-22.2 ps (runs/crosstalk.rst)
+xtalk-1,ime_eco,crosstalk,-148.8,,-77.5,,,,,,window view at SS of release 1.3's ECO'd top; 931 setup and 1607 hold ends fail; tool view -445.7/-88.4 ps
+xtalk-1,flat,crosstalk,-148.8,,-77.5,,,,,,window view at SS of the flat block with the tile's extraction under each instance
 noise-1,ime_tile,noise bound,,,,,,,,,177 counting nets over their DC noise margin at SS (172 at FF); ngspice peaks of the worst two 43 to 79 mV against margins of 192 to 231 mV
 noise-1,ime_eco,noise bound,,,,,,,,,5690 counting nets over their DC noise margin at SS; bound not checked in ngspice at the top
 si-2,ime_eco,SI ECO trial,-34.8,,-58.7,1400,0,,,,1068 clock nets respaced after the tree was balanced; the quiet run failed; rejected
-si-6,ime_tile,SI ECO trial,1.1,,0.5,,0,,,,window view met at every corner; 139 nets respaced, 31 threshold swaps, 607 buffers; sign-off 26 passed (frozen, goals and record failed, see runs/crosstalk.rst)
+si-6,ime_tile,SI ECO,0.75,,0.49,,0,,,,window view of two passes met at every corner; 139 nets respaced, 31 threshold swaps, 607 buffers; make si-tile rebuilds it; signoff/ime_tile_si.toml SIGNOFF PASS (28) with +29.5/+9.216 ps
 si-7,ime_eco,SI ECO trial,-106.9,,-77.9,110,0,,,,390 nets of 75% coupling respaced and 833 threshold swaps; quiet hold -1.2 ps on 2 ends
+si-8,ime_eco,SI ECO trial,-172.1,,-54.7,68,0,,,,si-7 and a repair against the window view with 10954 buffers; quiet setup -62.5 ps on 690 ends; rejected

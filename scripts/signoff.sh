@@ -68,6 +68,9 @@ step crosstalk_report make crosstalk-report
 step crosstalk_si_tile make crosstalk-tile crosstalk-report CROSSTALK_OUT=build/si/crosstalk CROSSTALK_LEVELS=tile \
   CROSSTALK_TILE_DIR=build/si/ime_tile/final CROSSTALK_TILE_SIGNOFF=build/signoff/ime_tile_si
 step noise_bound make noise
+step noise_si_tile make -k noise-ime_tile-SS noise-ime_tile-FF NOISE_OUT=build/si/noise \
+  NOISE_TILE_V=build/si/ime_tile/final/ime_tile.v NOISE_TILE_SPEF=build/si/crosstalk/spef/ime_tile.spef
+step spice_noise make spice-noise
 step noise_self_check make noise-self-check
 step spice_check make spice-check
 step spice_victims make spice-victims

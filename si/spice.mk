@@ -80,3 +80,20 @@ spice-victims:
 	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "spice-victims: failed:$$failed"; exit 1; fi
+
+# The ngspice check of every counting net that the noise bound puts over its
+# margin, on the fixed tile at SS and FF (about half an hour a corner)
+SPICE_NOISE_TILE_DIR ?= build/si/ime_tile/final
+SPICE_NOISE_CROSSTALK ?= build/si/crosstalk
+SPICE_NOISE_BOUND ?= build/si/noise
+
+.PHONY: spice-noise
+spice-noise:
+	@failed=""; \
+	for corner in SS FF; do \
+	  $(SPICE_PYTHON) si/spice_noise.py --nets $(SPICE_NOISE_BOUND)/ime_tile/$$corner/nets.tsv \
+	    --netlist $(SPICE_NOISE_TILE_DIR)/ime_tile.v --spef $(SPICE_NOISE_CROSSTALK)/spef/ime_tile.spef \
+	    --corner $$corner --slews $(SPICE_NOISE_CROSSTALK)/tile/func_$$corner/nets.tsv --jobs 5 \
+	    --out $(SPICE_NOISE_BOUND)/spice/$$corner || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spice-noise: failed at$$failed"; exit 1; fi
