@@ -23,7 +23,7 @@ def simulate(net, args):
     if args.slews:
         command += ["--slews", args.slews]
     result = subprocess.run(command, capture_output=True, text=True)
-    files = glob.glob(os.path.join(out, "**", "*.json"), recursive=True)
+    files = glob.glob(os.path.join(glob.escape(out), "**", "*.json"), recursive=True)
     if result.returncode != 0 or len(files) != 1:
         return net, None, (result.stdout + result.stderr).strip().splitlines()[-1:] or ["no output"]
     with open(files[0]) as handle:
@@ -74,7 +74,17 @@ def main():
                 handle.write(f"{row['net']}\t{row['class']}\t{row['held']}\t{row['bound']}\t{row['margin']}\t\t\tfailed\n")
                 continue
             driver = data["driver"]["instance"] + "/" + (data["driver"]["pin"] or "")
-            peaks = {pin: value["peak_v"] for pin, value in data["results"][row["held"]].items() if pin != driver}
+            held = data["results"][row["held"]]
+
+            # A driver that leaves its held level in the deck has not held it,
+            # which a flop's deck does where its state is lost; such a net is
+            # not checked
+            if driver in held and held[driver]["peak_v"] >= 0.9 * data["vdd"]:
+                failures.append(row["net"])
+                handle.write(f"{row['net']}\t{row['class']}\t{row['held']}\t{row['bound']}\t{row['margin']}\t\t\t"
+                             f"driver lost its state\n")
+                continue
+            peaks = {pin: value["peak_v"] for pin, value in held.items() if pin != driver}
             if not peaks:
                 failures.append(row["net"])
                 continue
