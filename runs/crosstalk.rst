@@ -188,12 +188,19 @@ window view, at SS:
      - 146.6
 
 The top's tree is 600 ps deep, and with its couplings switched it spreads
-by 46 ps. Paths between registers far apart on the tree share little of it,
+by 43 ps. Paths between registers far apart on the tree share little of it,
 so their launch clock comes 40 to 50 ps later and their capture clock 30 ps
 earlier. That alone takes the top to -65 ps in setup and -71 ps in hold at
 SS (a view with the clock nets switched and the data nets quiet). The clock
 nets are routed with the default rule, without extra spacing or shields,
 and 30% to 36% of their wire capacitance is to neighbours.
+
+With the clock nets' own couplings left at their value
+(``XT_WINDOW_OPTIONS=--quiet-clocks``), the top's window view at SS gives
+-83.1 ps in setup (178 ends) and -35.2 ps in hold (122 ends), against
+-148.8 ps (931) and -77.5 ps (1,607). The clock class therefore holds most
+of the top's failing ends, and about 66 ps of its worst setup and 42 ps of
+its worst hold.
 
 Worst victims
 -------------
@@ -439,11 +446,12 @@ and the 10,954 buffers it added to mend them broke the quiet setup timing
 (si-8). The top's clock crosstalk (-65 ps in setup and -71 ps in hold with
 the clock nets alone) has no fix yet that keeps the balanced tree: its
 nets cannot be respaced after routing (si-2). These three trials count as
-the first fixes of the top's classes. The next are a repair whose
-constraints fix the budgets as the analysis does and that guards the quiet
-setup slack, stronger drivers on the clock tree's most coupled nets with
-the tree's skew held, spacing of 1.5 times for the buses over the tiles,
-and stronger drivers on the bank macros' data buses.
+the first fixes of the top's classes. The next are the clock nets routed again with
+twice the spacing and the routed tree evened out again by its own repair
+(sizing its buffers, no cell moved), a repair whose constraints fix the
+budgets as the analysis does and that guards the quiet setup slack,
+spacing of 1.5 times for the buses over the tiles, and stronger drivers on
+the bank macros' data buses.
 
 Trial si-6 meets the tile's aim. ``make si-tile`` rebuilds it from the
 committed fix list ``flow/si/ime_tile_fixes.tcl`` byte for byte (the repair

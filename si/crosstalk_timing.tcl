@@ -372,7 +372,7 @@ proc make_window_parasitics {} {
     set spef [lindex [dict get $spefs [expr {$part in $tiles ? "tile" : $part}]] 0]
     set prefix $out/[expr {$part in $tiles ? "tile_$part" : $part}]_window
     if {[catch {exec $python si/window_coupling.py $spef --windows $out/windows_$part.tsv --period $period \
-        --factor [setting XT_LATE_FACTOR 2] --early-factor [setting XT_EARLY_FACTOR 0] \
+        --factor [setting XT_LATE_FACTOR 2] --early-factor [setting XT_EARLY_FACTOR 0] {*}[setting XT_WINDOW_OPTIONS ""] \
         --late ${prefix}_late.spef --early ${prefix}_early.spef 2>@1} message]} {
       fail "window couplings of $part: $message"
     }

@@ -57,6 +57,7 @@ def main():
     parser.add_argument("--early", required=True, help="SPEF for the early side")
     parser.add_argument("--factor", type=float, default=2.0, help="late Miller factor of a coupling whose windows meet")
     parser.add_argument("--early-factor", type=float, default=0.0, help="early Miller factor of such a coupling")
+    parser.add_argument("--quiet-clocks", action="store_true", help="leave the clock nets' own couplings at their value")
     args = parser.parse_args()
 
     windows, clocks = read_windows(args.windows, args.period)
@@ -132,7 +133,7 @@ def main():
                 elif not aggressor_span or not victim_span:
                     together = False
                 elif victim in clocks:
-                    together = True
+                    together = not args.quiet_clocks
                 else:
                     together = any(meet(one, two, args.period) for one in victim_span for two in aggressor_span)
                 counts["meet" if together else "apart"] += 1
