@@ -190,10 +190,12 @@ window view, at SS:
 The top's tree is 600 ps deep, and with its couplings switched it spreads
 by 43 ps. Paths between registers far apart on the tree share little of it,
 so their launch clock comes 40 to 50 ps later and their capture clock 30 ps
-earlier. That alone takes the top to -65 ps in setup and -71 ps in hold at
-SS (a view with the clock nets switched and the data nets quiet). The clock
-nets are routed with the default rule, without extra spacing or shields,
-and 30% to 36% of their wire capacitance is to neighbours.
+earlier. The largest skew that the timer reports for a clock (its
+``report_clock_skew``, which counts the clock gates' checks too) grows from
+377.1 to 413.4 ps at the top and from 199.6 to 209.1 ps in the tile at SS;
+the arrivals above cover both ``clk`` and ``ctl_clk``. The clock nets are
+routed with the default rule, without extra spacing or shields, and 30% to
+36% of their wire capacitance is to neighbours.
 
 With the clock nets' own couplings left at their value
 (``XT_WINDOW_OPTIONS=--quiet-clocks``), the top's window view at SS gives
@@ -443,9 +445,9 @@ At the top the repair against the window view does not serve: its view of
 the port budgets counts from the reference registers' crosstalk-shifted
 clock, so it saw 3,892 failing hold ends where the analysis counts 1,701,
 and the 10,954 buffers it added to mend them broke the quiet setup timing
-(si-8). The top's clock crosstalk (-65 ps in setup and -71 ps in hold with
-the clock nets alone) has no fix yet that keeps the balanced tree: its
-nets cannot be respaced after routing (si-2). These three trials count as
+(si-8). The top's clock crosstalk (about 66 ps of the worst setup and 42 ps
+of the worst hold) has no fix yet that keeps the balanced tree: its nets
+cannot simply be respaced after routing (si-2). These three trials count as
 the first fixes of the top's classes. The next are the clock nets routed again with
 twice the spacing and the routed tree evened out again by its own repair
 (sizing its buffers, no cell moved), a repair whose constraints fix the
