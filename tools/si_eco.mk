@@ -36,9 +36,37 @@ endef
 $(eval $(call si_level,ime_tile,tile,build/ime_tile/flow/results/asap7/ime_tile/base,build/ime_tile/final/ime_tile.v))
 $(eval $(call si_level,ime,top,build/ime/flow/results/asap7/ime/eco,build/ime_eco/final/ime.v))
 
+# Clock tree of an ECO'd level whose clock nets were respaced, evened out
+# again by laypnr's repair_clock_tree on the quiet timing; only the tree's
+# cells may change
+SI_CLOCK_JUDGE ?= worst_slack
+SI_CLOCK_ROUNDS ?= 2
+
+define si_clock
+.PHONY: si-clock-$(1)
+si-clock-$(1):
+	$$(call layout_step,$(1),FLOW_VARIANT=si SI_HOOKS=$(CURDIR)/tools/hooks/crosstalk.tcl \
+	  SI_FIXES=$$(abspath $$(or $$(SI_FIXES),$(SI_OUT)/$(1)/fixes.tcl)) \
+	  SI_CLOCK_JUDGE=$(SI_CLOCK_JUDGE) SI_CLOCK_ROUNDS=$(SI_CLOCK_ROUNDS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/si/clock_tree.tcl RUN_LOG_NAME_STEM=3_clock run)
+	mkdir -p $(SI_OUT)/$(1)
+	$$(call layout_script,SI_ODB=build/$(1)/flow/results/asap7/$(1)/si/3_clock.odb SI_DEF=$(SI_OUT)/$(1)/$(1).def \
+	  SI_NETLIST=$(SI_OUT)/$(1)/$(1).v,flow/si/export.tcl)
+endef
+
+$(eval $(call si_clock,ime))
+
 # Repair of an ECO'd level against its own window view, then its views:
-# SI_WINDOW_SLOW and SI_WINDOW_FAST are the crosstalk runs of the ECO'd level
+# SI_WINDOW_SLOW and SI_WINDOW_FAST are the crosstalk runs of the ECO'd level;
+# SI_QUIET_BUDGETS=1 keeps the port budgets at their quiet values, from
+# those runs' clock arrivals
 SI_HOLD_MARGIN ?= 2
+SI_QUIET_BUDGETS ?= 0
+# Start and result of a repair round in the results folder, and the prefix
+# of its new cells' names
+SI_REPAIR_FROM ?= 2_route.odb
+SI_REPAIR_TO ?= 3_repair.odb
+SI_REPAIR_PREFIX ?= si_
 SI_SETUP_MARGIN ?= 2
 
 define si_repair
@@ -47,9 +75,11 @@ si-repair-$(1):
 	$$(call layout_step,$(1),FLOW_VARIANT=si SI_HOOKS=$(CURDIR)/tools/hooks/crosstalk.tcl \
 	  SI_WINDOW_SLOW=$(CURDIR)/$$(SI_WINDOW_SLOW) SI_WINDOW_FAST=$(CURDIR)/$$(SI_WINDOW_FAST) SI_WINDOW_PREFIX=$(2) \
 	  SI_HOLD_MARGIN=$(SI_HOLD_MARGIN) SI_SETUP_MARGIN=$(SI_SETUP_MARGIN) \
+	  SI_QUIET_BUDGETS=$(SI_QUIET_BUDGETS) SI_REPAIR_FROM=$(SI_REPAIR_FROM) SI_REPAIR_TO=$(SI_REPAIR_TO) \
+	  SI_REPAIR_PREFIX=$(SI_REPAIR_PREFIX) \
 	  RUN_SCRIPT=$(CURDIR)/flow/si/repair.tcl RUN_LOG_NAME_STEM=3_repair run)
 	mkdir -p $(SI_OUT)/$(1)
-	$$(call layout_script,SI_ODB=build/$(1)/flow/results/asap7/$(1)/si/3_repair.odb SI_DEF=$(SI_OUT)/$(1)/$(1).def \
+	$$(call layout_script,SI_ODB=build/$(1)/flow/results/asap7/$(1)/si/$(SI_REPAIR_TO) SI_DEF=$(SI_OUT)/$(1)/$(1).def \
 	  SI_NETLIST=$(SI_OUT)/$(1)/$(1).v,flow/si/export.tcl)
 endef
 

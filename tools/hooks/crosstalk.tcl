@@ -15,3 +15,9 @@ proc crosstalk_terms {on} {
 proc crosstalk_couplings {nets} {
   report_net_couplings -digits 4 $nets
 }
+
+# Even out a routed clock tree by laypnr's own tree repair, judged on the
+# timing that the session reads; the signal-integrity ECO's clock step
+proc even_out_clock_tree {judge rounds route_args extract_args} {
+  repair_clock_tree -judge_by $judge -rounds $rounds -route_args $route_args -extract_args $extract_args
+}
