@@ -380,51 +380,7 @@ proc make_window_parasitics {} {
   }
 }
 
-# Count the port budgets from the reference registers' quiet arrival
-# A budget is the chip's contract with the block, and the register outside
-# that launches or captures a port's data is not on the block's clock tree,
-# so the block's own crosstalk must not move it. Each budget that counts
-# from a register is set anew from the quiet clock's edge.
-proc fix_budgets {} {
-  global out
-  set handle [open $out/effective.sdc]
-  set lines {}
-  foreach line [split [read $handle] \n] {
-    if {[string match "set_*put_delay *-reference_pin*" $line]} {
-      lappend lines $line
-    }
-  }
-  close $handle
-  set changes {}
-  foreach line $lines {
-    if {![regexp {^set_(input|output)_delay ([-0-9.e]+) -clock \[get_clocks \{([^\}]*)\}\] (.*)-(min|max) -add_delay -reference_pin \[get_pins \{([^\}]*)\}\] \[get_ports \{([^\}]*)\}\]$} \
-        $line -> kind value clock flags side reference port]} {
-      fail "unread budget: $line"
-    }
-    set fall [expr {[string match "*-clock_fall*" $flags] ? "-clock_fall" : ""}]
-    set edge [expr {$fall eq "" ? "rise" : "fall"}]
-    set pin [get_pins $reference]
-
-    # Inputs count from the launching register's late or early clock,
-    # outputs from the capturing register's early or late one
-    set late [expr {($kind eq "input") == ($side eq "max")}]
-    set arrival [get_property $pin arrival_[expr {$late ? "max" : "min"}]_rise]
-    if {![string is double -strict $arrival]} {
-      fail "no clock arrival at $reference for the budget of $port"
-    }
-    set delay [expr {$kind eq "input" ? $value + $arrival : $value - $arrival}]
-    lappend changes [list $kind $clock $fall $side $delay $port]
-  }
-  foreach change $changes {
-    lassign $change kind clock fall side delay port
-    unset_${kind}_delay -clock [get_clocks $clock] {*}$fall -$side [get_ports $port]
-  }
-  foreach change $changes {
-    lassign $change kind clock fall side delay port
-    set_${kind}_delay $delay -clock [get_clocks $clock] {*}$fall -$side -add_delay [get_ports $port]
-  }
-  note "[llength $changes] port budgets set from the quiet arrival of their reference registers"
-}
+source si/fix_budgets.tcl
 
 set runs {
   quiet {extracted 0}
@@ -439,6 +395,7 @@ if {[setting XT_WINDOW_PASSES 2] > 1} {
   set runs [linsert $runs 4 first {window 0}]
 }
 set results {}
+set clock_arrivals {}
 set worst_paths {}
 proc ends {side args} {
   find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack {*}$args
@@ -506,6 +463,9 @@ foreach {run setting} $runs {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     if {$late eq "" || $early eq ""} continue
+    if {$run in {quiet window}} {
+      dict set clock_arrivals [get_full_name $pin] $run [list $late $early]
+    }
     if {$latest eq "" || $late > $latest} { set latest $late }
     if {$earliest eq "" || $early < $earliest} { set earliest $early }
   }
@@ -598,7 +558,7 @@ foreach {run setting} $runs {
   # Make the window view's parasitics from the quiet run's switching windows
   if {$run eq "quiet"} {
     make_window_parasitics
-    fix_budgets
+    fix_budgets $out/effective.sdc
   }
   if {$run eq "first"} {
     make_window_parasitics
@@ -676,6 +636,18 @@ foreach run [dict keys $results] {
 }
 close $handle
 
+# Clock arrival at each register, quiet and in the window view, from which
+# the repair against the window view keeps the port budgets at their quiet
+# values (flow/si/repair.tcl)
+set handle [open $out/clock_arrivals.tsv w]
+puts $handle "pin\tquiet_late_ps\tquiet_early_ps\twindow_late_ps\twindow_early_ps"
+dict for {pin runs} $clock_arrivals {
+  if {[dict exists $runs quiet] && [dict exists $runs window]} {
+    puts $handle [join [list $pin {*}[dict get $runs quiet] {*}[dict get $runs window]] \t]
+  }
+}
+close $handle
+
 set handle [open $out/clock.tsv w]
 puts $handle "run\tlatest_arrival_ps\tearliest_arrival_ps\tsetup_skew_ps\thold_skew_ps"
 foreach run [dict keys $results] {
@@ -741,5 +713,5 @@ if {[llength $victims]} {
   puts $handle $text
   close $handle
 }
-note "wrote summary.tsv, clock.tsv, ends.tsv, paths.tsv, stages.tsv and couplings.txt"
+note "wrote summary.tsv, clock.tsv, clock_arrivals.tsv, ends.tsv, paths.tsv, stages.tsv and couplings.txt"
 note "PASS run complete"

@@ -64,6 +64,8 @@ def main():
     parser.add_argument("--share", type=float, default=0.3, help="least coupled share of a spaced victim")
     parser.add_argument("--clocks", action="store_true", help="space every clock net")
     parser.add_argument("--swap", action="store_true", help="give weak drivers of late victims a faster threshold")
+    parser.add_argument("--clock-swap", choices=("L", "SL"), default="",
+                        help="give every driver of a clock net this threshold, where it is slower")
     parser.add_argument("--also", action="append", default=[], help="earlier fix list whose fixes are kept")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -104,8 +106,8 @@ def main():
 
     # Find the drivers of late victims that no early victim shares
     swaps = []
-    if args.swap:
-        faster = {"R": "L", "L": "SL"}
+    faster = {"R": "L", "L": "SL"}
+    if args.swap or args.clock_swap:
         drivers = {}
         cell = None
         with open(args.netlist) as handle:
@@ -116,10 +118,11 @@ def main():
                 if cell is None:
                     continue
                 for pin, net in re.findall(r"\.(\w+)\(([^()]+)\)", line):
-                    if pin in ("Y", "QN", "Q", "CON", "SN"):
+                    if pin in ("Y", "QN", "Q", "CON", "SN", "GCLK"):
                         drivers[unescape(net.strip())] = cell
                 if line.rstrip().endswith(");"):
                     cell = None
+    if args.swap:
         for net in sorted(late):
             if net in early or net in clock_nets or net not in drivers:
                 continue
@@ -127,6 +130,16 @@ def main():
             base, threshold = master.rsplit("_", 1)
             if threshold in faster and re.search(r"x(p\d+|1|2)\b", base.split("_")[0]):
                 swaps.append((unescape(instance), f"{base}_{faster[threshold]}"))
+    if args.clock_swap:
+        if not clock_nets:
+            fail(f"no clock nets listed in {args.analysis}")
+        for net in sorted(clock_nets):
+            if net not in drivers:
+                continue
+            master, instance = drivers[net]
+            base, threshold = master.rsplit("_", 1)
+            if ("R", "L", "SL").index(threshold) < ("R", "L", "SL").index(args.clock_swap):
+                swaps.append((unescape(instance), f"{base}_{args.clock_swap}"))
 
     # Keep the fixes of earlier lists
     swapped = {instance for instance, _ in swaps}

@@ -1,7 +1,19 @@
 # Repair of a routed level against its window view of crosstalk
 
+# SI_REPAIR_FROM and SI_REPAIR_TO name the start and the result in the
+# results folder, so that a second round can start from the first's result
+proc repair_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set repair_from [repair_setting SI_REPAIR_FROM 2_route.odb]
+set repair_to [repair_setting SI_REPAIR_TO 3_repair.odb]
+set repair_prefix [repair_setting SI_REPAIR_PREFIX si_]
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 2_route.odb 0_base.sdc
+load_design $repair_from 0_base.sdc
 source $::env(PROJECT_ROOT)/flow/eco/fill.tcl
 source $::env(SI_HOOKS)
 set block [ord::get_db_block]
@@ -15,6 +27,19 @@ proc note {text} {
 # where switching windows meet, so the timer sees the crosstalk as the
 # project's analysis does.
 crosstalk_terms 0
+
+# With SI_QUIET_BUDGETS, keep the port budgets at their quiet values as the
+# analysis does: each budget is set back by the window view's move of its
+# reference register's clock, from the analysis's runs at SS and FF
+if {[info exists ::env(SI_QUIET_BUDGETS)] && $::env(SI_QUIET_BUDGETS)} {
+  source $::env(PROJECT_ROOT)/si/fix_budgets.tcl
+  write_sdc -no_timestamp -digits 6 $::env(RESULTS_DIR)/si_repair_budgets.sdc
+  if {[shift_budgets $::env(RESULTS_DIR)/si_repair_budgets.sdc $::env(SI_WINDOW_SLOW)/clock_arrivals.tsv \
+      $::env(SI_WINDOW_FAST)/clock_arrivals.tsv] == 0} {
+    puts "si repair: FAIL no port budget counts from a reference register"
+    exit 1
+  }
+}
 foreach {corner folder} [list slow $::env(SI_WINDOW_SLOW) fast $::env(SI_WINDOW_FAST)] {
   read_spef -corner $corner -max $folder/$::env(SI_WINDOW_PREFIX)_window_late.spef
   read_spef -corner $corner -min $folder/$::env(SI_WINDOW_PREFIX)_window_early.spef
@@ -66,7 +91,7 @@ note "[llength $added] cells added"
 
 # Name the new cells apart, so that the frozen check can except them
 foreach inst $added {
-  $inst rename si_[$inst getName]
+  $inst rename $repair_prefix[$inst getName]
 }
 
 unset_dont_touch $start_cells
@@ -107,4 +132,4 @@ foreach inst [$block getInsts] {
 }
 note "fillers under the new cells: [restore_fillers $block $added $fillers]"
 check_placement
-orfs_write_db $::env(RESULTS_DIR)/3_repair.odb
+orfs_write_db $::env(RESULTS_DIR)/$repair_to
