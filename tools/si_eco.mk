@@ -5,6 +5,8 @@
 # spacing and writes the level's DEF and netlist under SI_OUT.
 
 SI_OUT ?= build/si
+# Further settings of the layout steps, such as the fixed tile's views at the top
+SI_LAYOUT_ARGS ?=
 # Least coupled share of a spaced data victim; SI_CLOCKS=--clocks spaces the
 # clock nets too, SI_SWAP=--swap gives weak late drivers a faster threshold
 SI_SHARE ?= 0.3
@@ -27,7 +29,7 @@ si-eco-$(1):
 	cp $(3)/6_final.odb build/$(1)/flow/results/asap7/$(1)/si/0_base.odb
 	cp $(3)/6_final.sdc build/$(1)/flow/results/asap7/$(1)/si/0_base.sdc
 	mkdir -p $(SI_OUT)/$(1)
-	$$(call layout_step,$(1),FLOW_VARIANT=si SI_FIXES=$$(abspath $$(or $$(SI_FIXES),$(SI_OUT)/$(1)/fixes.tcl)) \
+	$$(call layout_step,$(1),FLOW_VARIANT=si $$(SI_LAYOUT_ARGS) SI_FIXES=$$(abspath $$(or $$(SI_FIXES),$(SI_OUT)/$(1)/fixes.tcl)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/si/route.tcl RUN_LOG_NAME_STEM=2_route run)
 	$$(call layout_script,SI_ODB=build/$(1)/flow/results/asap7/$(1)/si/2_route.odb SI_DEF=$(SI_OUT)/$(1)/$(1).def \
 	  SI_NETLIST=$(SI_OUT)/$(1)/$(1).v,flow/si/export.tcl)
@@ -45,7 +47,7 @@ SI_CLOCK_ROUNDS ?= 2
 define si_clock
 .PHONY: si-clock-$(1)
 si-clock-$(1):
-	$$(call layout_step,$(1),FLOW_VARIANT=si SI_HOOKS=$(CURDIR)/tools/hooks/crosstalk.tcl \
+	$$(call layout_step,$(1),FLOW_VARIANT=si $$(SI_LAYOUT_ARGS) SI_HOOKS=$(CURDIR)/tools/hooks/crosstalk.tcl \
 	  SI_FIXES=$$(abspath $$(or $$(SI_FIXES),$(SI_OUT)/$(1)/fixes.tcl)) \
 	  SI_CLOCK_JUDGE=$(SI_CLOCK_JUDGE) SI_CLOCK_ROUNDS=$(SI_CLOCK_ROUNDS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/si/clock_tree.tcl RUN_LOG_NAME_STEM=3_clock run)
@@ -72,7 +74,7 @@ SI_SETUP_MARGIN ?= 2
 define si_repair
 .PHONY: si-repair-$(1)
 si-repair-$(1):
-	$$(call layout_step,$(1),FLOW_VARIANT=si SI_HOOKS=$(CURDIR)/tools/hooks/crosstalk.tcl \
+	$$(call layout_step,$(1),FLOW_VARIANT=si $$(SI_LAYOUT_ARGS) SI_HOOKS=$(CURDIR)/tools/hooks/crosstalk.tcl \
 	  SI_WINDOW_SLOW=$(CURDIR)/$$(SI_WINDOW_SLOW) SI_WINDOW_FAST=$(CURDIR)/$$(SI_WINDOW_FAST) SI_WINDOW_PREFIX=$(2) \
 	  SI_HOLD_MARGIN=$(SI_HOLD_MARGIN) SI_SETUP_MARGIN=$(SI_SETUP_MARGIN) \
 	  SI_QUIET_BUDGETS=$(SI_QUIET_BUDGETS) SI_REPAIR_FROM=$(SI_REPAIR_FROM) SI_REPAIR_TO=$(SI_REPAIR_TO) \
@@ -87,13 +89,15 @@ $(eval $(call si_repair,ime_tile,tile))
 $(eval $(call si_repair,ime,top))
 
 # Final report, GDS and views of a repaired level, into SI_OUT/LEVEL/final
+SI_FINAL_FROM ?= 3_repair.odb
+
 define si_final
 .PHONY: si-final-$(1)
 si-final-$(1):
-	cp build/$(1)/flow/results/asap7/$(1)/si/3_repair.odb build/$(1)/flow/results/asap7/$(1)/si/6_1_fill.odb
+	cp build/$(1)/flow/results/asap7/$(1)/si/$(SI_FINAL_FROM) build/$(1)/flow/results/asap7/$(1)/si/6_1_fill.odb
 	cp build/$(1)/flow/results/asap7/$(1)/si/0_base.sdc build/$(1)/flow/results/asap7/$(1)/si/6_1_fill.sdc
 	cp build/$(1)/flow/results/asap7/$(1)/si/0_base.sdc build/$(1)/flow/results/asap7/$(1)/si/5_route.sdc
-	$$(call layout_step,$(1),FLOW_VARIANT=si do-6_final.sdc do-6_report do-gds)
+	$$(call layout_step,$(1),FLOW_VARIANT=si $$(SI_LAYOUT_ARGS) do-6_final.sdc do-6_report do-gds)
 	mkdir -p $(SI_OUT)/$(1)/final
 	for view in def v spef sdc gds; do \
 	  cp build/$(1)/flow/results/asap7/$(1)/si/6_final.$$$$view $(SI_OUT)/$(1)/final/$(1).$$$$view; done
@@ -121,3 +125,44 @@ si-tile:
 	$(MAKE) --no-print-directory si-repair-ime_tile SI_WINDOW_SLOW=$(SI_OUT)/routed/tile/func_SS \
 	  SI_WINDOW_FAST=$(SI_OUT)/routed/tile/func_FF
 	$(MAKE) --no-print-directory si-final-ime_tile
+
+# Timing views and abstract of the fixed tile, one corner a session, for the
+# fixed top and the flat block
+SI_TILE_FINAL := build/ime_tile/flow/results/asap7/ime_tile/si/6_final
+SI_TILE_VIEWS := $(SI_OUT)/ime_tile/views
+SI_VIEW_ENV = VIEW_ODB=$(SI_TILE_FINAL).odb VIEW_SPEF=$(SI_TILE_FINAL).spef VIEW_SDC=constraints/ime_tile.sdc \
+  FLOW_HOME=$(FLOW_HOME) VIEW_NAME=ime_tile
+
+.PHONY: si-views-tile
+si-views-tile:
+	mkdir -p $(SI_TILE_VIEWS)
+	$(call layout_script,$(SI_VIEW_ENV) VIEW_LIBS="$(call cell_libs,SS)" VIEW_LIB=$(SI_TILE_VIEWS)/ime_tile_slow.lib \
+	  VIEW_LEF=$(SI_TILE_VIEWS)/ime_tile.lef,flow/views.tcl) > $(SI_TILE_VIEWS)/slow.log
+	$(call layout_script,$(SI_VIEW_ENV) VIEW_LIBS="$(call cell_libs,TT)" VIEW_LIB=$(SI_TILE_VIEWS)/ime_tile_typical.lib, \
+	  flow/views.tcl) > $(SI_TILE_VIEWS)/typical.log
+	$(call layout_script,$(SI_VIEW_ENV) VIEW_LIBS="$(call cell_libs,FF)" VIEW_LIB=$(SI_TILE_VIEWS)/ime_tile_fast.lib, \
+	  flow/views.tcl) > $(SI_TILE_VIEWS)/fast.log
+	cmp $(SI_TILE_VIEWS)/ime_tile.lef $(TILE_VIEWS)/ime_tile.lef
+
+# The top's ECO from its committed fix list, on the ECO'd top of release 1.3
+# with the fixed tile's views: clock-tree thresholds, wires and weak
+# drivers' thresholds, the window view at SS and FF, two repair rounds with
+# the port budgets kept quiet, each against the window view of the round
+# before, and the final views
+SI_TOP_FIXES ?= flow/si/ime_fixes.tcl
+SI_TOP_SIGNOFF ?= build/signoff/ime_eco
+SI_TOP_ARGS = SI_LAYOUT_ARGS="TILE_VIEWS=$(CURDIR)/$(SI_TILE_VIEWS) ADDITIONAL_GDS=$(CURDIR)/$(SI_TILE_FINAL).gds"
+SI_TOP_TIMING = CROSSTALK_TILE_VIEWS=$(SI_TILE_VIEWS) CROSSTALK_TOP_SIGNOFF=$(SI_TOP_SIGNOFF) CROSSTALK_MODES=func \
+  CROSSTALK_CORNERS="SS FF" CROSSTALK_PASSES=1
+
+.PHONY: si-top
+si-top:
+	$(MAKE) --no-print-directory si-eco-ime SI_FIXES=$(SI_TOP_FIXES) $(SI_TOP_ARGS)
+	$(MAKE) --no-print-directory crosstalk-top CROSSTALK_OUT=$(SI_OUT)/top_routed CROSSTALK_TOP_DIR=$(SI_OUT)/ime $(SI_TOP_TIMING)
+	$(MAKE) --no-print-directory si-repair-ime $(SI_TOP_ARGS) SI_QUIET_BUDGETS=1 \
+	  SI_WINDOW_SLOW=$(SI_OUT)/top_routed/top/func_SS SI_WINDOW_FAST=$(SI_OUT)/top_routed/top/func_FF
+	$(MAKE) --no-print-directory crosstalk-top CROSSTALK_OUT=$(SI_OUT)/top_round1 CROSSTALK_TOP_DIR=$(SI_OUT)/ime $(SI_TOP_TIMING)
+	$(MAKE) --no-print-directory si-repair-ime $(SI_TOP_ARGS) SI_QUIET_BUDGETS=1 \
+	  SI_WINDOW_SLOW=$(SI_OUT)/top_round1/top/func_SS SI_WINDOW_FAST=$(SI_OUT)/top_round1/top/func_FF \
+	  SI_REPAIR_FROM=3_repair.odb SI_REPAIR_TO=4_repair.odb SI_REPAIR_PREFIX=si2_
+	$(MAKE) --no-print-directory si-final-ime $(SI_TOP_ARGS) SI_FINAL_FROM=4_repair.odb
