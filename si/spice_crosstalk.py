@@ -773,12 +773,15 @@ def run_glitch(study):
         before = waves["time"] < min(centres.values()) - 50e-12
         if not before.any():
             raise Failure("no quiet time before the aggressors switch")
+        # Peaks count from the earliest edge on: before it a flop or clock
+        # gate driver is still taking its state from the preset pulse
+        settled = waves["time"] >= EARLIEST_EDGE
         peaks = {}
         for node, label in [("driver", study.driver.label)] + [(receiver.node, receiver.label)
                                                                for receiver in study.receivers]:
             values = waves[node]
             baseline = values[before][-1]
-            peak = values.max() - baseline if held == "low" else baseline - values.min()
+            peak = values[settled].max() - baseline if held == "low" else baseline - values[settled].min()
             peaks[label] = {"peak_v": float(peak), "peak_pct": float(100 * peak / vdd), "held_v": float(baseline)}
         largest = max(peaks.items(), key=lambda item: item[1]["peak_v"])
         print(f"spice crosstalk: victim held {held}: aggressors {direction} together, largest peak "
