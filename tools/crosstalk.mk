@@ -87,3 +87,21 @@ crosstalk-report:
 	  $(if $(filter flat,$(CROSSTALK_LEVELS)),--flat-reference $(CROSSTALK_FLAT_REFERENCE)) \
 	  --tile-netlist $(CROSSTALK_TILE_DIR)/ime_tile.v --top-netlist $(CROSSTALK_TOP_DIR)/ime.v \
 	  --top-def $(CROSSTALK_TOP_DIR)/ime.def --tile-lef $(CROSSTALK_TILE_LEF)
+
+# Stage delay of named top nets in the quiet and the window view, for the
+# ngspice cross-check of victims on no reported path (the clock victim):
+# make stage-delay STAGE_CORNER=SS
+STAGE_NETS ?= clknet_leaf_2__13299_
+STAGE_CORNER ?= SS
+STAGE_MODE ?= func
+
+.PHONY: stage-delay
+stage-delay:
+	@role=$$(case $(STAGE_CORNER) in SS) echo slow;; FF) echo fast;; *) echo typical;; esac); \
+	libs=$$(echo "$(call cell_libs,SS)" | sed "s/_SS_/_$(STAGE_CORNER)_/g"); \
+	SD_LIBS="$$libs $(SRAM_LIB) $(CROSSTALK_TILE_VIEWS)/ime_tile_$$role.lib" \
+	  SD_LEFS="$(CROSSTALK_LEFS) $(CROSSTALK_TILE_LEF)" SD_DEF=$(CROSSTALK_TOP_DIR)/ime.def \
+	  SD_SDC=$(CROSSTALK_OUT)/top/$(STAGE_MODE)_$(STAGE_CORNER)/effective.sdc SD_QUIET_SPEF=$(CROSSTALK_OUT)/spef/ime.spef \
+	  SD_WINDOW_SPEF=$(CROSSTALK_OUT)/top/$(STAGE_MODE)_$(STAGE_CORNER)/top_window_late.spef SD_NETS="$(STAGE_NETS)" \
+	  SD_OUT=$(CROSSTALK_OUT)/stage_delay_$(STAGE_CORNER).tsv \
+	  $(LAYPNR) -exit -no_splash -threads 2 si/stage_delay.tcl | grep "^stage_delay"

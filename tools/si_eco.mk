@@ -5,6 +5,8 @@
 # spacing and writes the level's DEF and netlist under SI_OUT.
 
 SI_OUT ?= build/si
+# Flow variant of the ECO, its folder under the level's results
+SI_VARIANT ?= si
 # Further settings of the layout steps, such as the fixed tile's views at the top
 SI_LAYOUT_ARGS ?=
 # Least coupled share of a spaced data victim; SI_CLOCKS=--clocks spaces the
@@ -14,6 +16,10 @@ SI_CLOCKS ?= --clocks
 SI_SWAP ?=
 # Earlier fix lists to keep, and the list that the ECO applies
 SI_ALSO ?=
+# Start and result of a round of wires and thresholds in the results folder:
+# the released database, or a repair round's result
+SI_ROUTE_FROM ?= 0_base.odb
+SI_ROUTE_TO ?= 2_route.odb
 
 # One level: $(1) design, $(2) crosstalk level, $(3) results of the start, $(4) start netlist
 define si_level
@@ -24,14 +30,17 @@ si-fixes-$(1):
 	  $(SI_CLOCKS) $(SI_SWAP) --share $(SI_SHARE) $(SI_ALSO:%=--also %) --out $(SI_OUT)/$(1)/fixes.tcl
 
 si-eco-$(1):
-	rm -rf build/$(1)/flow/results/asap7/$(1)/si build/$(1)/flow/logs/asap7/$(1)/si
-	mkdir -p build/$(1)/flow/results/asap7/$(1)/si
-	cp $(3)/6_final.odb build/$(1)/flow/results/asap7/$(1)/si/0_base.odb
-	cp $(3)/6_final.sdc build/$(1)/flow/results/asap7/$(1)/si/0_base.sdc
+	if [ "$(SI_ROUTE_FROM)" = 0_base.odb ]; then \
+	  rm -rf build/$(1)/flow/results/asap7/$(1)/$(SI_VARIANT) build/$(1)/flow/logs/asap7/$(1)/$(SI_VARIANT); \
+	  mkdir -p build/$(1)/flow/results/asap7/$(1)/$(SI_VARIANT); \
+	  cp $(3)/6_final.odb build/$(1)/flow/results/asap7/$(1)/$(SI_VARIANT)/0_base.odb; \
+	  cp $(3)/6_final.sdc build/$(1)/flow/results/asap7/$(1)/$(SI_VARIANT)/0_base.sdc; \
+	fi
 	mkdir -p $(SI_OUT)/$(1)
-	$$(call layout_step,$(1),FLOW_VARIANT=si $$(SI_LAYOUT_ARGS) SI_FIXES=$$(abspath $$(or $$(SI_FIXES),$(SI_OUT)/$(1)/fixes.tcl)) \
+	$$(call layout_step,$(1),FLOW_VARIANT=$(SI_VARIANT) $$(SI_LAYOUT_ARGS) SI_FIXES=$$(abspath $$(or $$(SI_FIXES),$(SI_OUT)/$(1)/fixes.tcl)) \
+	  SI_ROUTE_FROM=$(SI_ROUTE_FROM) SI_ROUTE_TO=$(SI_ROUTE_TO) \
 	  RUN_SCRIPT=$(CURDIR)/flow/si/route.tcl RUN_LOG_NAME_STEM=2_route run)
-	$$(call layout_script,SI_ODB=build/$(1)/flow/results/asap7/$(1)/si/2_route.odb SI_DEF=$(SI_OUT)/$(1)/$(1).def \
+	$$(call layout_script,SI_ODB=build/$(1)/flow/results/asap7/$(1)/$(SI_VARIANT)/$(SI_ROUTE_TO) SI_DEF=$(SI_OUT)/$(1)/$(1).def \
 	  SI_NETLIST=$(SI_OUT)/$(1)/$(1).v,flow/si/export.tcl)
 endef
 
@@ -47,12 +56,12 @@ SI_CLOCK_ROUNDS ?= 2
 define si_clock
 .PHONY: si-clock-$(1)
 si-clock-$(1):
-	$$(call layout_step,$(1),FLOW_VARIANT=si $$(SI_LAYOUT_ARGS) SI_HOOKS=$(CURDIR)/tools/hooks/crosstalk.tcl \
+	$$(call layout_step,$(1),FLOW_VARIANT=$(SI_VARIANT) $$(SI_LAYOUT_ARGS) SI_HOOKS=$(CURDIR)/tools/hooks/crosstalk.tcl \
 	  SI_FIXES=$$(abspath $$(or $$(SI_FIXES),$(SI_OUT)/$(1)/fixes.tcl)) \
 	  SI_CLOCK_JUDGE=$(SI_CLOCK_JUDGE) SI_CLOCK_ROUNDS=$(SI_CLOCK_ROUNDS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/si/clock_tree.tcl RUN_LOG_NAME_STEM=3_clock run)
 	mkdir -p $(SI_OUT)/$(1)
-	$$(call layout_script,SI_ODB=build/$(1)/flow/results/asap7/$(1)/si/3_clock.odb SI_DEF=$(SI_OUT)/$(1)/$(1).def \
+	$$(call layout_script,SI_ODB=build/$(1)/flow/results/asap7/$(1)/$(SI_VARIANT)/3_clock.odb SI_DEF=$(SI_OUT)/$(1)/$(1).def \
 	  SI_NETLIST=$(SI_OUT)/$(1)/$(1).v,flow/si/export.tcl)
 endef
 
@@ -70,18 +79,21 @@ SI_REPAIR_FROM ?= 2_route.odb
 SI_REPAIR_TO ?= 3_repair.odb
 SI_REPAIR_PREFIX ?= si_
 SI_SETUP_MARGIN ?= 2
+# Setup margin that the hold repair keeps at the ends it pads; empty leaves
+# the repair's own default
+SI_HOLD_SETUP_MARGIN ?=
 
 define si_repair
 .PHONY: si-repair-$(1)
 si-repair-$(1):
-	$$(call layout_step,$(1),FLOW_VARIANT=si $$(SI_LAYOUT_ARGS) SI_HOOKS=$(CURDIR)/tools/hooks/crosstalk.tcl \
+	$$(call layout_step,$(1),FLOW_VARIANT=$(SI_VARIANT) $$(SI_LAYOUT_ARGS) SI_HOOKS=$(CURDIR)/tools/hooks/crosstalk.tcl \
 	  SI_WINDOW_SLOW=$(CURDIR)/$$(SI_WINDOW_SLOW) SI_WINDOW_FAST=$(CURDIR)/$$(SI_WINDOW_FAST) SI_WINDOW_PREFIX=$(2) \
-	  SI_HOLD_MARGIN=$(SI_HOLD_MARGIN) SI_SETUP_MARGIN=$(SI_SETUP_MARGIN) \
+	  SI_HOLD_MARGIN=$(SI_HOLD_MARGIN) SI_SETUP_MARGIN=$(SI_SETUP_MARGIN) SI_HOLD_SETUP_MARGIN=$(SI_HOLD_SETUP_MARGIN) \
 	  SI_QUIET_BUDGETS=$(SI_QUIET_BUDGETS) SI_REPAIR_FROM=$(SI_REPAIR_FROM) SI_REPAIR_TO=$(SI_REPAIR_TO) \
 	  SI_REPAIR_PREFIX=$(SI_REPAIR_PREFIX) \
 	  RUN_SCRIPT=$(CURDIR)/flow/si/repair.tcl RUN_LOG_NAME_STEM=3_repair run)
 	mkdir -p $(SI_OUT)/$(1)
-	$$(call layout_script,SI_ODB=build/$(1)/flow/results/asap7/$(1)/si/$(SI_REPAIR_TO) SI_DEF=$(SI_OUT)/$(1)/$(1).def \
+	$$(call layout_script,SI_ODB=build/$(1)/flow/results/asap7/$(1)/$(SI_VARIANT)/$(SI_REPAIR_TO) SI_DEF=$(SI_OUT)/$(1)/$(1).def \
 	  SI_NETLIST=$(SI_OUT)/$(1)/$(1).v,flow/si/export.tcl)
 endef
 
@@ -94,13 +106,13 @@ SI_FINAL_FROM ?= 3_repair.odb
 define si_final
 .PHONY: si-final-$(1)
 si-final-$(1):
-	cp build/$(1)/flow/results/asap7/$(1)/si/$(SI_FINAL_FROM) build/$(1)/flow/results/asap7/$(1)/si/6_1_fill.odb
-	cp build/$(1)/flow/results/asap7/$(1)/si/0_base.sdc build/$(1)/flow/results/asap7/$(1)/si/6_1_fill.sdc
-	cp build/$(1)/flow/results/asap7/$(1)/si/0_base.sdc build/$(1)/flow/results/asap7/$(1)/si/5_route.sdc
-	$$(call layout_step,$(1),FLOW_VARIANT=si $$(SI_LAYOUT_ARGS) do-6_final.sdc do-6_report do-gds)
+	cp build/$(1)/flow/results/asap7/$(1)/$(SI_VARIANT)/$(SI_FINAL_FROM) build/$(1)/flow/results/asap7/$(1)/$(SI_VARIANT)/6_1_fill.odb
+	cp build/$(1)/flow/results/asap7/$(1)/$(SI_VARIANT)/0_base.sdc build/$(1)/flow/results/asap7/$(1)/$(SI_VARIANT)/6_1_fill.sdc
+	cp build/$(1)/flow/results/asap7/$(1)/$(SI_VARIANT)/0_base.sdc build/$(1)/flow/results/asap7/$(1)/$(SI_VARIANT)/5_route.sdc
+	$$(call layout_step,$(1),FLOW_VARIANT=$(SI_VARIANT) $$(SI_LAYOUT_ARGS) do-6_final.sdc do-6_report do-gds)
 	mkdir -p $(SI_OUT)/$(1)/final
 	for view in def v spef sdc gds; do \
-	  cp build/$(1)/flow/results/asap7/$(1)/si/6_final.$$$$view $(SI_OUT)/$(1)/final/$(1).$$$$view; done
+	  cp build/$(1)/flow/results/asap7/$(1)/$(SI_VARIANT)/6_final.$$$$view $(SI_OUT)/$(1)/final/$(1).$$$$view; done
 endef
 
 $(eval $(call si_final,ime_tile))
@@ -129,7 +141,7 @@ si-tile:
 # Timing views and abstract of the fixed tile, one corner a session, for the
 # fixed top and the flat block
 SI_TILE_FINAL := build/ime_tile/flow/results/asap7/ime_tile/si/6_final
-SI_TILE_VIEWS := $(SI_OUT)/ime_tile/views
+SI_TILE_VIEWS ?= build/si/ime_tile/views
 SI_VIEW_ENV = VIEW_ODB=$(SI_TILE_FINAL).odb VIEW_SPEF=$(SI_TILE_FINAL).spef VIEW_SDC=constraints/ime_tile.sdc \
   FLOW_HOME=$(FLOW_HOME) VIEW_NAME=ime_tile
 
