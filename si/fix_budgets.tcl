@@ -75,47 +75,69 @@ proc read_clock_arrivals {path} {
   return $arrivals
 }
 
-# Keep the port budgets of a session that reads the window view at their
-# quiet values, one corner's shift for each side
-# Each budget still counts from its reference register, whose clock the
-# window view moves; its value is set back by that move, as the slow
-# corner's analysis measured it for the late side (-max) and the fast
-# corner's for the early side (-min). At the other corner the budget is off
-# by the difference of the two corners' moves.
-proc shift_budgets {sdc slow_tsv fast_tsv} {
-  set slow [read_clock_arrivals $slow_tsv]
-  set fast [read_clock_arrivals $fast_tsv]
+# Read the port budgets of a constraints file that count from a register:
+# a list of {kind value clock fall side reference port}
+proc read_budgets {sdc} {
   set handle [open $sdc]
-  set lines {}
+  set budgets {}
   foreach line [split [read $handle] \n] {
-    if {[string match "set_*put_delay *-reference_pin*" $line]} {
-      lappend lines $line
-    }
-  }
-  close $handle
-  set changes {}
-  set largest 0.0
-  foreach line $lines {
+    if {![string match "set_*put_delay *-reference_pin*" $line]} continue
     if {![regexp {^set_(input|output)_delay ([-0-9.e]+) -clock \[get_clocks \{([^\}]*)\}\] (.*)-(min|max) -add_delay -reference_pin \[get_pins \{([^\}]*)\}\] \[get_ports \{([^\}]*)\}\]$} \
         $line -> kind value clock flags side reference port]} {
-      budget_fail "unread budget: $line"
-    }
-    set arrivals [expr {$side eq "max" ? $slow : $fast}]
-    if {![dict exists $arrivals $reference]} {
-      budget_fail "no clock arrival of $reference in the [expr {$side eq "max" ? "slow" : "fast"}] corner's run"
-    }
-    lassign [dict get $arrivals $reference] quiet_late quiet_early window_late window_early
-    set late [expr {($kind eq "input") == ($side eq "max")}]
-    set shift [expr {$late ? $window_late - $quiet_late : $window_early - $quiet_early}]
-    set delay [expr {$kind eq "input" ? $value - $shift : $value + $shift}]
-    if {abs($shift) > $largest} {
-      set largest [expr {abs($shift)}]
+      budget_fail "unread budget in $sdc: $line"
     }
     set fall [expr {[string match "*-clock_fall*" $flags] ? "-clock_fall" : ""}]
-    lappend changes [list $kind $clock $fall $side $delay $reference $port]
+    lappend budgets [list $kind $value $clock $fall $side $reference $port]
   }
-  foreach change $changes {
-    lassign $change kind clock fall side delay reference port
+  close $handle
+  return $budgets
+}
+
+# Keep the port budgets of a session that reads the window view at the
+# sign-off's quiet values
+# The session's own budgets (session_sdc, written by write_sdc) are taken
+# off. In their place come sign-off's: the late side (-max) from the slow
+# corner's constraints and the early side (-min) from the fast corner's,
+# each still counting from its reference register, whose clock the window
+# view moves; the value is set back by that move, as the slow or the fast
+# corner's analysis measured it. At the other corner a budget is off by the
+# difference between the two corners' moves and reference registers.
+proc shift_budgets {session_sdc slow_sdc fast_sdc slow_tsv fast_tsv} {
+  set own [read_budgets $session_sdc]
+  set taken {}
+  foreach budget $own {
+    lassign $budget kind value clock fall side reference port
+    dict set taken [list $kind $clock $fall $side $port] 1
+  }
+  set changes {}
+  set largest 0.0
+  foreach {side sdc tsv} [list max $slow_sdc $slow_tsv min $fast_sdc $fast_tsv] {
+    set arrivals [read_clock_arrivals $tsv]
+    foreach budget [read_budgets $sdc] {
+      lassign $budget kind value clock fall budget_side reference port
+      if {$budget_side ne $side} continue
+      if {![dict exists $arrivals $reference]} {
+        budget_fail "no clock arrival of $reference in $tsv"
+      }
+      if {![dict exists $taken [list $kind $clock $fall $side $port]]} {
+        budget_fail "$kind $port -$side on $clock$fall of $sdc is not among the session's budgets"
+      }
+      dict unset taken [list $kind $clock $fall $side $port]
+      lassign [dict get $arrivals $reference] quiet_late quiet_early window_late window_early
+      set late [expr {($kind eq "input") == ($side eq "max")}]
+      set shift [expr {$late ? $window_late - $quiet_late : $window_early - $quiet_early}]
+      set delay [expr {$kind eq "input" ? $value - $shift : $value + $shift}]
+      if {abs($shift) > $largest} {
+        set largest [expr {abs($shift)}]
+      }
+      lappend changes [list $kind $clock $fall $side $delay $reference $port]
+    }
+  }
+  if {[dict size $taken]} {
+    budget_fail "[dict size $taken] of the session's budgets have none in sign-off's constraints, such as [lindex [dict keys $taken] 0]"
+  }
+  foreach budget $own {
+    lassign $budget kind value clock fall side reference port
     unset_${kind}_delay -clock [get_clocks $clock] {*}$fall -$side [get_ports $port]
   }
   foreach change $changes {
@@ -123,7 +145,7 @@ proc shift_budgets {sdc slow_tsv fast_tsv} {
     set_${kind}_delay $delay -clock [get_clocks $clock] {*}$fall -$side -add_delay -reference_pin [get_pins $reference] \
       [get_ports $port]
   }
-  puts [format "shift_budgets: %d port budgets set back by their reference register's clock crosstalk, at most %.3f ps" \
+  puts [format "shift_budgets: %d port budgets of sign-off set back by their reference register's clock crosstalk, at most %.3f ps" \
     [llength $changes] $largest]
   return [llength $changes]
 }

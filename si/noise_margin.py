@@ -568,6 +568,10 @@ def run_ngspice(deck, folder, name, timeout=NGSPICE_TIMEOUT):
     bad = [line for line in text.splitlines()
            if re.search(r"\berror\b|interrupted|too small|singular|no such vector|aborted|unknown subckt|"
                         r"could not find|cannot|not converge|unknown model|unable to find", line, re.I)]
+    # A singular matrix on the way to the operating point, which ngspice's
+    # gmin stepping then solves, leaves a valid start; any other stays a failure
+    if bad and "Dynamic gmin stepping completed" in text:
+        bad = [line for line in bad if not re.match(r"\s*Warning: singular matrix:", line)]
     if result.returncode != 0 or bad:
         detail = bad[0].strip() if bad else f"exit status {result.returncode}"
         error = Failure(f"{folder / name}.sp: ngspice: {detail} (log {log})")

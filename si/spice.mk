@@ -97,3 +97,21 @@ spice-noise:
 	    --out $(SPICE_NOISE_BOUND)/spice/$$corner || failed="$$failed $$corner"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "spice-noise: failed at$$failed"; exit 1; fi
+
+# The top's clock victim: a leaf net of the clock tree with its eight
+# strongest aggressors, against the timer's stage change (make stage-delay)
+SPICE_CLOCK_VICTIM ?= clknet_leaf_2__13299_
+
+.PHONY: spice-clock-victim
+spice-clock-victim:
+	@mkdir -p $(SPICE_VICTIM_OUT); failed=""; \
+	for corner in SS FF; do \
+	  echo "spice-clock-victim: top $(SPICE_CLOCK_VICTIM), delay, $$corner"; \
+	  $(SPICE_PYTHON) si/spice_crosstalk.py --netlist $(SPICE_NETLIST_ime_eco) --spef build/crosstalk/spef/ime.spef \
+	    --net $(SPICE_CLOCK_VICTIM) --corner $$corner --mode delay --count 8 --level ime_eco \
+	    --slews build/crosstalk/top/func_$$corner/nets.tsv --jobs 3 \
+	    --out $(SPICE_VICTIM_OUT)/top_clock_$$corner > $(SPICE_VICTIM_OUT)/top_clock_$$corner.log 2>&1 \
+	    || failed="$$failed $$corner"; \
+	  grep "largest" $(SPICE_VICTIM_OUT)/top_clock_$$corner.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spice-clock-victim: failed:$$failed"; exit 1; fi

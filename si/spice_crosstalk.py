@@ -23,8 +23,8 @@ RECEIVER_OUTPUT_LOAD = 0.5e-15
 # PRESET_TIME, and no edge may come before EARLIEST_EDGE. The victim
 # switches at VICTIM_EDGE.
 PRESET_TIME = 50e-12
-EARLIEST_EDGE = 250e-12
-VICTIM_EDGE = 400e-12
+EARLIEST_EDGE = 350e-12
+VICTIM_EDGE = 500e-12
 SETTLE_TIME = 250e-12
 
 
@@ -315,11 +315,11 @@ class DeckBuilder:
 
             # Capture the earlier state with a first clock pulse, then move D
             clock_points = (self.ramp(0, vdd, PRESET_TIME, drive.input_slew)
-                            + self.ramp(vdd, 0, PRESET_TIME + 80e-12, drive.input_slew)[1:])
+                            + self.ramp(vdd, 0, PRESET_TIME + 150e-12, drive.input_slew)[1:])
             if drive.output in ("rise", "fall"):
                 self.check_edge(drive)
                 clock_points += self.ramp(0, vdd, drive.edge_time, drive.input_slew)[1:]
-            data_points = self.ramp(capture[0], capture[1], PRESET_TIME + 130e-12, drive.input_slew)
+            data_points = self.ramp(capture[0], capture[1], PRESET_TIME + 180e-12, drive.input_slew)
             lines.append(f"V{tag}_in {input_node} 0 {self.pwl(clock_points)}")
             lines.append(f"V{tag}_d {tag}_d 0 {self.pwl(data_points)}")
             nets.update({clock: input_node, data: f"{tag}_d"})

@@ -28,13 +28,15 @@ proc note {text} {
 # project's analysis does.
 crosstalk_terms 0
 
-# With SI_QUIET_BUDGETS, keep the port budgets at their quiet values as the
-# analysis does: each budget is set back by the window view's move of its
-# reference register's clock, from the analysis's runs at SS and FF
+# With SI_QUIET_BUDGETS, take the port budgets as the analysis does: sign-off's
+# own (the effective constraints that the analysis's runs at SS and FF
+# wrote), each set back by the window view's move of its reference
+# register's clock
 if {[info exists ::env(SI_QUIET_BUDGETS)] && $::env(SI_QUIET_BUDGETS)} {
   source $::env(PROJECT_ROOT)/si/fix_budgets.tcl
   write_sdc -no_timestamp -digits 6 $::env(RESULTS_DIR)/si_repair_budgets.sdc
-  if {[shift_budgets $::env(RESULTS_DIR)/si_repair_budgets.sdc $::env(SI_WINDOW_SLOW)/clock_arrivals.tsv \
+  if {[shift_budgets $::env(RESULTS_DIR)/si_repair_budgets.sdc $::env(SI_WINDOW_SLOW)/effective.sdc \
+      $::env(SI_WINDOW_FAST)/effective.sdc $::env(SI_WINDOW_SLOW)/clock_arrivals.tsv \
       $::env(SI_WINDOW_FAST)/clock_arrivals.tsv] == 0} {
     puts "si repair: FAIL no port budget counts from a reference register"
     exit 1
@@ -76,7 +78,14 @@ set terms {}
 foreach net [$block getNets] {
   dict set terms [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
 }
-repair_timing -hold -hold_margin $::env(SI_HOLD_MARGIN) -skip_pin_swap
+# The hold repair leaves a setup margin at each end it pads, where
+# SI_HOLD_SETUP_MARGIN is given, for the windows that the repair's own new
+# wires move
+set hold_options {}
+if {[info exists ::env(SI_HOLD_SETUP_MARGIN)] && $::env(SI_HOLD_SETUP_MARGIN) ne ""} {
+  lappend hold_options -setup_margin $::env(SI_HOLD_SETUP_MARGIN)
+}
+repair_timing -hold -hold_margin $::env(SI_HOLD_MARGIN) -skip_pin_swap {*}$hold_options
 repair_timing -setup -setup_margin $::env(SI_SETUP_MARGIN) -skip_pin_swap
 detailed_placement
 report_worst_slack -max

@@ -1,7 +1,18 @@
 # Signal-integrity ECO of a routed level
 
+# SI_ROUTE_FROM and SI_ROUTE_TO name the start and the result in the results
+# folder, so that a later round of wires and thresholds can follow a repair
+set route_from 0_base.odb
+set route_to 2_route.odb
+if {[info exists ::env(SI_ROUTE_FROM)] && $::env(SI_ROUTE_FROM) ne ""} {
+  set route_from $::env(SI_ROUTE_FROM)
+}
+if {[info exists ::env(SI_ROUTE_TO)] && $::env(SI_ROUTE_TO) ne ""} {
+  set route_to $::env(SI_ROUTE_TO)
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 0_base.odb 0_base.sdc
+load_design $route_from 0_base.sdc
 source $::env(SI_FIXES)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -102,4 +113,4 @@ foreach inst [$block getInsts] {
 unset_dont_touch $cells
 unset_dont_touch $kept_nets
 check_placement
-orfs_write_db $::env(RESULTS_DIR)/2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$route_to
