@@ -158,12 +158,16 @@ si-views-tile:
 
 # The top's ECO from its committed fix list, on the ECO'd top of release 1.3
 # with the fixed tile's views: clock-tree thresholds, wires and weak
-# drivers' thresholds, the window view at SS and FF, two repair rounds with
-# the port budgets kept quiet, each against the window view of the round
-# before, and the final views
+# drivers' thresholds, the window view at SS and FF, a repair round with
+# sign-off's port budgets kept quiet, then a second round of wires and
+# thresholds from the window view of the repaired top (si/si_fixes.py run
+# in the chain) and a second repair, each against the window view of the
+# step before, and the final views
 SI_TOP_FIXES ?= flow/si/ime_fixes.tcl
 SI_TOP_SIGNOFF ?= build/signoff/ime_eco
-SI_TOP_ARGS = SI_LAYOUT_ARGS="TILE_VIEWS=$(CURDIR)/$(SI_TILE_VIEWS) ADDITIONAL_GDS=$(CURDIR)/$(SI_TILE_FINAL).gds"
+SI_TOP_HOLD_SETUP_MARGIN ?= 40
+SI_TOP_ARGS = SI_LAYOUT_ARGS="TILE_VIEWS=$(CURDIR)/$(SI_TILE_VIEWS) ADDITIONAL_GDS=$(CURDIR)/$(SI_TILE_FINAL).gds" \
+  SI_HOLD_SETUP_MARGIN=$(SI_TOP_HOLD_SETUP_MARGIN)
 SI_TOP_TIMING = CROSSTALK_TILE_VIEWS=$(SI_TILE_VIEWS) CROSSTALK_TOP_SIGNOFF=$(SI_TOP_SIGNOFF) CROSSTALK_MODES=func \
   CROSSTALK_CORNERS="SS FF" CROSSTALK_PASSES=1
 
@@ -174,7 +178,18 @@ si-top:
 	$(MAKE) --no-print-directory si-repair-ime $(SI_TOP_ARGS) SI_QUIET_BUDGETS=1 \
 	  SI_WINDOW_SLOW=$(SI_OUT)/top_routed/top/func_SS SI_WINDOW_FAST=$(SI_OUT)/top_routed/top/func_FF
 	$(MAKE) --no-print-directory crosstalk-top CROSSTALK_OUT=$(SI_OUT)/top_round1 CROSSTALK_TOP_DIR=$(SI_OUT)/ime $(SI_TOP_TIMING)
+	python3 si/si_fixes.py $(SI_OUT)/top_round1/top --spef $(SI_OUT)/top_round1/spef/ime.spef \
+	  --netlist $(SI_OUT)/ime/ime.v --swap --share 0.75 --out $(SI_OUT)/ime/fixes2.tcl
+	$(MAKE) --no-print-directory si-eco-ime $(SI_TOP_ARGS) SI_FIXES=$(SI_OUT)/ime/fixes2.tcl \
+	  SI_ROUTE_FROM=3_repair.odb SI_ROUTE_TO=3_route.odb
+	$(MAKE) --no-print-directory crosstalk-top CROSSTALK_OUT=$(SI_OUT)/top_round2 CROSSTALK_TOP_DIR=$(SI_OUT)/ime $(SI_TOP_TIMING)
 	$(MAKE) --no-print-directory si-repair-ime $(SI_TOP_ARGS) SI_QUIET_BUDGETS=1 \
-	  SI_WINDOW_SLOW=$(SI_OUT)/top_round1/top/func_SS SI_WINDOW_FAST=$(SI_OUT)/top_round1/top/func_FF \
-	  SI_REPAIR_FROM=3_repair.odb SI_REPAIR_TO=4_repair.odb SI_REPAIR_PREFIX=si2_
+	  SI_WINDOW_SLOW=$(SI_OUT)/top_round2/top/func_SS SI_WINDOW_FAST=$(SI_OUT)/top_round2/top/func_FF \
+	  SI_REPAIR_FROM=3_route.odb SI_REPAIR_TO=4_repair.odb SI_REPAIR_PREFIX=si2_
 	$(MAKE) --no-print-directory si-final-ime $(SI_TOP_ARGS) SI_FINAL_FROM=4_repair.odb
+
+# Equivalence of the fixed top with the patched RTL, the tile a black box
+.PHONY: equivalence-si-top
+equivalence-si-top:
+	$(call prove_equal,ime,$(ECO_SRC)/design.json,$(SI_OUT)/ime/final/ime.v,ime_tile,$(SRAM_LIB) \
+	  $(SI_TILE_VIEWS)/ime_tile_slow.lib,$(ECO)/synth/stages,$(SI_OUT)/ime/eq)
