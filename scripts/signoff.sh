@@ -43,6 +43,13 @@ step si_tile make si-tile
 step signoff_tile_si signoff run signoff/ime_tile_si.toml -j 6 --record
 step equivalence_si_tile make equivalence-si-tile
 
+# Signal-integrity ECO of the ECO'd top from its fix list, on the fixed
+# tile's views, then its own sign-off and proof against the patched RTL
+step si_views_tile make si-views-tile
+step si_top make si-top
+step signoff_si signoff run signoff/ime_si.toml -j 8 --record
+step equivalence_si_top make equivalence-si-top
+
 # The project's own checks, on the ECO'd top
 ECO_FINAL=build/ime_eco/final
 ECO_SRC=build/ime_eco/src
@@ -65,15 +72,21 @@ step ref_wait_unit make ref-wait-unit
 # sign-off runs above
 step crosstalk_timing make crosstalk
 step crosstalk_report make crosstalk-report
-step crosstalk_si_tile make crosstalk-tile crosstalk-report CROSSTALK_OUT=build/si/crosstalk CROSSTALK_LEVELS=tile \
-  CROSSTALK_TILE_DIR=build/si/ime_tile/final CROSSTALK_TILE_SIGNOFF=build/signoff/ime_tile_si
+step crosstalk_si make crosstalk-tile crosstalk-top crosstalk-flat crosstalk-report CROSSTALK_OUT=build/si/crosstalk \
+  CROSSTALK_TILE_DIR=build/si/ime_tile/final CROSSTALK_TILE_VIEWS=build/si/ime_tile/views \
+  CROSSTALK_TOP_DIR=build/si/ime/final CROSSTALK_TILE_SIGNOFF=build/signoff/ime_tile_si \
+  CROSSTALK_TOP_SIGNOFF=build/signoff/ime_si
 step noise_bound make noise
-step noise_si_tile make -k noise-ime_tile-SS noise-ime_tile-FF NOISE_OUT=build/si/noise \
-  NOISE_TILE_V=build/si/ime_tile/final/ime_tile.v NOISE_TILE_SPEF=build/si/crosstalk/spef/ime_tile.spef
+step noise_si make -k noise-ime_tile-SS noise-ime_tile-FF noise-ime-SS noise-ime-FF NOISE_OUT=build/si/noise \
+  NOISE_TILE_V=build/si/ime_tile/final/ime_tile.v NOISE_TILE_SPEF=build/si/crosstalk/spef/ime_tile.spef \
+  NOISE_TOP_V=build/si/ime/final/ime.v NOISE_TOP_SPEF=build/si/crosstalk/spef/ime.spef TILE_VIEWS=build/si/ime_tile/views
 step spice_noise make spice-noise
+step spice_noise_top make spice-noise-top
+step stage_delay bash -c 'make stage-delay STAGE_CORNER=SS && make stage-delay STAGE_CORNER=FF'
 step noise_self_check make noise-self-check
 step spice_check make spice-check
 step spice_victims make spice-victims
+step spice_clock_victim make spice-clock-victim
 
 # Stuck-at scan test of the tile alone and the flat block: patterns, fault
 # simulation, top-off and coverage, then the replay of a sample with its

@@ -115,3 +115,20 @@ spice-clock-victim:
 	  grep "largest" $(SPICE_VICTIM_OUT)/top_clock_$$corner.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "spice-clock-victim: failed:$$failed"; exit 1; fi
+
+# The ngspice check of the fixed top's counting nets over their margin: only
+# the worst SPICE_NOISE_TOP_WORST by bound against margin, so the step fails
+# as a partial check while any net over its margin is left
+SPICE_NOISE_TOP_DIR ?= build/si/ime/final
+SPICE_NOISE_TOP_WORST ?= 40
+
+.PHONY: spice-noise-top
+spice-noise-top:
+	@failed=""; \
+	for corner in SS FF; do \
+	  $(SPICE_PYTHON) si/spice_noise.py --nets $(SPICE_NOISE_BOUND)/ime/$$corner/nets.tsv \
+	    --netlist $(SPICE_NOISE_TOP_DIR)/ime.v --spef $(SPICE_NOISE_CROSSTALK)/spef/ime.spef \
+	    --corner $$corner --slews $(SPICE_NOISE_CROSSTALK)/top/func_$$corner/nets.tsv --jobs 5 \
+	    --worst $(SPICE_NOISE_TOP_WORST) --out $(SPICE_NOISE_BOUND)/spice_top/$$corner || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spice-noise-top: failed at$$failed"; exit 1; fi

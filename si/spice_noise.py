@@ -40,6 +40,9 @@ def main():
     parser.add_argument("--count", type=int, default=8, help="strongest aggressors in each deck")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--worst", type=int, default=0,
+                        help="simulate only this many nets, those with the largest bound against their margin; "
+                             "the run then fails as a partial check")
     args = parser.parse_args()
 
     # Take every counting net over its margin
@@ -53,6 +56,13 @@ def main():
         return
     os.makedirs(args.out, exist_ok=True)
     print(f"spice_noise: {len(rows)} nets over their margin at {args.corner}, {args.jobs} decks at a time", flush=True)
+    unchecked = 0
+    if args.worst and args.worst < len(rows):
+        rows.sort(key=lambda row: float(row["bound"]) / float(row["margin"]), reverse=True)
+        unchecked = len(rows) - args.worst
+        rows = rows[:args.worst]
+        print(f"spice_noise: only the {len(rows)} nets of largest bound against margin are simulated, "
+              f"{unchecked} are not", flush=True)
 
     # Simulate each with its strongest aggressors switching together
     results = {}
@@ -111,6 +121,9 @@ def main():
         fail(f"{len(understated)} nets peak above their bound in ngspice, such as {understated[:3]}")
     if misses:
         fail(f"{len(misses)} nets peak over their margin in ngspice, such as {misses[:3]}")
+    if unchecked:
+        fail(f"each of the {len(rows)} simulated nets peaks under its margin, but {unchecked} nets over their "
+             f"bound's margin were not simulated")
     print(f"spice_noise: PASS every one of {len(rows)} nets peaks under its margin in ngspice", flush=True)
 
 

@@ -56,7 +56,10 @@ foreach {name master_name} $si_swaps {
 note "$swapped drivers swapped, $kept of them marked untouched"
 
 # Give the victims twice the spacing and take their wires away
-create_ndr -name si_spacing -spacing *2
+# A later round finds the rule in the database already
+if {[$block findNonDefaultRule si_spacing] eq "NULL"} {
+  create_ndr -name si_spacing -spacing *2
+}
 set spaced {}
 foreach name $si_spaced_nets {
   set net [$block findNet $name]
