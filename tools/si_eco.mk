@@ -159,13 +159,16 @@ si-views-tile:
 # The top's ECO from its committed fix list, on the ECO'd top of release 1.3
 # with the fixed tile's views: clock-tree thresholds, wires and weak
 # drivers' thresholds, the window view at SS and FF, a repair round with
-# sign-off's port budgets kept quiet, then a second round of wires and
-# thresholds from the window view of the repaired top (si/si_fixes.py run
-# in the chain) and a second repair, each against the window view of the
-# step before, and the final views
+# sign-off's port budgets kept quiet, and a second repair against the window
+# view of the first, and the final views
 SI_TOP_FIXES ?= flow/si/ime_fixes.tcl
 SI_TOP_SIGNOFF ?= build/signoff/ime_eco
 SI_TOP_HOLD_SETUP_MARGIN ?= 40
+# SI_TOP_WIRES2=1 puts a second round of wires and thresholds, from the
+# window view of the first repair, ahead of the second repair (trial si-17),
+# whose hold repair then keeps SI_TOP_HOLD_SETUP_MARGIN2 of setup room
+SI_TOP_WIRES2 ?= 0
+SI_TOP_HOLD_SETUP_MARGIN2 ?= $(SI_TOP_HOLD_SETUP_MARGIN)
 SI_TOP_ARGS = SI_LAYOUT_ARGS="TILE_VIEWS=$(CURDIR)/$(SI_TILE_VIEWS) ADDITIONAL_GDS=$(CURDIR)/$(SI_TILE_FINAL).gds" \
   SI_HOLD_SETUP_MARGIN=$(SI_TOP_HOLD_SETUP_MARGIN)
 SI_TOP_TIMING = CROSSTALK_TILE_VIEWS=$(SI_TILE_VIEWS) CROSSTALK_TOP_SIGNOFF=$(SI_TOP_SIGNOFF) CROSSTALK_MODES=func \
@@ -178,6 +181,7 @@ si-top:
 	$(MAKE) --no-print-directory si-repair-ime $(SI_TOP_ARGS) SI_QUIET_BUDGETS=1 \
 	  SI_WINDOW_SLOW=$(SI_OUT)/top_routed/top/func_SS SI_WINDOW_FAST=$(SI_OUT)/top_routed/top/func_FF
 	$(MAKE) --no-print-directory crosstalk-top CROSSTALK_OUT=$(SI_OUT)/top_round1 CROSSTALK_TOP_DIR=$(SI_OUT)/ime $(SI_TOP_TIMING)
+ifeq ($(SI_TOP_WIRES2),1)
 	python3 si/si_fixes.py $(SI_OUT)/top_round1/top --spef $(SI_OUT)/top_round1/spef/ime.spef \
 	  --netlist $(SI_OUT)/ime/ime.v --swap --share 0.75 --out $(SI_OUT)/ime/fixes2.tcl
 	$(MAKE) --no-print-directory si-eco-ime $(SI_TOP_ARGS) SI_FIXES=$(SI_OUT)/ime/fixes2.tcl \
@@ -185,7 +189,13 @@ si-top:
 	$(MAKE) --no-print-directory crosstalk-top CROSSTALK_OUT=$(SI_OUT)/top_round2 CROSSTALK_TOP_DIR=$(SI_OUT)/ime $(SI_TOP_TIMING)
 	$(MAKE) --no-print-directory si-repair-ime $(SI_TOP_ARGS) SI_QUIET_BUDGETS=1 \
 	  SI_WINDOW_SLOW=$(SI_OUT)/top_round2/top/func_SS SI_WINDOW_FAST=$(SI_OUT)/top_round2/top/func_FF \
-	  SI_REPAIR_FROM=3_route.odb SI_REPAIR_TO=4_repair.odb SI_REPAIR_PREFIX=si2_
+	  SI_REPAIR_FROM=3_route.odb SI_REPAIR_TO=4_repair.odb SI_REPAIR_PREFIX=si2_ \
+	  SI_HOLD_SETUP_MARGIN=$(SI_TOP_HOLD_SETUP_MARGIN2)
+else
+	$(MAKE) --no-print-directory si-repair-ime $(SI_TOP_ARGS) SI_QUIET_BUDGETS=1 \
+	  SI_WINDOW_SLOW=$(SI_OUT)/top_round1/top/func_SS SI_WINDOW_FAST=$(SI_OUT)/top_round1/top/func_FF \
+	  SI_REPAIR_FROM=3_repair.odb SI_REPAIR_TO=4_repair.odb SI_REPAIR_PREFIX=si2_
+endif
 	$(MAKE) --no-print-directory si-final-ime $(SI_TOP_ARGS) SI_FINAL_FROM=4_repair.odb
 
 # Equivalence of the fixed top with the patched RTL, the tile a black box
