@@ -1707,15 +1707,20 @@ the ECO.
    * - Class
      - Rule
    * - data victims
-     - a net on a failing path whose coupling is 30% or more of its
-       capacitance is routed again with twice the layer's spacing; the
-       router has no shield rule, so spacing is the wire fix
+     - a net on a failing path whose coupling is 30% (tile) or 75% (top)
+       or more of its capacitance is routed again with twice the layer's
+       spacing; the router has no shield rule, so spacing is the wire fix.
+       At the top a lower share overflowed the global route (30%: about
+       90,000 tracks; 60%: about 34,000)
    * - clock nets
-     - keep their wires: routed again with twice the spacing after the
-       tree was balanced, they moved every insertion delay (trial si-2 in
-       ``runs/crosstalk.rst``); their crosstalk is taken up by the repair
-       below, and a spacing rule for the tree belongs to the next build
-       of a level
+     - keep their wires. Routed again with twice the spacing after the tree
+       was balanced, they moved every insertion delay, and their coupling
+       fell by 8% only, since most of it is to crossing wires on the layers
+       above and below (trials si-2 and si-9 in ``runs/crosstalk.rst``).
+       At the top every driver of the clock tree takes LVT in place of RVT,
+       same footprint: a faster driver loses less to its couplings, and the
+       tree's arrivals move together (si-10). A spacing rule for the tree
+       belongs to the next build of a level
    * - late victims with slow drivers
      - every cell of drive 2 or less on a failing setup path that is on no
        failing hold path takes the next faster threshold of the same
@@ -1723,19 +1728,30 @@ the ECO.
    * - what wires and thresholds leave failing
      - hold, then setup repair by buffers against the window view of the
        slow and fast corners, every start cell locked and unsized; the new
-       cells are named ``si_*``
+       cells are named ``si_*`` (``si2_*`` in a second round)
+   * - port budgets in the repair
+     - at the top the repair takes sign-off's port budgets, the late side
+       from the slow corner's constraints and the early side from the fast
+       corner's, each counting from its reference register and set back by
+       the window view's move of that register's clock, as the analysis at
+       that corner measured it (``si/fix_budgets.tcl``); the hold repair
+       keeps 40 ps of setup slack in the window view at each end it pads
    * - layer
      - each level keeps its layers (M1 to M6 in the tile, M2 to M7 at the
        top); M8 and M9 carry the power grid
 
-The repair times the window view with the layout flow's constraints, whose
-port budgets count from the reference registers' own crosstalk-shifted
-clock, so it sees more failing hold ends than the analysis and adds more
-buffers than the analysis asks for. Every fixed database is extracted and
-timed again in all three views before it is judged.
+The tile's chain (``make si-tile``) is one round: its list, the window view,
+one repair with the layout flow's budgets, whose reference registers'
+clock the window view shifts, so that repair sees more failing hold ends
+than the analysis and adds more buffers than the analysis asks for. The
+top's chain (``make si-top``) is two rounds: its list, the window view, a
+repair, a second list of wires and thresholds from the window view of the
+repaired top, the window view, a second repair. Every fixed database is
+extracted and timed again in all three views before it is judged.
 
 The fixed tile is the start of a fixed top only where the tile changes, and
-the top and the flat block then read the fixed tile's views.
+the top and the flat block then read the fixed tile's views
+(``make si-views-tile``, whose abstract must equal release 1.3's).
 
 The ECO keeps ports, pins, pin order, outline and placement, and moves no
 start cell. Its goals are derived from the trials before the run of record:
@@ -1763,3 +1779,30 @@ start cell. Its goals are derived from the trials before the run of record:
      - twice the 139 spaced nets and the 1,209 nets that si-6's repair
        created or rewired, as for release 1.2's ECO, so that the router
        may move a neighbour for each
+
+The top's goals (``signoff/ime_si.toml``) are derived in the same way from
+trial si-16 at 40 ps, whose chain ``make si-top`` is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top goal
+     - Reason
+   * - ``cells_moved``
+     - 0
+     - every start cell is locked
+   * - ``cells_removed``
+     - 0
+     - nothing is removed
+   * - ``cells_resized``
+     - at most 1,929
+     - the threshold swaps in ``flow/si/ime_fixes.tcl``: 1,066 clock-tree
+       drivers and 863 weak drivers
+   * - ``cells_added``
+     - at most 12,400
+     - a third over si-16's 9,300 buffers of two rounds (7,762 and 1,538)
+   * - ``nets_rerouted``
+     - at most 32,900
+     - twice the 406 spaced nets and the 13,137 and 2,888 nets that the
+       two repair rounds created or rewired

@@ -306,6 +306,47 @@ is listed, and it is why the window view is the figure of record. Note that
 the ngspice decks carry three aggressors where the timer carries every
 coupling, which favours the timer's figure being the larger.
 
+A clock victim at the top was added: ``clknet_leaf_2__13299_``, a leaf net
+of ``clk`` driven by a BUFx12f, 10.9 fF of wire of which 6.7 fF is coupled;
+its eight strongest aggressors in the deck carry 6.1 fF of that
+(``make spice-clock-victim``). The timer's figure is the stage's change in
+the window view of run xtalk-1, from the driver's input to its receivers
+(``make stage-delay``, ``si/stage_delay.tcl``), late edge, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Victim (top)
+     - Corner
+     - Quiet stage, ngspice / timer
+     - ngspice change
+     - Window view change
+   * - ``clknet_leaf_2__13299_``, rising
+     - SS
+     - 48.8 / 49.3
+     - +3.6
+     - +8.7
+   * -
+     - FF
+     - 22.8 / 24.6
+     - +1.5
+     - +4.2
+   * - ``clknet_leaf_2__13299_``, falling
+     - SS
+     - 47.1 / 49.2
+     - +2.8
+     - +7.4
+
+The quiet stage agrees within 2 ps, and the window view states 2.4 to 2.8
+times ngspice's change, outside the tolerance. That disagreement is listed.
+Part of the timer's figure is the driver's slower input edge, which the
+window view also worsens upstream, while the deck drives the buffer with the
+quiet run's slew; the clock nets' rule (every coupling switching against
+the edge, at twice its value) is the larger part. It bears on the top's
+clock class below, whose figures are therefore upper bounds. The SS rows
+were simulated before the deck builder's preset pulse was lengthened (see
+Noise); the FF row after.
+
 Noise
 -----
 
@@ -441,19 +482,125 @@ the global route by about 90,000 tracks, and for those of 60% or more
 (2,704 nets) by about 34,000; both runs were stopped. The 390 nets of 75% or
 more overflowed by about 110 tracks and routed clean.
 
-At the top the repair against the window view does not serve: its view of
-the port budgets counts from the reference registers' crosstalk-shifted
-clock, so it saw 3,892 failing hold ends where the analysis counts 1,701,
-and the 10,954 buffers it added to mend them broke the quiet setup timing
-(si-8). The top's clock crosstalk (about 66 ps of the worst setup and 42 ps
-of the worst hold) has no fix yet that keeps the balanced tree: its nets
-cannot simply be respaced after routing (si-2). These three trials count as
-the first fixes of the top's classes. The next are the clock nets routed again with
-twice the spacing and the routed tree evened out again by its own repair
-(sizing its buffers, no cell moved), a repair whose constraints fix the
-budgets as the analysis does and that guards the quiet setup slack,
-spacing of 1.5 times for the buses over the tiles, and stronger drivers on
-the bank macros' data buses.
+At the top the repair against the window view did not serve at first: its
+view of the port budgets counted from the reference registers'
+crosstalk-shifted clock, so it saw 3,892 failing hold ends where the
+analysis counts 1,701, and the 10,954 buffers it added to mend them broke
+the quiet setup timing (si-8).
+
+Fixes of the top
+----------------
+
+The trials below ran on the ECO'd top of release 1.3, each into a flow
+variant of its own (``SI_VARIANT``). Each was extracted and timed again in
+the quiet and window views at SS and FF in ``func`` mode, with one pass of
+windows and sign-off's port budgets of release 1.3; figures in ps, failing
+ends in brackets, SS unless named. Up to si-13 the top read release 1.3's
+tile views, from si-14 on the fixed tile's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Quiet setup / hold, FF hold
+     - Window setup / hold, FF hold
+   * - si-9
+     - the 1,068 clock nets with twice the spacing, then the layout tool's
+       tree repair (``make si-clock-ime``)
+     - -34.8 / -58.7, -87.2
+     - -208.3 (2,146) / -149.9 (2,477), -166.9 (4,538)
+   * - si-10
+     - the 1,066 clock-tree drivers from RVT to LVT, same footprint
+     - +33.8 / +7.4, +0.8
+     - -98.9 (352) / -43.9 (373), -41.0 (1,885)
+   * - si-11
+     - the clock-tree drivers to SLVT
+     - +15.7 / -8.0 (1), -4.0 (3)
+     - -93.1 (240) / -37.0 (158), -35.8 (1,332)
+   * - si-12
+     - si-10, 406 data victims of 75% coupling or more with twice the
+       spacing, 863 weak drivers of late victims one threshold faster
+       (``flow/si/ime_fixes.tcl``)
+     - +40.8 / +6.9, +0.6
+     - -103.6 (170) / -44.5 (389), -41.2 (1,909)
+   * - si-12r
+     - si-12 and a repair with the port budgets fixed at one absolute value
+       for both corners: 11,504 buffers
+     - -176.6 (868) / +20.4, -0.7 (1)
+     - -208.0 (1,276) / -29.6 (12), -29.8 (104)
+   * - si-13
+     - si-12 and a repair whose budgets follow each corner's reference
+       clock, set back by its crosstalk: 8,382 buffers; a second round
+       1,552 more, a third 305 more
+     - +23.3 / +22.6, +1.4; second +15.2 / +22.6, +9.0; third +7.2 /
+       +22.6, +9.0
+     - -77.0 (258) / -28.9 (18), -30.6 (296); second -77.1 (308) / +5.2,
+       -14.5 (79); third -79.1 (375) / +15.1, -10.7 (27)
+   * - si-14
+     - ``make si-top`` as first written: si-12's list, the fixed tile's
+       views, two rounds (8,324 and 1,159 buffers)
+     - -5.8 (1) / +22.6, +9.8
+     - -109.3 (401) / +6.2, -10.4 (49)
+   * - si-15
+     - si-14 with a setup margin of 20 and of 40 ps in the hold repair
+     - 20: +0.7 / +22.6, +9.8; 40: -20.2 (2) / +22.6, +9.7
+     - 20: -110.1 (307) / +8.7, -13.4 (53); 40: -66.8 (134) / +0.6, -12.8
+       (113)
+   * - si-16
+     - si-15 with sign-off's own reference registers for the budgets, in
+       place of the layout flow's: margin 20 and 40
+     - 20: +10.2 / +22.6, +9.7; 40: +13.7 / +22.6, +9.7
+     - 20: -64.6 (132) / +6.1, -14.3 (115); 40: -64.9 (103) / +1.5, -12.2
+       (132)
+   * - si-17
+     - si-16 at 40 with a second round of wires and thresholds between the
+       repairs, from the window view of the first repair: 40 nets spaced,
+       96 drivers swapped (``make si-top SI_TOP_WIRES2=1``); before the
+       second repair, then after it
+     - before: +36.4 / +22.6, -0.4 (1); after: +6.1 / +22.6, +9.7
+     - before: -38.4 (41) / -23.9 (33), -32.0 (477); after: -83.5 (216) /
+       +1.1, -11.7 (120)
+
+What the trials showed:
+
+* Clock nets. Twice the spacing took the clock nets' coupling from 1.2 to
+  1.1 pF only, while their resistance rose by 29% and their wire
+  capacitance by 12%: at the top most of a clock net's coupling is to the
+  crossing wires of the layers above and below, which spacing does not
+  touch, and the respaced routes are longer. The tree's arrivals came 35 ps
+  later at the median and up to 136 ps later (si-9). The layout tool's tree
+  repair changed no cell, because the top's tree has skew on purpose between
+  the tiles, the bank macros and the top's registers, and that repair keeps
+  such a tree. Faster drivers do serve: LVT on every clock-tree driver took
+  the latest quiet arrival from 607 to 475 ps and the window view's spread
+  of it from 43 to 33 ps, and halved the failing ends (si-10). SLVT went
+  further in the window view but broke quiet hold (si-11). The clock nets
+  keep their wires.
+* Port budgets in the repair. A budget fixed at one value for both corners
+  counts the fast corner's early clock into the slow corner's hold checks,
+  and the repair padded input paths by up to 185 ps that the analysis does
+  not see failing (si-12r). A budget that keeps counting from its reference
+  register, set back by that register's clock crosstalk as the analysis at
+  that corner measured it, mends that (si-13); with sign-off's own
+  reference registers in place of the layout flow's, the quiet slack no
+  longer falls at port ends (si-16).
+* Rounds. Each repair reroutes the nets it touches, and their new
+  neighbours change the windows: a third round gained hold and lost setup
+  (si-13). A setup margin of 40 ps in the hold repair keeps most of the
+  padding off near-critical paths (si-15, si-16). A second round of wires
+  and thresholds after the first repair took setup to -38.4 ps, but the
+  second repair's hold buffers and their rerouted nets took it back to
+  -83.5 ps (si-17): in the repair's own view setup stayed at -38.45 ps,
+  so the loss comes from the new wires' couplings, which the repair
+  cannot see before it routes them.
+* What stays. After si-16 the failing setup ends are input paths from
+  ``ref_data`` (a BUFx2 or HB1xp67 port buffer driving 17 to 35 fF of
+  wire, 80% of it coupled, then the hold buffers that the port's window
+  needs) and the bank macros' read data into the strip adders (an AO21x2
+  driving 54 fF). Both want a stronger driver, which the frozen placement
+  does not allow where the larger cell does not fit in place, or a wire
+  with less coupling.
 
 Trial si-6 meets the tile's aim. ``make si-tile`` rebuilds it from the
 committed fix list ``flow/si/ime_tile_fixes.tcl`` byte for byte (the repair
