@@ -73,6 +73,11 @@ $(eval $(call si_clock,ime))
 # those runs' clock arrivals
 SI_HOLD_MARGIN ?= 2
 SI_QUIET_BUDGETS ?= 0
+# With quiet budgets, ps by which the inputs' late side counts later, for the
+# flat block's budgets
+SI_INPUT_SETUP_EXTRA ?= 0
+# SI_REPAIR_DESIGN=1 mends slew and load limits after a repair round
+SI_REPAIR_DESIGN ?= 0
 # Start and result of a repair round in the results folder, and the prefix
 # of its new cells' names
 SI_REPAIR_FROM ?= 2_route.odb
@@ -89,7 +94,8 @@ si-repair-$(1):
 	$$(call layout_step,$(1),FLOW_VARIANT=$(SI_VARIANT) $$(SI_LAYOUT_ARGS) SI_HOOKS=$(CURDIR)/tools/hooks/crosstalk.tcl \
 	  SI_WINDOW_SLOW=$(CURDIR)/$$(SI_WINDOW_SLOW) SI_WINDOW_FAST=$(CURDIR)/$$(SI_WINDOW_FAST) SI_WINDOW_PREFIX=$(2) \
 	  SI_HOLD_MARGIN=$(SI_HOLD_MARGIN) SI_SETUP_MARGIN=$(SI_SETUP_MARGIN) SI_HOLD_SETUP_MARGIN=$(SI_HOLD_SETUP_MARGIN) \
-	  SI_QUIET_BUDGETS=$(SI_QUIET_BUDGETS) SI_REPAIR_FROM=$(SI_REPAIR_FROM) SI_REPAIR_TO=$(SI_REPAIR_TO) \
+	  SI_QUIET_BUDGETS=$(SI_QUIET_BUDGETS) SI_INPUT_SETUP_EXTRA=$(SI_INPUT_SETUP_EXTRA) SI_REPAIR_DESIGN=$(SI_REPAIR_DESIGN) \
+	  SI_REPAIR_FROM=$(SI_REPAIR_FROM) SI_REPAIR_TO=$(SI_REPAIR_TO) \
 	  SI_REPAIR_PREFIX=$(SI_REPAIR_PREFIX) \
 	  RUN_SCRIPT=$(CURDIR)/flow/si/repair.tcl RUN_LOG_NAME_STEM=3_repair run)
 	mkdir -p $(SI_OUT)/$(1)
@@ -164,13 +170,18 @@ si-views-tile:
 SI_TOP_FIXES ?= flow/si/ime_fixes.tcl
 SI_TOP_SIGNOFF ?= build/signoff/ime_eco
 SI_TOP_HOLD_SETUP_MARGIN ?= 40
+# The flat block counts input budgets from the mean arrival over every
+# register, the tiles' included, 41 ps after the top's reference register at
+# SS in trial si-16 (480 and 439 ps); the repair keeps inputs' setup that much
+# later
+SI_TOP_INPUT_SETUP_EXTRA ?= 45
 # SI_TOP_WIRES2=1 puts a second round of wires and thresholds, from the
 # window view of the first repair, ahead of the second repair (trial si-17),
 # whose hold repair then keeps SI_TOP_HOLD_SETUP_MARGIN2 of setup room
 SI_TOP_WIRES2 ?= 0
 SI_TOP_HOLD_SETUP_MARGIN2 ?= $(SI_TOP_HOLD_SETUP_MARGIN)
 SI_TOP_ARGS = SI_LAYOUT_ARGS="TILE_VIEWS=$(CURDIR)/$(SI_TILE_VIEWS) ADDITIONAL_GDS=$(CURDIR)/$(SI_TILE_FINAL).gds" \
-  SI_HOLD_SETUP_MARGIN=$(SI_TOP_HOLD_SETUP_MARGIN)
+  SI_HOLD_SETUP_MARGIN=$(SI_TOP_HOLD_SETUP_MARGIN) SI_INPUT_SETUP_EXTRA=$(SI_TOP_INPUT_SETUP_EXTRA) SI_REPAIR_DESIGN=1
 SI_TOP_TIMING = CROSSTALK_TILE_VIEWS=$(SI_TILE_VIEWS) CROSSTALK_TOP_SIGNOFF=$(SI_TOP_SIGNOFF) CROSSTALK_MODES=func \
   CROSSTALK_CORNERS="SS FF" CROSSTALK_PASSES=1
 
