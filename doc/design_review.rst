@@ -677,24 +677,34 @@ trials si-1 and si-2 (``runs/crosstalk.rst``) are the runs so far.
      - Three delay victims are few, and a two-sided tolerance lets a timer
        that understates by 20% agree.
      - medium
-     - Open in part: the delay victims will be chosen by class (clock, tile
-       port, top bus, weak driver, hold) and the rule made one-sided.
-     - xtalk-1 cross-check
+     - Open in part. A clock victim at the top was added
+       (``clknet_leaf_2__13299_``): the window view states 2.4 to 2.8 times
+       ngspice's change at SS and FF, outside the tolerance and listed. Top
+       bus, port and hold victims and a one-sided rule are still to follow.
+     - xtalk-1 cross-check; ``make spice-clock-victim`` and ``make
+       stage-delay``
    * - X10
      - Respacing the clock nets moves every insertion delay, and the plan
        names no rerun after the ECO.
      - medium
-     - Confirmed by si-2, whose quiet run failed by 58.7 ps in hold at SS.
-       Clock nets keep their wires after routing; the window view and the
-       quiet run are rerun on every fixed database.
-     - si-2
+     - Confirmed by si-2, whose quiet run failed by 58.7 ps in hold at SS,
+       and by si-9: twice the spacing cut the clock nets' coupling by 8%
+       only and raised their resistance by 29%, and the layout tool's tree
+       repair left the tree as it was. Clock nets keep their wires; the
+       top's clock-tree drivers take LVT instead (si-10). The window view
+       and the quiet run are rerun on every fixed database.
+     - si-2, si-9, si-10
    * - X11
      - Faster thresholds may break the SLVT share of 25% and the idle
        budget, and hold buffers may find no room.
      - medium
-     - Open. No threshold swap has been made; the swap count is to be
-       checked against the SLVT share before any is.
-     - planned
+     - Measured. The fixed tile's 31 swaps and the top's 1,929 (1,066 of
+       them to LVT, which the SLVT share does not count) leave the SLVT
+       share at 8.88% in the tile, 14.53% at the top and 10.29% flat in
+       trial si-13 (``make slvt-share`` on the fixed netlists), under the
+       25% limit. Idle power and room for hold buffers are judged by the
+       fixed levels' sign-off runs.
+     - ``make slvt-share``
    * - X12
      - The planted coupling of 159 fF is far above any real one, and the
        asynchronous reset held low has no margin.

@@ -1734,8 +1734,14 @@ the ECO.
        from the slow corner's constraints and the early side from the fast
        corner's, each counting from its reference register and set back by
        the window view's move of that register's clock, as the analysis at
-       that corner measured it (``si/fix_budgets.tcl``); the hold repair
-       keeps 40 ps of setup slack in the window view at each end it pads
+       that corner measured it (``si/fix_budgets.tcl``). The inputs' late
+       side counts 45 ps later still, because the flat block counts input
+       budgets from the mean arrival over every register, the tiles' own
+       included, 41 ps after the top's reference register at SS (trial
+       si-16); without it, hold buffers on input paths left the flat
+       block's setup 33 ps short. The hold repair aims at 40 ps of setup
+       slack, and a repair round ends by mending the slew and load limits
+       that its new cells break
    * - layer
      - each level keeps its layers (M1 to M6 in the tile, M2 to M7 at the
        top); M8 and M9 carry the power grid

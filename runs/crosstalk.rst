@@ -560,7 +560,9 @@ tile views, from si-14 on the fixed tile's.
        second repair, then after it
      - before: +36.4 / +22.6, -0.4 (1); after: +6.1 / +22.6, +9.7
      - before: -38.4 (41) / -23.9 (33), -32.0 (477); after: -83.5 (216) /
-       +1.1, -11.7 (120)
+       +1.1, -11.7 (120); with 80 ps of setup room in the second hold
+       repair, after: -73.9 (223) / +1.4, -11.5 (121), quiet +5.9 / +22.6,
+       +9.7
 
 What the trials showed:
 

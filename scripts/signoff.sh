@@ -72,7 +72,10 @@ step ref_wait_unit make ref-wait-unit
 # sign-off runs above
 step crosstalk_timing make crosstalk
 step crosstalk_report make crosstalk-report
+step flat_timing_si make flat-timing slvt-share CHECK_TOP_DIR=build/si/ime/final CHECK_TILE_DIR=build/si/ime_tile/final \
+  NETLIST_CHECKS_OUT=build/si/netlist_checks
 step crosstalk_si make crosstalk-tile crosstalk-top crosstalk-flat crosstalk-report CROSSTALK_OUT=build/si/crosstalk \
+  CROSSTALK_FLAT_REFERENCE=build/si/netlist_checks/flat \
   CROSSTALK_TILE_DIR=build/si/ime_tile/final CROSSTALK_TILE_VIEWS=build/si/ime_tile/views \
   CROSSTALK_TOP_DIR=build/si/ime/final CROSSTALK_TILE_SIGNOFF=build/signoff/ime_tile_si \
   CROSSTALK_TOP_SIGNOFF=build/signoff/ime_si
@@ -98,6 +101,13 @@ step stuck_at_coverage make stuck-at-tile stuck-at-flat
 step stuck_at_self_check make stuck-at-self-check
 step stuck_at_replay_tile make stuck-at-replay-tile
 step stuck_at_replay_flat make stuck-at-replay-flat
+
+# The same scan test on the signal-integrity ECO's netlists: the fixed tile,
+# and the flat block of the fixed top and tile; the chains are unchanged
+SI_DFT="STUCK_AT=build/si/dft STUCK_AT_TILE_V=build/si/ime_tile/final/ime_tile.v STUCK_AT_TOP_V=build/si/ime/final/ime.v"
+step stuck_at_si make $SI_DFT stuck-at-tile stuck-at-flat
+step stuck_at_replay_si make $SI_DFT STUCK_AT_REPLAY_DATA=build/si/dft STUCK_AT_REPLAY_OUT=build/si/stuck_at_replay \
+  stuck-at-replay-tile stuck-at-replay-flat
 step handoff make handoff check-handoff
 
 passed=$(grep -c '^PASS' "$results")

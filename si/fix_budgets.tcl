@@ -102,7 +102,7 @@ proc read_budgets {sdc} {
 # view moves; the value is set back by that move, as the slow or the fast
 # corner's analysis measured it. At the other corner a budget is off by the
 # difference between the two corners' moves and reference registers.
-proc shift_budgets {session_sdc slow_sdc fast_sdc slow_tsv fast_tsv} {
+proc shift_budgets {session_sdc slow_sdc fast_sdc slow_tsv fast_tsv {input_setup_extra 0.0}} {
   set own [read_budgets $session_sdc]
   set taken {}
   foreach budget $own {
@@ -130,6 +130,11 @@ proc shift_budgets {session_sdc slow_sdc fast_sdc slow_tsv fast_tsv} {
       if {abs($shift) > $largest} {
         set largest [expr {abs($shift)}]
       }
+      # An input's late side may count later still, as the flat block's
+      # budgets do from the mean arrival over every register of the tiles
+      if {$kind eq "input" && $side eq "max"} {
+        set delay [expr {$delay + $input_setup_extra}]
+      }
       lappend changes [list $kind $clock $fall $side $delay $reference $port]
     }
   }
@@ -145,7 +150,7 @@ proc shift_budgets {session_sdc slow_sdc fast_sdc slow_tsv fast_tsv} {
     set_${kind}_delay $delay -clock [get_clocks $clock] {*}$fall -$side -add_delay -reference_pin [get_pins $reference] \
       [get_ports $port]
   }
-  puts [format "shift_budgets: %d port budgets of sign-off set back by their reference register's clock crosstalk, at most %.3f ps" \
-    [llength $changes] $largest]
+  puts [format "shift_budgets: %d port budgets of sign-off set back by their reference register's clock crosstalk, at most %.3f ps; inputs' late side %.1f ps later" \
+    [llength $changes] $largest $input_setup_extra]
   return [llength $changes]
 }

@@ -77,8 +77,8 @@ reason = "the writable register bits are STATUS and COMMAND bits 2:0, all in byt
 # unchanged sources
 [frozen]
 start = "build/ime_eco/final/ime.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = """The clock tree's drivers and the weak drivers of late victims take a faster threshold of the same footprint, spaced victims are routed again, and two repair rounds add hold and setup buffers, named si_* and si2_*, in rows that fillers held; every start cell stays where it was, so nothing needs an exception."""
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = """The fix of the clock class is that every driver of the clock tree (1,066 cells) takes LVT in place of RVT, same footprint and place (doc/plan.rst, Signal integrity, Fixes), so the tree's cells change by design and clock_tree is not kept; placement still holds every one of them where it was. The weak drivers of late victims take a faster threshold of the same footprint, spaced victims are routed again, and two repair rounds add hold and setup buffers, named si_* and si2_*, in rows that fillers held; every start cell stays where it was, so nothing needs an exception."""
 
 # Goals of the ECO (doc/plan.rst, Signal integrity, Fixes)
 [[goal]]

@@ -37,7 +37,7 @@ if {[info exists ::env(SI_QUIET_BUDGETS)] && $::env(SI_QUIET_BUDGETS)} {
   write_sdc -no_timestamp -digits 6 $::env(RESULTS_DIR)/si_repair_budgets.sdc
   if {[shift_budgets $::env(RESULTS_DIR)/si_repair_budgets.sdc $::env(SI_WINDOW_SLOW)/effective.sdc \
       $::env(SI_WINDOW_FAST)/effective.sdc $::env(SI_WINDOW_SLOW)/clock_arrivals.tsv \
-      $::env(SI_WINDOW_FAST)/clock_arrivals.tsv] == 0} {
+      $::env(SI_WINDOW_FAST)/clock_arrivals.tsv [repair_setting SI_INPUT_SETUP_EXTRA 0]] == 0} {
     puts "si repair: FAIL no port budget counts from a reference register"
     exit 1
   }
@@ -87,6 +87,11 @@ if {[info exists ::env(SI_HOLD_SETUP_MARGIN)] && $::env(SI_HOLD_SETUP_MARGIN) ne
 }
 repair_timing -hold -hold_margin $::env(SI_HOLD_MARGIN) -skip_pin_swap {*}$hold_options
 repair_timing -setup -setup_margin $::env(SI_SETUP_MARGIN) -skip_pin_swap
+# With SI_REPAIR_DESIGN, mend the slew and load limits that the new cells
+# break (a hold buffer left to drive a long wire), the start cells untouched
+if {[repair_setting SI_REPAIR_DESIGN 0]} {
+  repair_design
+}
 detailed_placement
 report_worst_slack -max
 report_worst_slack -min
