@@ -172,9 +172,10 @@ SI_TOP_SIGNOFF ?= build/signoff/ime_eco
 SI_TOP_HOLD_SETUP_MARGIN ?= 40
 # The flat block counts input budgets from the mean arrival over every
 # register, the tiles' included, 41 ps after the top's reference register at
-# SS in trial si-16 (480 and 439 ps); the repair keeps inputs' setup that much
-# later
-SI_TOP_INPUT_SETUP_EXTRA ?= 45
+# SS in trial si-16 (480 and 439 ps). SI_TOP_INPUT_SETUP_EXTRA=45 has the
+# repair count inputs' late side that much later (trial si-18); it did not
+# keep the hold repair off those paths, so it is off
+SI_TOP_INPUT_SETUP_EXTRA ?= 0
 # SI_TOP_WIRES2=1 puts a second round of wires and thresholds, from the
 # window view of the first repair, ahead of the second repair (trial si-17),
 # whose hold repair then keeps SI_TOP_HOLD_SETUP_MARGIN2 of setup room
