@@ -400,11 +400,47 @@ together against the held victim:
 
 The bound is 5 to 8 times the simulated peak on these nets, and every
 simulated peak is under its margin. A third victim, ``_02315_``, driven by
-a flop's QN, gave 634 mV at the flop's own output in ngspice because the
-deck does not set the flop's state before the aggressors switch. That
-result is not used, and the deck builder's handling of flop drivers is
-listed as open. The 177 tile nets and 5,690 top nets over the margin are
-bounds, not glitches shown to happen; only the nets above were simulated.
+a flop's QN, gave 634 mV at the flop's own output in ngspice in run
+xtalk-1. The deck builder then took a glitch's peak over the whole run,
+the flop's first, unset state included, and gave a flop driver an 80 ps
+preset pulse, which an RVT SDFHx3 at SS does not take. Both are mended
+(a 150 ps pulse, the first edge at 350 ps, the peak from then on), and a
+singular matrix that ngspice's gmin stepping solves on the way to the
+operating point no longer fails a deck.
+
+Run noise-2 checked every counting net of the fixed tile over its margin
+in ngspice (``make spice-noise``, eight strongest aggressors switching
+together, 5 decks at a time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Nets over the bound's margin
+     - Simulated
+     - Over the margin in ngspice
+     - Worst peak against its margin
+   * - SS
+     - 165
+     - 165
+     - 0
+     - ``net817``, register data held high: 133.6 mV against 244.9 mV
+       (bound 394.7 mV)
+   * - FF
+     - 155
+     - 155
+     - 0
+     - ``_18643_``, register data held low: 145.8 mV against 248.3 mV
+       (bound 356.1 mV)
+
+No simulated peak was above its bound. The fixed tile therefore has no
+glitch over the margin among the nets that the bound flags; the nets under
+the bound's margin rest on the bound, whose charge-sharing term is open in
+review X3 where a coupling sits behind wire resistance. The top's 5,690 counting nets over the margin
+(run noise-1) are bounds; a check of all of them in ngspice would take
+about 11 hours a corner at 5 decks at a time, so ``make spice-noise-top``
+simulates the 40 worst by bound against margin and fails as a partial
+check while the rest are not simulated.
 
 The self-check (``make noise-self-check``) bounds the tile at SS, plants a
 159 fF coupling from the clock port's net to a fast data net, and passes
@@ -563,6 +599,12 @@ tile views, from si-14 on the fixed tile's.
        +1.1, -11.7 (120); with 80 ps of setup room in the second hold
        repair, after: -73.9 (223) / +1.4, -11.5 (121), quiet +5.9 / +22.6,
        +9.7
+   * - si-18
+     - si-16 with the inputs' late side counted 45 ps later in both
+       repairs, for the flat block's budgets, and a repair of slew and load
+       limits at the end of each round
+     - +1.4 / +22.6, +9.7
+     - -67.4 (271) / +3.2, -11.4 (155)
 
 What the trials showed:
 
@@ -596,6 +638,17 @@ What the trials showed:
   -83.5 ps (si-17): in the repair's own view setup stayed at -38.45 ps,
   so the loss comes from the new wires' couplings, which the repair
   cannot see before it routes them.
+* The flat block's input budgets. The project's flat timing counts the
+  input budgets from the mean clock arrival over every register, the tiles'
+  own included, which came 41 ps after the top's reference register at SS
+  in si-16 (480 and 439 ps). The hold buffers that the repairs put on
+  ``ref_data`` input paths left the flat block's quiet setup at -33.3 ps
+  (28 ends) in si-16, where release 1.3 had +12.85 ps; counting the
+  inputs' late side 45 ps later in the repair did not help (si-18: -47.4
+  ps, 108 ends), because the hold repair pads at the fast corner what the
+  slow corner's setup cannot spare: a round-2 HB1xp67 at the port added 78
+  ps at SS to an end whose window setup slack in the repair's own view was
+  9 ps.
 * What stays. After si-16 the failing setup ends are input paths from
   ``ref_data`` (a BUFx2 or HB1xp67 port buffer driving 17 to 35 fF of
   wire, 80% of it coupled, then the hold buffers that the port's window

@@ -84,6 +84,7 @@ si-10,ime_eco,SI ECO trial,-98.9,,-43.9,,,,,,1066 clock-tree drivers RVT to LVT;
 si-11,ime_eco,SI ECO trial,-93.1,,-37.0,,,,,,clock-tree drivers to SLVT; quiet hold -8.0 ps on 1 end; rejected
 si-12,ime_eco,SI ECO trial,-103.6,,-44.5,,,,,,si-10 with 406 victims of 75% coupling respaced and 863 weak drivers one threshold faster (flow/si/ime_fixes.tcl)
 si-13,ime_eco,SI ECO trial,-77.0,,-28.9,,,,,,si-12 and a repair with budgets set back by the reference clock's crosstalk: 8382 buffers; second and third rounds gained hold and lost setup
-si-16,ime_eco,SI ECO trial,-64.9,,1.5,,,,,,make si-top: si-12's list on the fixed tile's views and two repair rounds with sign-off's budgets and 40 ps setup room (7762 and 1538 buffers); FF hold -12.2 ps (132 ends); quiet +13.7/+22.6 ps FF hold +9.7 ps; the chain of record
+si-16,ime_eco,SI ECO trial,-64.9,,1.5,,,,,,si-12's list on the fixed tile's views and two repair rounds with sign-off's budgets and a 40 ps setup margin (7762 and 1538 buffers); FF hold -12.2 ps (132 ends); quiet +13.7/+22.6 ps FF hold +9.7 ps; project flat timing -33.3 ps at 28 input ends; sign-off electrical failed on 14 slew pins at SS
 si-17,ime_eco,SI ECO trial,-83.5,,1.1,,,,,,si-16 with a second round of wires and thresholds before the second repair: -38.4 ps before that repair; rejected
-noise-2,ime_tile,noise check,,,,,,,,,fixed tile: each of the 165 counting nets over the bound's margin at SS simulated in ngspice and under its margin (worst 133.6 mV against 244.9 mV)
+noise-2,ime_tile,noise check,,,,,,,,,fixed tile: each of the 165 counting nets over the bound's margin at SS and the 155 at FF simulated in ngspice and under its margin (worst 133.6 mV against 244.9 mV at SS and 145.8 mV against 248.3 mV at FF)
+si-18,ime_eco,SI ECO trial,-67.4,,3.2,,,,,,si-16 with inputs' late side 45 ps later in the repairs and a slew repair after each round; FF hold -11.4 ps (155 ends); quiet +1.4 ps; project flat timing -47.4 ps at 108 ends; rejected
