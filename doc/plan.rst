@@ -1717,10 +1717,14 @@ the ECO.
        was balanced, they moved every insertion delay, and their coupling
        fell by 8% only, since most of it is to crossing wires on the layers
        above and below (trials si-2 and si-9 in ``runs/crosstalk.rst``).
-       At the top every driver of the clock tree takes LVT in place of RVT,
-       same footprint: a faster driver loses less to its couplings, and the
-       tree's arrivals move together (si-10). A spacing rule for the tree
-       belongs to the next build of a level
+       At both levels every driver of the clock tree takes LVT in place of
+       RVT, same footprint: a faster driver loses less to its couplings
+       (si-10). The tile's tree takes it too, so that the tiles' registers
+       move with the top's: with the top's tree alone in LVT, the mean
+       arrival over every register, from which the flat block counts its
+       port budgets, fell 41 ps behind the top's reference register, and
+       the flat block's input setup failed (si-16, si-19). A spacing rule
+       for the tree belongs to the next build of a level
    * - late victims with slow drivers
      - every cell of drive 2 or less on a failing setup path that is on no
        failing hold path takes the next faster threshold of the same
@@ -1734,14 +1738,9 @@ the ECO.
        from the slow corner's constraints and the early side from the fast
        corner's, each counting from its reference register and set back by
        the window view's move of that register's clock, as the analysis at
-       that corner measured it (``si/fix_budgets.tcl``). The inputs' late
-       side counts 45 ps later still, because the flat block counts input
-       budgets from the mean arrival over every register, the tiles' own
-       included, 41 ps after the top's reference register at SS (trial
-       si-16); without it, hold buffers on input paths left the flat
-       block's setup 33 ps short. The hold repair aims at 40 ps of setup
-       slack, and a repair round ends by mending the slew and load limits
-       that its new cells break
+       that corner measured it (``si/fix_budgets.tcl``). The hold repair
+       aims at 40 ps of setup slack, and a repair round ends by mending the
+       slew and load limits that its new cells break
    * - layer
      - each level keeps its layers (M1 to M6 in the tile, M2 to M7 at the
        top); M8 and M9 carry the power grid
@@ -1775,19 +1774,20 @@ start cell. Its goals are derived from the trials before the run of record:
      - 0
      - nothing is removed
    * - ``cells_resized``
-     - at most 31
-     - the threshold swaps in ``flow/si/ime_tile_fixes.tcl``
+     - at most 328
+     - the threshold swaps in ``flow/si/ime_tile_fixes.tcl``: 297
+       clock-tree drivers and 31 weak drivers
    * - ``cells_added``
-     - at most 810
-     - a third over trial si-6's 607 buffers
+     - at most 520
+     - a third over trial si-19's 388 buffers
    * - ``nets_rerouted``
-     - at most 2,700
-     - twice the 139 spaced nets and the 1,209 nets that si-6's repair
+     - at most 1,800
+     - twice the 139 spaced nets and the 760 nets that si-19's repair
        created or rewired, as for release 1.2's ECO, so that the router
        may move a neighbour for each
 
 The top's goals (``signoff/ime_si.toml``) are derived in the same way from
-trial si-16 at 40 ps, whose chain ``make si-top`` is:
+trial si-19, whose chain ``make si-top`` is, on the tile of ``make si-tile``:
 
 .. list-table::
    :header-rows: 1
@@ -1806,9 +1806,9 @@ trial si-16 at 40 ps, whose chain ``make si-top`` is:
      - the threshold swaps in ``flow/si/ime_fixes.tcl``: 1,066 clock-tree
        drivers and 863 weak drivers
    * - ``cells_added``
-     - at most 12,400
-     - a third over si-16's 9,300 buffers of two rounds (7,762 and 1,538)
+     - at most 12,500
+     - a third over si-19's 9,355 buffers of two rounds (7,917 and 1,438)
    * - ``nets_rerouted``
-     - at most 32,900
-     - twice the 406 spaced nets and the 13,137 and 2,888 nets that the
+     - at most 32,800
+     - twice the 406 spaced nets and the 13,315 and 2,664 nets that the
        two repair rounds created or rewired

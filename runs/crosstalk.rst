@@ -605,6 +605,13 @@ tile views, from si-14 on the fixed tile's.
        limits at the end of each round
      - +1.4 / +22.6, +9.7
      - -67.4 (271) / +3.2, -11.4 (155)
+   * - si-19
+     - the tile's clock-tree drivers to LVT as well (297 cells, in
+       ``flow/si/ime_tile_fixes.tcl``, 388 buffers in the tile's repair),
+       and si-16's chain with a slew repair after each round on that tile
+       (7,917 and 1,438 buffers)
+     - +9.5 / +22.5, +9.7; flat +6.30 / +22.44, FF hold +10.18
+     - -64.0 (135) / +1.0, -15.4 (178)
 
 What the trials showed:
 
@@ -648,7 +655,17 @@ What the trials showed:
   ps, 108 ends), because the hold repair pads at the fast corner what the
   slow corner's setup cannot spare: a round-2 HB1xp67 at the port added 78
   ps at SS to an end whose window setup slack in the repair's own view was
-  9 ps.
+  9 ps. The gap itself comes from the clock fix: in release 1.3 the two
+  references stood within 2 ps (559.95 ps flat, 561.85 ps for the top's
+  reference register at SS); LVT on the top's clock-tree drivers moved the
+  top's registers 122 ps earlier but the tiles' registers, behind the
+  tiles' own RVT trees, only about 80 ps. The next trial gives the tile's
+  clock-tree drivers LVT too, in the tile's ECO, so that the flat mean
+  moves with the top's registers. That is trial si-19: the flat block's
+  quiet timing passes again (+6.30 ps setup at SS, +10.18 ps hold at FF),
+  and the tile alone meets the aim with more room than si-6 (window view
+  +6.8 ps setup and +18.1 ps hold at SS, +5.7 ps hold at FF, against
+  release 1.3's budgets of the fixed tile).
 * What stays. After si-16 the failing setup ends are input paths from
   ``ref_data`` (a BUFx2 or HB1xp67 port buffer driving 17 to 35 fF of
   wire, 80% of it coupled, then the hold buffers that the port's window

@@ -95,8 +95,8 @@ max = 1929
 
 [[goal]]
 figure = "cells_added"
-max = 12400
+max = 12500
 
 [[goal]]
 figure = "nets_rerouted"
-max = 32900
+max = 32800

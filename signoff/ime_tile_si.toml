@@ -57,8 +57,8 @@ model = ["sim/fakeram7_256x256.sv"]
 # the unchanged sources
 [frozen]
 start = "build/ime_tile/final/ime_tile.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = """The repair against the window view adds hold and setup buffers, all named si_*, in rows that fillers held; every start cell stays where it was, and the threshold swaps keep each cell's footprint, so nothing needs an exception."""
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = """Every driver of the clock tree (297 cells) takes LVT in place of RVT, same footprint and place (doc/plan.rst, Signal integrity, Fixes), so the tree's cells change by design and clock_tree is not kept; placement still holds every one of them where it was. The repair against the window view adds hold and setup buffers, all named si_*, in rows that fillers held; every start cell stays where it was, and the threshold swaps keep each cell's footprint, so nothing needs an exception."""
 
 # Goals of the ECO (doc/plan.rst, Signal integrity, Fixes)
 [[goal]]
@@ -71,12 +71,12 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 31
+max = 328
 
 [[goal]]
 figure = "cells_added"
-max = 810
+max = 520
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2700
+max = 1800
