@@ -146,7 +146,8 @@ si-tile:
 
 # Timing views and abstract of the fixed tile, one corner a session, for the
 # fixed top and the flat block
-SI_TILE_FINAL := build/ime_tile/flow/results/asap7/ime_tile/si/6_final
+SI_TILE_VARIANT ?= si
+SI_TILE_FINAL = build/ime_tile/flow/results/asap7/ime_tile/$(SI_TILE_VARIANT)/6_final
 SI_TILE_VIEWS ?= build/si/ime_tile/views
 SI_VIEW_ENV = VIEW_ODB=$(SI_TILE_FINAL).odb VIEW_SPEF=$(SI_TILE_FINAL).spef VIEW_SDC=constraints/ime_tile.sdc \
   FLOW_HOME=$(FLOW_HOME) VIEW_NAME=ime_tile
