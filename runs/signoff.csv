@@ -65,15 +65,15 @@ ime_tile_si,bench_half_end_ns,49936
 ime_tile_si,bench_half_start_ns,19
 ime_tile_si,bench_idle_end_ns,2978
 ime_tile_si,bench_idle_start_ns,18
-ime_tile_si,cell_area_um2,3453.38
+ime_tile_si,cell_area_um2,3439.83
 ime_tile_si,core_area_um2,5318.93
 ime_tile_si,die_area_um2,5657.77
 ime_tile_si,excepted_endpoints,5578
 ime_tile_si,exceptions,2
-ime_tile_si,hold_slack_ns,0.009216
+ime_tile_si,hold_slack_ns,0.010332
 ime_tile_si,period_ns,0.7407
-ime_tile_si,power_mw,14.924
-ime_tile_si,setup_slack_ns,0.029549
+ime_tile_si,power_mw,14.9971
+ime_tile_si,setup_slack_ns,0.036798
 ime_tile_si,synth_cells,17260
 ime_tile_si,timed_endpoints,27772
-ime_tile_si,wire_length_um,107524
+ime_tile_si,wire_length_um,107246
