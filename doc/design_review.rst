@@ -698,12 +698,12 @@ trials si-1 and si-2 (``runs/crosstalk.rst``) are the runs so far.
      - Faster thresholds may break the SLVT share of 25% and the idle
        budget, and hold buffers may find no room.
      - medium
-     - Measured. The fixed tile's 31 swaps and the top's 1,929 (1,066 of
-       them to LVT, which the SLVT share does not count) leave the SLVT
-       share at 8.88% in the tile, 14.53% at the top and 10.29% flat in
-       trial si-13 (``make slvt-share`` on the fixed netlists), under the
-       25% limit. Idle power and room for hold buffers are judged by the
-       fixed levels' sign-off runs.
+     - Measured. The fixed tile's 328 swaps (297 clock-tree drivers to
+       LVT, which the SLVT share does not count) and the top's 1,929 (1,066
+       to LVT) leave the SLVT share at 8.94% in the tile, 14.12% at the top
+       and 10.23% flat for the fixes of record, trial si-19 (``make
+       slvt-share`` on the fixed netlists), under the 25% limit. The fixed
+       levels' sign-off runs judge power and idle power; the tile's passed.
      - ``make slvt-share``
    * - X12
      - The planted coupling of 159 fF is far above any real one, and the

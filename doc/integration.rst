@@ -880,9 +880,10 @@ SS the top misses by 149 ps in setup and 78 ps in hold, and the tile by
 5.9 ps and 14 ps. Treat the quiet sign-off slacks of release 1.3 (top +16.2
 ps setup and +7.1 ps hold) as the margins left before crosstalk, not after
 it. Release 1.4 will carry the fixes. Its fixed tile meets the aim in the
-window view at every corner with +0.75 ps of setup and +0.49 ps of hold
-left at worst, and signs off with +29.5 ps of setup and +9.216 ps of hold;
-its fixed top is still open (``runs/crosstalk.rst``, Fixes of the top).
+window view at every corner with +6.8 ps of setup and +5.3 ps of hold left
+at worst (run xtalk-2), and signs off with +36.8 ps of setup and +10.332 ps
+of hold; its fixed top still misses the aim, by 67.1 ps in setup at SS and
+14.9 ps in hold at FF (``runs/crosstalk.rst``, Slack after the fixes).
 
 Estimates
 ~~~~~~~~~

@@ -408,8 +408,8 @@ preset pulse, which an RVT SDFHx3 at SS does not take. Both are mended
 singular matrix that ngspice's gmin stepping solves on the way to the
 operating point no longer fails a deck.
 
-Run noise-2 checked every counting net of the fixed tile over its margin
-in ngspice (``make spice-noise``, eight strongest aggressors switching
+Run noise-2 checked every counting net of trial si-6's fixed tile over its
+margin in ngspice (``make spice-noise``, eight strongest aggressors switching
 together, 5 decks at a time):
 
 .. list-table::
@@ -441,6 +441,22 @@ review X3 where a coupling sits behind wire resistance. The top's 5,690 counting
 about 11 hours a corner at 5 decks at a time, so ``make spice-noise-top``
 simulates the 40 worst by bound against margin and fails as a partial
 check while the rest are not simulated.
+
+On the fixes of record (run xtalk-2) the bound flags 150 counting nets of
+the fixed tile at SS and 150 at FF, and 5,300 of the fixed top at SS and
+4,634 at FF. Of the top's 40 worst at SS, 26 peak under their margin in
+ngspice, 8 decks did not settle before the run ended (a receiver still
+moving, on nets of 300 ps edges), and 6 peak over their margin: the nets
+behind the ``ref_data`` and ``src_tdata`` input buffers (for example
+``net401``, a BUFx6f driving 16.9 fF of which 13.6 fF is coupled to 31
+aggressors: 223.1 mV at a hold buffer's input against 194.4 mV, bound
+506.8 mV). Those six are glitches over the margin shown in ngspice, with
+every aggressor switching the same way at once, and are listed as misses
+of the top's noise aim. At FF all 40 decks ran: 27 peak under their
+margin and 13 over it, the same input-buffer nets among them, up to 294.5
+mV against 230.9 mV (``net530``). The top therefore has glitches over the
+margin, on its input buses; their fix (spacing or a stronger input buffer
+on those nets, which are 80% coupled) is open.
 
 The self-check (``make noise-self-check``) bounds the tile at SS, plants a
 159 fF coupling from the clock port's net to a fast data net, and passes
@@ -674,25 +690,100 @@ What the trials showed:
   does not allow where the larger cell does not fit in place, or a wire
   with less coupling.
 
-Trial si-6 meets the tile's aim. ``make si-tile`` rebuilds it from the
-committed fix list ``flow/si/ime_tile_fixes.tcl`` byte for byte (the repair
-reads the first pass's windows). Its sign-off (``signoff/ime_tile_si.toml``,
-``--record``) gave SIGNOFF PASS, 28 checks, with setup slack +29.5 ps and
-hold +9.216 ps, at or above release 1.3's +22.7 and +9.2 ps, and
-cells added 607, resized 31, moved 0, removed 0 and nets rerouted 1,842,
-within the goals. An earlier sign-off of the trial's own copy had failed
-``frozen``, whose ``except`` named the new cells although new cells need
-none, ``goals``, whose first bound on rerouted nets (1,829) was under the
-measured count, so the plan's derivation now follows release 1.2's ECO
-(twice the nets that the ECO changes, 2,700), and ``record``, before the
-first recorded run. The fixed netlist was proved equal to the RTL (``make
-equivalence-si-tile``, exit 0 in 8 s).
+Slack after the fixes
+---------------------
 
-In the window view of two passes, against the fixed tile's own sign-off
-budgets, the fixed tile meets the aim in every mode and corner: setup
-+0.75 ps at SS and hold +0.49 ps at FF in ``shift`` at worst. The tool view
-still fails (setup -70.6 ps, hold -7.6 ps at SS). The noise bound flags 165
-counting nets at SS and 155 at FF, against 177 and 172 before the fix.
+Run xtalk-2 timed the fixes of record, ``make si-tile`` and ``make si-top``
+(trial si-19), as run xtalk-1 timed release 1.3: every mode at SS, TT and
+FF, two passes of windows, the port budgets of each fixed level's own
+sign-off (``build/signoff/ime_tile_si``, ``build/signoff/ime_si``), and the
+flat block with the fixed tile's extraction under each instance. Worst slack
+in ps, failing ends in brackets, ``func`` mode unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Setup quiet
+     - Setup window
+     - Hold quiet
+     - Hold window
+   * - tile SS
+     - +36.8
+     - +6.8
+     - +22.5
+     - +17.8 (``shift`` +16.8)
+   * - tile TT
+     - +125.1
+     - +97.1
+     - +14.5
+     - +11.0 (``shift`` +10.7)
+   * - tile FF
+     - +161.1
+     - +139.9
+     - +10.3
+     - +5.7 (``shift`` +5.3)
+   * - top SS
+     - +6.4
+     - -67.1 (172)
+     - +22.5
+     - +0.9
+   * - top TT
+     - +115.6
+     - +64.8
+     - +14.6
+     - -6.1 (11)
+   * - top FF
+     - +174.2
+     - +105.7
+     - +9.7
+     - -14.9 (143)
+   * - flat SS
+     - +6.4
+     - -67.1 (347)
+     - +22.5
+     - +0.9
+   * - flat TT
+     - +115.6
+     - +64.8
+     - +14.5
+     - -6.1 (11)
+   * - flat FF
+     - +174.2
+     - +105.7
+     - +9.7
+     - -14.9 (143)
+
+``shift`` differs from ``func`` only in hold, and by the figures in
+brackets where it does; at the top and flat ``shift`` hold equals ``func``
+hold. The fixed tile meets the aim in every mode and corner. The fixed top
+and the flat block still miss it: in setup at SS (the ``ref_data`` input
+paths and the bank macros' read data, see Fixes of the top) and in hold at
+TT and FF. Against release 1.3 (run xtalk-1) the top's window view gained
+81.7 ps of setup at SS and 78.4 and 38.9 ps of hold at SS and FF, and its
+failing setup ends fell from 931 to 172.
+
+The fixed levels' sign-off runs (``--record``, runs/signoff.csv):
+
+* ``signoff/ime_tile_si.toml``: SIGNOFF PASS, 28 checks, setup +36.8 ps and
+  hold +10.332 ps, at or above release 1.3's +22.7 and +9.2 ps; cells
+  resized, added and rerouted within the goals.
+* ``signoff/ime_si.toml``: TOPSIGNOFF
+
+The fixed netlists were proved equal to the RTL (``make
+equivalence-si-tile``) and to the patched RTL (``make equivalence-si-top``,
+EQUIVALENT, exit 0). The project's flat timing of the fixed levels passes in
+both modes at both corners, ``func`` SS +6.30 ps setup and +22.44 ps hold,
+FF +10.18 ps hold, against release 1.3's +12.85, +8.66 and +6.20 ps: the
+setup slack at SS costs 6.55 ps, on ``ref_data`` input paths, where the
+hold buffers that the window view's input windows need take room. The SLVT
+share is 8.94% in the tile, 14.12% at the top and 10.23% flat.
+
+The scan test on the fixed netlists (``make signoff`` step ``stuck_at_si``)
+meets its aims: the tile 98.16% test coverage after random patterns and
+99.25% after the top-off, the flat block 98.26% and 99.17%, against
+release 1.3's 98.14%, 99.24%, 98.24% and 99.19%; the replay and its
+injections pass at both levels.
 
 Run times
 ---------
@@ -701,7 +792,12 @@ On this machine, 4 threads a session: the tile's six views of one mode and
 corner in 12 s, the top's in 45 s and the flat block's in about 2 minutes
 with 4.4 GB. The extraction takes 8 s for the tile and 40 s for the top,
 one thread. The noise dump and bound take 14 s for the tile and 40 s for
-the top. Each ngspice victim takes 1 to 4 minutes.
+the top. Each ngspice victim takes 1 to 4 minutes. In this release's runs,
+on a loaded machine: ``make si-tile`` 70 s at 6 threads; ``make
+si-views-tile`` and ``make si-top`` 8 minutes; the fixed tile's whole
+sign-off 14 minutes at ``-j 6``; the scan test on the fixed netlists 5
+minutes at 8 threads and its replay 3; ``make spice-noise`` about 25
+minutes a corner at 5 decks at a time.
 
 Unchecked
 ---------
@@ -714,6 +810,12 @@ Unchecked
   which is not a bound for a coupling behind wire resistance.
 * Glitches are not propagated through logic, and the bank macros' pins and
   the output ports have no margin class.
-* Only two glitch victims and three delay victims were simulated, all in
-  the tile.
+* Delay victims: three in the tile and one clock net at the top; no top
+  bus, port or hold victim was simulated. Glitch victims: every counting
+  net of the fixed tile over the bound's margin, and at the top only the 40
+  worst of some 5,300 at SS (``make spice-noise-top``, which therefore
+  fails as a partial check).
+* The repair rounds at the top were judged in ``func`` at SS and FF with
+  one pass of windows; the other modes and TT were timed only in run
+  xtalk-2, after the fact.
 * The design review's rows X1 to X12 list these and the other findings.

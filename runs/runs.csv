@@ -86,7 +86,8 @@ si-12,ime_eco,SI ECO trial,-103.6,,-44.5,,,,,,si-10 with 406 victims of 75% coup
 si-13,ime_eco,SI ECO trial,-77.0,,-28.9,,,,,,si-12 and a repair with budgets set back by the reference clock's crosstalk: 8382 buffers; second and third rounds gained hold and lost setup
 si-16,ime_eco,SI ECO trial,-64.9,,1.5,,,,,,si-12's list on the fixed tile's views and two repair rounds with sign-off's budgets and a 40 ps setup margin (7762 and 1538 buffers); FF hold -12.2 ps (132 ends); quiet +13.7/+22.6 ps FF hold +9.7 ps; project flat timing -33.3 ps at 28 input ends; sign-off electrical failed on 14 slew pins at SS
 si-17,ime_eco,SI ECO trial,-83.5,,1.1,,,,,,si-16 with a second round of wires and thresholds before the second repair: -38.4 ps before that repair; rejected
-noise-2,ime_tile,noise check,,,,,,,,,fixed tile: each of the 165 counting nets over the bound's margin at SS and the 155 at FF simulated in ngspice and under its margin (worst 133.6 mV against 244.9 mV at SS and 145.8 mV against 248.3 mV at FF)
+noise-2,ime_tile,noise check,,,,,,,,,fixed tile of si-6: each of the 165 counting nets over the bound's margin at SS and the 155 at FF simulated in ngspice and under its margin (worst 133.6 mV against 244.9 mV at SS and 145.8 mV against 248.3 mV at FF)
 si-18,ime_eco,SI ECO trial,-67.4,,3.2,,,,,,si-16 with inputs' late side 45 ps later in the repairs and a slew repair after each round; FF hold -11.4 ps (155 ends); quiet +1.4 ps; project flat timing -47.4 ps at 108 ends; rejected
 si-19,ime_tile,SI ECO,6.8,,18.1,,,,,,make si-tile with the clock-tree drivers to LVT (328 swaps; 139 spaced; 388 buffers); window view at SS of func; FF hold +5.7 ps; signoff/ime_tile_si.toml SIGNOFF PASS (28) with +36.8/+10.332 ps
 si-19,ime_eco,SI ECO trial,-64.0,,1.0,,,,,,make si-top on si-19's tile: 7917 and 1438 buffers; FF hold -15.4 ps (178 ends); quiet +9.5/+22.5 ps FF hold +9.7 ps; project flat timing +6.30 ps setup and +10.18 ps FF hold
+noise-3,ime_eco,noise check,,,,,,,,,fixed top of si-19: 5300 counting nets over the bound's margin at SS and 4634 at FF; of the 40 worst simulated in ngspice 6 (SS) and 13 (FF) peak over their margin (up to 294.5 mV against 230.9 mV at FF) on the input buses; 8 SS decks did not settle
