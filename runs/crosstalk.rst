@@ -768,7 +768,19 @@ The fixed levels' sign-off runs (``--record``, runs/signoff.csv):
 * ``signoff/ime_tile_si.toml``: SIGNOFF PASS, 28 checks, setup +36.8 ps and
   hold +10.332 ps, at or above release 1.3's +22.7 and +9.2 ps; cells
   resized, added and rerouted within the goals.
-* ``signoff/ime_si.toml``: TOPSIGNOFF
+* ``signoff/ime_si.toml``: SIGNOFF PASS, 30 checks, setup +6.497 ps and
+  hold +9.731 ps; cells added 9,355, resized 1,929, moved 0, removed 0 and
+  nets rerouted 22,486, within the goals (12,500, 1,929, 0, 0, 32,800). The
+  hold slack is above release 1.3's +7.1 ps; the setup slack is 9.7 ps
+  under its +16.2 ps. That is the fix's cost, and its reason is the
+  ``ref_data`` input paths: the hold buffers that the window view's input
+  windows need at FF take setup room at SS, and the clock tree in LVT
+  moves the top's registers against the port budgets' reference.
+
+The quiet runs of run xtalk-2 reproduce these sign-off runs within 0.5 ps
+at the registers in every mode and corner (largest difference 0.491 ps);
+the output ends differ by 9.3 to 48.6 ps, as in run xtalk-1, for the reason
+given under Reproduction of sign-off.
 
 The fixed netlists were proved equal to the RTL (``make
 equivalence-si-tile``) and to the patched RTL (``make equivalence-si-top``,

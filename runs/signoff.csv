@@ -41,6 +41,27 @@ ime_eco,setup_slack_ns,0.016174
 ime_eco,synth_cells,30212
 ime_eco,timed_endpoints,61919
 ime_eco,wire_length_um,1.21232e+06
+ime_si,bench_full_end_ns,25287
+ime_si,bench_full_start_ns,12808
+ime_si,bench_half_end_ns,37766
+ime_si,bench_half_period_cycles,33728
+ime_si,bench_half_start_ns,12808
+ime_si,bench_idle_end_ns,3045
+ime_si,bench_idle_start_ns,85
+ime_si,bench_superblock_cycles,16864
+ime_si,cell_area_um2,7607.71
+ime_si,core_area_um2,140302
+ime_si,die_area_um2,141134
+ime_si,excepted_endpoints,11125
+ime_si,exceptions,7
+ime_si,hold_slack_ns,0.009731
+ime_si,max_delays_ns,12.2221
+ime_si,period_ns,0.7407
+ime_si,power_mw,167.476
+ime_si,setup_slack_ns,0.006497
+ime_si,synth_cells,30212
+ime_si,timed_endpoints,61919
+ime_si,wire_length_um,1.2344e+06
 ime_tile,bench_full_end_ns,24978
 ime_tile,bench_full_start_ns,12498
 ime_tile,bench_half_end_ns,49936
