@@ -644,8 +644,11 @@ trials si-1 and si-2 (``runs/crosstalk.rst``) are the runs so far.
      - high
      - Open. si-1 measured what doubled spacing gives (``net1374``: 4.94 to
        1.39 fF of coupling); a spacing rule derived from the margin table
-       is to follow.
-     - si-1
+       is to follow. It is needed: at the fixed top, 6 of the 40 worst nets
+       at SS and 13 at FF peak over their margin in ngspice, all behind the
+       input buffers of the ``ref_data`` and ``src_tdata`` buses (run
+       noise-3).
+     - si-1, noise-3
    * - X6
      - The plan states no pass criterion for the window view.
      - medium

@@ -444,7 +444,9 @@ check while the rest are not simulated.
 
 On the fixes of record (run xtalk-2) the bound flags 150 counting nets of
 the fixed tile at SS and 150 at FF, and 5,300 of the fixed top at SS and
-4,634 at FF. Of the top's 40 worst at SS, 26 peak under their margin in
+4,634 at FF. Every one of the tile's 150 at each corner peaks under its
+margin in ngspice (run noise-3; worst ``net817`` at SS, 132.5 mV against
+244.9 mV, and ``_18643_`` at FF, 145.2 mV against 248.3 mV). Of the top's 40 worst at SS, 26 peak under their margin in
 ngspice, 8 decks did not settle before the run ended (a receiver still
 moving, on nets of 300 ps edges), and 6 peak over their margin: the nets
 behind the ``ref_data`` and ``src_tdata`` input buffers (for example

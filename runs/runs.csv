@@ -90,6 +90,7 @@ noise-2,ime_tile,noise check,,,,,,,,,fixed tile of si-6: each of the 165 countin
 si-18,ime_eco,SI ECO trial,-67.4,,3.2,,,,,,si-16 with inputs' late side 45 ps later in the repairs and a slew repair after each round; FF hold -11.4 ps (155 ends); quiet +1.4 ps; project flat timing -47.4 ps at 108 ends; rejected
 si-19,ime_tile,SI ECO,6.8,,18.1,,,,,,make si-tile with the clock-tree drivers to LVT (328 swaps; 139 spaced; 388 buffers); window view at SS of func; FF hold +5.7 ps; signoff/ime_tile_si.toml SIGNOFF PASS (28) with +36.8/+10.332 ps
 si-19,ime_eco,SI ECO trial,-64.0,,1.0,,,,,,make si-top on si-19's tile: 7917 and 1438 buffers; FF hold -15.4 ps (178 ends); quiet +9.5/+22.5 ps FF hold +9.7 ps; project flat timing +6.30 ps setup and +10.18 ps FF hold
+noise-3,ime_tile,noise check,,,,,,,,,fixed tile of si-19: each of the 150 counting nets over the bound's margin at SS and the 150 at FF peaks under its margin in ngspice (worst 132.5 mV against 244.9 mV at SS and 145.2 mV against 248.3 mV at FF)
 noise-3,ime_eco,noise check,,,,,,,,,fixed top of si-19: 5300 counting nets over the bound's margin at SS and 4634 at FF; of the 40 worst simulated in ngspice 6 (SS) and 13 (FF) peak over their margin (up to 294.5 mV against 230.9 mV at FF) on the input buses; 8 SS decks did not settle
 xtalk-2,ime_tile,crosstalk,6.8,,5.3,,,,,,window view of make si-tile (si-19) in every mode and corner against its own sign-off's budgets: met everywhere (setup +6.8 ps at SS; hold +5.3 ps at FF in shift); quiet run within 0.5 ps of sign-off
 xtalk-2,ime_si,crosstalk,-67.1,,-14.9,,,,,,window view of make si-top (si-19): setup -67.1 ps at SS (172 ends); hold +0.9 ps at SS and -6.1 ps (11) at TT and -14.9 ps (143) at FF; signoff/ime_si.toml SIGNOFF PASS (30) with +6.497/+9.731 ps
