@@ -265,8 +265,9 @@ before its own first reset can send the other false commands or events,
 which would show in ``STATUS``, ``DONE_COUNT`` and ``LAST_TAG``. After that
 first reset you may assert either reset alone, at any time and in either
 order, because a reset of one domain creates no command or event in the
-other. Each port may accept a transfer in the first cycle after its reset is
-released.
+other. A reset ends at the third rising edge of its own clock after its pin
+rises (two synchronizer stages and a register), and each port may accept a
+transfer from the next cycle on.
 
 A core reset does not reach the fetch unit or the reference cache. You can
 reset them with the core or let them go on. The block drops beats until the
@@ -294,7 +295,8 @@ Hold ``res_tready`` high to take the results at the block's rate. A region
 gives at most 260 results over the next region's 1,054 cycles, so one beat in
 four suffices on average. If you stop the result stream, the block finishes
 the current region's walk and then waits at the region's last candidate, and
-no result is lost.
+no result is lost. The reference port takes one beat past that candidate,
+the first fill beat of the next region, before ``ref_ready`` falls.
 
 A misplaced marker on either stream aborts the superblock in progress, sets
 ``STATUS.src_error`` or ``STATUS.ref_error`` and ``STATUS.aborted``, and you

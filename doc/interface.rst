@@ -193,12 +193,19 @@ region is complete with the last fill beat, each step beat completes one
 candidate, and each south row beat completes the first candidate of the next
 row.
 
-``ref_ready`` is 0 while the core is in reset, while the engine waits for the
-source of the next region, and while the last candidate of a region is held
-back for the result stream (see Flow control). Like ``src_tready``, it is
-also 0 in the first cycle of ``ref_valid`` after a cycle without it, which
-costs nothing while the cache keeps ``ref_valid`` high. So ``ref_ready`` is
-1 only in a cycle that follows a cycle with ``ref_valid`` 1.
+The receiver holds up to two reference beats ahead of the walk. The engine
+waits at a region's first fill beat until that region's source is loaded,
+and at a region's last step beat while its last candidate is held back for
+the result stream (see Flow control). Because the receiver's ready is
+registered, the port takes the beat at which the engine waits and one beat
+past it before ``ref_ready`` falls. ``ref_ready`` is also 0 while the core is
+in reset. Like ``src_tready``, it is 0 in the first cycle of ``ref_valid``
+after a cycle without it, which costs nothing while the cache keeps
+``ref_valid`` high. So ``ref_ready`` is 1 only in a cycle that follows a
+cycle with ``ref_valid`` 1.
+
+Beats held in the receiver are judged when the engine reaches them. A
+reference error in a held beat is reported, and acts, only then.
 
 Alignment, errors and aborts
 ----------------------------
@@ -212,21 +219,39 @@ superblock, or waiting for a first beat after a complete superblock.
   receivers are seeking. Beats dropped while seeking are not errors.
 - When both receivers stand at a first beat and the tags differ, the stream
   whose tag is older drops its superblock and seeks again. Tag ``a`` is older
-  than ``b`` when ``(b - a) mod 16`` is between 1 and 8.
+  than ``b`` when ``(b - a) mod 16`` is between 1 and 8. At a distance of
+  exactly 8 the source's superblock counts as the older and is dropped.
+- The tags are compared once the walk before has ended. The stream with the
+  older tag drops its superblock at the second ``clk`` edge after both
+  receivers stand at their first beats, and beats that it takes before then
+  still belong to that superblock (an early ``src_tlast`` there is a source
+  error). With equal tags the walk starts once the source's first region is
+  loaded.
 - A source error is a first beat inside a superblock, ``src_tlast`` on any
   beat but the 1,024th, a 1,024th beat without ``src_tlast``, or a beat
-  without a first marker where a first beat is due. A reference error is
-  ``ref_first`` inside a superblock, or a beat without ``ref_first`` where a
-  first beat is due.
+  without a first marker where a first beat is due. A beat with both
+  ``src_tuser[0]`` and ``src_tlast`` is a source error in every state,
+  seeking included, and is dropped. A reference error is ``ref_first``
+  inside a superblock, or a beat without ``ref_first`` where a first beat is
+  due.
 - An error, or the ``abort`` command, aborts every superblock whose last
   candidate has not been walked, in both receivers and in the engine, and sets
   the matching ``STATUS`` bits. A beat that caused an error by carrying a
-  first marker is kept as the first beat of the next superblock. Any other
-  beat that caused an error is dropped, and that receiver seeks.
+  first marker is kept as the first beat of the next superblock, also when
+  the abort command or the other stream's error acts at the same edge. Any
+  other beat that caused an error is dropped, and that receiver seeks.
 - The results of an aborted superblock stop at a beat boundary: you see a
   prefix of its results, possibly empty, and no ``res_tlast``. A superblock
   whose last candidate was walked before the abort completes with all its
   results.
+- The abort's edge is the first ``clk`` edge after the ``ctl_clk`` edge at
+  which the command's write is taken, or the edge at which a source error's
+  beat is taken. Beats taken at that edge or before belong to the aborted
+  superblocks, and beats taken after it to the next ones. A superblock
+  completes only if its last reference beat was taken before the abort's
+  edge and its last candidate was not then held back for the result stream.
+  One whose last beat is taken at that edge, or whose last candidate is
+  still held back, is aborted although the port took all its beats.
 
 Because the source is at most one superblock ahead, a superblock whose first
 source beat was taken before an abort or a core reset is dropped, and the
@@ -366,8 +391,9 @@ Flow control
 
 The results of region ``r`` are held in snapshots until they are sent. The
 engine holds back the last candidate of region ``r + 1`` until every result of
-region ``r`` has been sent, so a held ``res_tready`` stalls the reference
-stream at a region boundary and no result is lost.
+region ``r`` has been sent, so no result is lost. A held ``res_tready``
+stalls the reference stream one beat into the next region: the port takes
+the rest of region ``r + 1`` and the first fill beat of region ``r + 2``.
 
 Throughput
 ~~~~~~~~~~
@@ -380,8 +406,11 @@ cycles.
 Registers
 ---------
 
-The registers sit on ``ctl_clk``. Unmapped addresses answer SLVERR and read
-as 0. Writes to read-only bits are ignored.
+The registers sit on ``ctl_clk``. Only the offsets in the table are mapped.
+Any other address, 0x01 for example, answers SLVERR and reads as 0. A write
+changes only the bytes whose ``ctl_wstrb`` bit is 1. Every writable bit lies
+in byte 0, so a write with ``ctl_wstrb[0]`` at 0 changes nothing and answers
+OKAY. Writes to read-only bits are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +450,9 @@ as 0. Writes to read-only bits are ignored.
      - 8
      - RO
      - 0
-     - ``busy``: a superblock is loaded, walked or sent
+     - ``busy``: the source receiver is inside a superblock or holds a
+       loaded region, a superblock is walked, or results wait to be sent;
+       reference beats held ahead of their source do not count
    * -
      -
      - 9
@@ -457,6 +488,11 @@ as 0. Writes to read-only bits are ignored.
 
 An abort with no superblock in flight still sets ``aborted``, because the
 receivers drop their positions.
+
+A read whose address is taken more than 16 ``clk`` cycles after an event
+shows it in ``STATUS``, ``DONE_COUNT`` and ``LAST_TAG``. A reference error
+happens when the engine reaches its beat, which can be long after the port
+took it while the engine waits.
 
 Reference wait count
 ~~~~~~~~~~~~~~~~~~~~
@@ -506,6 +542,8 @@ When requests meet:
 - A write of 1 to a ``STATUS`` bit in the same ``ctl_clk`` cycle as the event
   that sets it leaves the bit set.
 - An ``abort`` written while the core is in reset has no effect.
+- An ``abort`` whose write was taken acts, even when ``ctl_rst_n`` falls in
+  the next cycle.
 - Events of one kind less than two ``clk`` cycles apart count once.
   ``REF_WAIT_COUNT`` is not such an event count: it counts on ``clk``,
   where two counted cycles are never adjacent.
@@ -551,8 +589,9 @@ Each reset asserts at once and is released in its own clock through two
 stages. While a domain is in reset its ports accept nothing: ``src_tready``,
 ``ref_ready`` and ``res_tvalid`` are 0 in a core reset, and ``ctl_awready``,
 ``ctl_wready``, ``ctl_arready``, ``ctl_bvalid`` and ``ctl_rvalid`` are 0 in an
-AXI4-Lite reset. The ports may accept a transfer in the first cycle after the
-release.
+AXI4-Lite reset. A reset ends at the third rising edge of its own clock after
+its pin rises (two synchronizer stages and a register), and the ports may
+accept a transfer from the next cycle on.
 
 A core reset alone drops every superblock in flight, and all unsent results,
 without an error. The registers keep their values, except
