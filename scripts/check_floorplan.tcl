@@ -36,6 +36,7 @@ set targets {
   ime_tile {
     aspect {1.8 2.2} utilization {50 70} top_layer M6 supply_layer M6 pin_layers {south M5}
     chains 20 first_chain 0 chain_limit 300 slvt_share 25 order lane_order.txt
+    pin_straps 1
   }
   ime {
     aspect {1.45 1.75} utilization {20 70} top_layer M7 supply_layer {} pin_layers {south M5 west M4 east M4}
@@ -171,6 +172,48 @@ check pin-layer [expr {[llength $wrong_layer] == 0}] \
   "signal pins on {[dict get $target pin_layers]}[expr {[llength $wrong_layer] ? ", not [lindex $wrong_layer 0]" : ""}]"
 check pin-order [expr {[llength $out_of_order] == 0}] \
   "pins follow [dict get $target order][expr {[llength $out_of_order] ? ", not [lindex $out_of_order 0]" : ""}]"
+
+# Signal pins of the tile clear of the supply straps' tracks on their layer
+if {[dict exists $target pin_straps]} {
+  set strap_spans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} continue
+        dict lappend strap_spans [[$wire getTechLayer] getName] [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+  set on_straps {}
+  set pins_seen 0
+  foreach {group name} $order {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} continue
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set spacing [[$box getTechLayer] getSpacing]
+        incr pins_seen
+        if {![dict exists $strap_spans $layer]} continue
+        foreach span [dict get $strap_spans $layer] {
+          lassign $span x0 y0 x1 y1
+          set vertical [expr {$y1 - $y0 > $x1 - $x0}]
+          if {$vertical && [$box xMax] + $spacing > $x0 && [$box xMin] - $spacing < $x1} {
+            lappend on_straps "$name on $layer at x [um [$box xMin]] to [um [$box xMax]] um, strap [um $x0] to [um $x1] um"
+            break
+          }
+          if {!$vertical && [$box yMax] + $spacing > $y0 && [$box yMin] - $spacing < $y1} {
+            lappend on_straps "$name on $layer at y [um [$box yMin]] um"
+            break
+          }
+        }
+      }
+    }
+  }
+  check pin-straps [expr {$pins_seen > 0 && [llength $on_straps] == 0}] \
+    "[expr {$pins_seen - [llength $on_straps]}] of $pins_seen pin shapes clear of the supply straps' tracks on their layers[expr {[llength $on_straps] ? ", not [lindex $on_straps 0]" : ""}]"
+}
 
 # Supply pins
 set supply_layers {}

@@ -28,7 +28,7 @@ if {[llength $missing] || [llength $unknown]} {
 # Collect the M5 tracks over the core that keep clear of the power straps
 set layer [$tech findLayer M5]
 set grid [$block findTrackGrid $layer]
-set pitch [expr {round($::env(PDN_STRAP_PITCH) * $dbu)}]
+set pitch [expr {round($::env(PDN_M5_PITCH) * $dbu)}]
 set strap_start [expr {round(($::env(PDN_M5_OFFSET) - 0.1) * $dbu)}]
 set strap_end [expr {round(($::env(PDN_M5_OFFSET) + 2 * $::env(PDN_M5_WIDTH) + $::env(PDN_M5_SPACING) + 0.1) * $dbu)}]
 set tracks {}
