@@ -6,6 +6,10 @@ source $::env(ECO_CONES)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# New cells and nets carry a prefix of their own in each ECO on the same database
+set prefix eco_
+if {[info exists ::env(ECO_PREFIX)] && $::env(ECO_PREFIX) ne ""} { set prefix $::env(ECO_PREFIX) }
 set report [open $::env(RESULTS_DIR)/eco_edit.txt w]
 
 proc note {text} {
@@ -48,6 +52,17 @@ proc loads_of {net} {
   return $loads
 }
 
+# Clear the dont_touch marks that an earlier ECO's routing stage left, since
+# this edit rewires nets and removes cells among them
+set marked 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0; incr marked }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { $net setDoNotTouch 0; incr marked }
+}
+note "dont_touch marks cleared: $marked"
+
 # Index the start cells by name without the register kind
 set start_cells {}
 foreach inst [$block getInsts] {
@@ -74,7 +89,7 @@ foreach entry $eco_cells {
   }
   set cell_master [$db findMaster $master]
   if {$cell_master eq "NULL"} { fail "no master $master" }
-  set inst_name [expr {$kind eq "register" ? [db_name $name] : "eco_[db_name $name]"}]
+  set inst_name [expr {$kind eq "register" ? [db_name $name] : "$prefix[db_name $name]"}]
   if {[$block findInst $inst_name] ne "NULL"} { fail "cell $inst_name exists already" }
   set inst [odb::dbInst_create $block $cell_master $inst_name]
   dict set created $name $inst
@@ -89,7 +104,7 @@ proc resolve {reference} {
   set kind [lindex $reference 0]
   switch $kind {
     net {
-      set name "eco_[db_name [lindex $reference 1]]"
+      set name "$::prefix[db_name [lindex $reference 1]]"
       set net [$block findNet $name]
       if {$net eq "NULL"} {
         set net [odb::dbNet_create $block $name]
@@ -111,7 +126,7 @@ proc resolve {reference} {
       if {$iterm eq "NULL"} { fail "no pin $pin of [$inst getName]" }
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "eco_net_[$inst getId]_$pin"]
+        set net [odb::dbNet_create $block "${::prefix}net_[$inst getId]_$pin"]
         dict set new_nets [$net getName] 1
         $iterm connect $net
       }
@@ -138,8 +153,8 @@ proc resolve {reference} {
       set value [lindex $reference 1]
       if {![dict exists $ties $value]} {
         set master [$db findMaster [expr {$value ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]]
-        set inst [odb::dbInst_create $block $master "eco_tie_$value"]
-        set net [odb::dbNet_create $block "eco_tie_$value"]
+        set inst [odb::dbInst_create $block $master "${::prefix}tie_$value"]
+        set net [odb::dbNet_create $block "${::prefix}tie_$value"]
         dict set new_nets [$net getName] 1
         [$inst findITerm [expr {$value ? "H" : "L"}]] connect $net
         dict set ties $value $net
@@ -313,9 +328,24 @@ foreach inst [$block getInsts] {
   if {[string match ICG* $master]} { lappend start_gates $inst }
 }
 
+# Clock gate ahead of a clock pin, back through buffers and inverters
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return root }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return root }
+    set net [$input getNet]
+  }
+  return root
+}
+
 # Hang each new clock pin on the tree: a gate beside the nearest gate of
-# its clock, a register on the net of the nearest register that no gate
-# drives, so that each stands at the tree's usual depth
+# its clock, a register on the net of the nearest register with no gate
+# ahead of it, so that each stands at the tree's usual depth
 foreach entry $clock_pins {
   lassign $entry iterm root
   set inst [$iterm getInst]
@@ -328,10 +358,10 @@ foreach entry $clock_pins {
     set driver [driver_of $clock]
     if {$driver eq "" || [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
     set d [distance $inst $other]
-    if {$d < $best_distance && [clock_root $clock] eq $root} {
-      set best $other
-      set best_distance $d
-    }
+    if {$d >= $best_distance || [clock_root $clock] ne $root} continue
+    if {!$is_gate && [gate_of [$other findITerm CLK]] ne "root"} continue
+    set best $other
+    set best_distance $d
   }
   if {$best eq ""} { fail "no tree net of $root for [$inst getName]" }
   set net [[$best findITerm CLK] getNet]
@@ -373,20 +403,6 @@ while {[gets $chain_file line] >= 0} {
 }
 close $chain_file
 
-# Clock gate ahead of a clock pin, back through buffers and inverters
-proc gate_of {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [driver_of $net]
-    if {$driver eq ""} { return root }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} { return root }
-    set net [$input getNet]
-  }
-  return root
-}
 
 # Order the new flops gate group by gate group, each by a nearest-neighbour
 # walk, so that a scan input is fed from another gate's branch only where
