@@ -258,6 +258,69 @@ eco: $(ECO_FINAL)/ime.gds
 equivalence-eco: $(ECO_FINAL)/ime.gds
 	$(call prove_equal,ime,$(ECO_SRC)/design.json,$(ECO_FINAL)/ime.v,ime_tile,$(SRAM_LIB) $(TILE_VIEWS)/ime_tile_slow.lib,$(ECO)/synth/stages,$(ECO)/eq)
 
+# ECO of aborts and reset events on the ECO'd top of release 1.2: its patched
+# sources with the second pair of patches, their synthesis, the cones changed
+# from the first ECO's synthesis, then the same edit, routing, repair and
+# final stages on the first ECO's routed database (doc/plan.rst, ECO: aborts
+# and reset events)
+ECO2 := build/ime_eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_PATCHES := $(ECO_PATCHES) eco/abort_rtl.patch eco/abort_test.patch
+ECO2_RESULTS := build/ime/flow/results/asap7/ime/eco2
+ECO2_FINAL := $(ECO2)/final
+
+$(ECO2_SRC)/design.json: design.json $(TOP_RTL) $(wildcard tb/* tests/reset/*) $(ECO2_PATCHES)
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)/tests
+	cp -r rtl tb design.json $(ECO2_SRC)/
+	cp -r tests/reset $(ECO2_SRC)/tests/
+	for patch in $(ECO2_PATCHES); do patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
+	sed -i 's|"rtl/|"$(ECO2_SRC)/rtl/|; s|"tb/|"$(ECO2_SRC)/tb/|' $(ECO2_SRC)/design.json
+
+$(ECO2)/synth/ime.v: $(ECO2_SRC)/design.json constraints/ime.sdc tools/synth.tcl $(ime_VIEWS)
+	@echo "synthesis of the twice patched top"
+	mkdir -p $(ECO2)/synth
+	python3 -c 'import json; print("\n".join(json.load(open("$<"))["files"]))' > $(ECO2)/synth/files.f
+	$(call synthesize_into,ime,$(ECO2)/synth/files.f,constraints/ime.sdc,$(ime_VIEWS),$(ime_BLACKBOXES),$(ECO2)/synth)
+	@grep -h "^cells\|^registers\|^area" $(ECO2)/synth/results.txt
+
+$(ECO2)/cones.tcl: $(ECO)/synth/ime.v $(ECO2)/synth/ime.v scripts/eco_cones.py build/ime_tile/synth/ime_tile.v
+	python3 scripts/eco_cones.py --base $(ECO)/synth/ime.v --new $(ECO2)/synth/ime.v --top ime \
+	  --cell-models $(ECO_CELL_MODELS) --block-models sim/fakeram7_256x256.sv build/ime_tile/synth/ime_tile.v \
+	  --liberty $(ECO_LIBERTY) --out $@ --report $(ECO2)/cones.txt
+
+$(ECO2_RESULTS)/1_edit.odb: $(ECO_RESULTS)/6_final.gds $(ECO2)/cones.tcl flow/eco/edit.tcl
+	mkdir -p $(ECO2_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO2_RESULTS)/0_base.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/0_base.sdc
+	$(call layout_step,ime,FLOW_VARIANT=eco2 ECO_PREFIX=eco2_ ECO_CONES=$(CURDIR)/$(ECO2)/cones.tcl \
+	  ECO_CHAINS=$(CURDIR)/$(ECO_RESULTS)/scan_chains.txt RUN_SCRIPT=$(CURDIR)/flow/eco/edit.tcl \
+	  RUN_LOG_NAME_STEM=1_edit run)
+	cp $(ECO2_RESULTS)/0_base.sdc $(ECO2_RESULTS)/1_edit.sdc
+
+$(ECO2_RESULTS)/3_repair.odb: $(ECO2_RESULTS)/1_edit.odb flow/eco/route.tcl tools/hooks/eco_repair.tcl
+	$(call layout_step,ime,FLOW_VARIANT=eco2 ECO_REPAIR_TCL=$(CURDIR)/tools/hooks/eco_repair.tcl \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=2_route run)
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/3_repair.odb
+	cp $< $(ECO2_RESULTS)/6_1_fill.odb
+	cp $(ECO2_RESULTS)/1_edit.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+	cp $(ECO2_RESULTS)/1_edit.sdc $(ECO2_RESULTS)/5_route.sdc
+	$(call layout_step,ime,FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds)
+
+$(ECO2_FINAL)/ime.gds: $(ECO2_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	for view in def v spef sdc gds; do cp $(ECO2_RESULTS)/6_final.$$view $(ECO2_FINAL)/ime.$$view; done
+	cp $(ECO2_RESULTS)/scan_chains.txt $(ECO2_RESULTS)/eco_edit.txt $(ECO2_FINAL)/
+
+.PHONY: eco2 eco2-src equivalence-eco2
+eco2-src: $(ECO2_SRC)/design.json
+eco2: $(ECO2_FINAL)/ime.gds
+
+# The twice ECO'd top against the twice patched RTL
+equivalence-eco2: $(ECO2_FINAL)/ime.gds
+	$(call prove_equal,ime,$(ECO2_SRC)/design.json,$(ECO2_FINAL)/ime.v,ime_tile,$(SRAM_LIB) $(TILE_VIEWS)/ime_tile_slow.lib,$(ECO2)/synth/stages,$(ECO2)/eq)
+
 # Continuous integration: function checks, the flow at full size, early sign-off
 .PHONY: ci
 ci:
@@ -297,7 +360,7 @@ signoff: setup
 # Layout pictures of both routed levels (doc/images)
 PICTURE_PYTHON ?= python3
 PICTURE_TILE_GDS ?= build/ime_tile/final/ime_tile.gds
-PICTURE_TOP_GDS ?= build/ime_eco/final/ime.gds
+PICTURE_TOP_GDS ?= build/ime_eco2/final/ime.gds
 
 .PHONY: pictures picture-tile picture-top
 pictures: picture-tile picture-top
@@ -336,6 +399,8 @@ help:
 	@echo 'views-tile            tile abstract and Liberty at slow, typical and fast, one corner a session'
 	@echo 'eco                   the ECO of release 1.2 on the routed top, to build/ime_eco/final'
 	@echo 'equivalence-eco       the ECO'"'"'d top against the patched RTL'
+	@echo 'eco2                  the ECO of aborts and reset events on the ECO'"'"'d top, to build/ime_eco2/final'
+	@echo 'equivalence-eco2      the twice ECO'"'"'d top against the twice patched RTL'
 	@echo 'check-floorplan       placed layouts and flow settings against the floorplan and scan targets'
 	@echo 'equivalence-tile      routed tile netlist against the RTL (equivalence-top for the top)'
 	@echo 'ci                    the test command: function checks, both levels routed, early sign-off'

@@ -578,12 +578,13 @@ Resets
      - What it clears
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - every register on ``clk``: receivers, walk, snapshots, result stream,
-       and ``REF_WAIT_COUNT``
+     - the core's registers on ``clk``: receivers, walk, snapshots, result
+       stream, and ``REF_WAIT_COUNT``
    * - ``ctl_rst_n``
      - 4 ``ctl_clk`` cycles
      - every register on ``ctl_clk``: the registers above but
-       ``REF_WAIT_COUNT``, and the AXI4-Lite state
+       ``REF_WAIT_COUNT``, the events on their way to them, and the
+       AXI4-Lite state
 
 Each reset asserts at once and is released in its own clock through two
 stages. While a domain is in reset its ports accept nothing: ``src_tready``,
@@ -596,7 +597,10 @@ accept a transfer from the next cycle on.
 A core reset alone drops every superblock in flight, and all unsent results,
 without an error. The registers keep their values, except
 ``REF_WAIT_COUNT``, which is cleared. ``STATUS.core_reset`` reads
-1 during it, and no command or event is created by it.
+1 during it, and no command or event is created by it. Nor does it undo an
+event: a completion whose beat with ``res_tlast`` was taken, or a source
+error whose beat was taken, before ``rst_n`` fell is recorded in full, with
+its ``DONE_COUNT`` and ``LAST_TAG`` or its error bit and ``aborted``.
 
 An AXI4-Lite reset alone clears the registers and any transfer in flight on
 that port. The engine goes on, events during that reset are not counted, and

@@ -1287,6 +1287,91 @@ table allows by naming the new cells. The registers already on those nets
 keep their place in the tree, and sign-off's clock and port skew checks
 judge the ECO'd tree as they judged 1.1's.
 
+ECO: aborts and reset events
+----------------------------
+
+The second ECO mends three faults of the top's RTL against the interface
+specification (Alignment, errors and aborts, Registers and Resets) on the
+ECO'd top of release 1.2. ``eco/abort_rtl.patch`` changes the RTL and
+``eco/abort_test.patch`` adds the testbench runs that show each fault.
+``make eco2`` applies them after the first pair to a copy of the sources in
+``build/ime_eco2/src``, and runs the ECO stage of the first ECO on its
+routed database. ``make eco`` still builds the first ECO's top byte for
+byte.
+
+Logic
+~~~~~
+
+* The reference receiver drops the beats that it holds at a flush, but a
+  beat that the port takes at the flush's edge becomes the new head. The
+  flush acts one edge after the abort's edge, so that beat belongs to the
+  superblocks after the abort, as the source receiver already kept its
+  first beat taken at that edge. Only the head's valid bit and the gates of
+  the head and skid registers change: a beat is taken only with the skid
+  register empty, so the head's multiplexer already selects the port.
+* The source receiver registers ``kept`` when it keeps a first beat that
+  made an error inside a superblock. An abort from the other stream's error
+  or from the command, which acts one edge after the edge that it names,
+  then leaves that beat, the state and ``pending`` alone.
+* The four event toggles and the sequencer's ``last_tag`` are cleared only
+  by the AXI4-Lite reset, through a register of their own on ``clk``
+  (``record_rst_n``), so a core reset no longer undoes a flip that the
+  registers have not yet sampled, and ``LAST_TAG`` loads the tag of the
+  completion that it counts. The receivers in ``ime_csr`` act on every
+  change. The ports close as a core reset asserts, one cycle before the
+  units' own reset registers fall, so a source error or a completion that
+  the units register at that first edge was never taken at a port: the
+  toggles take those two events only while ``event_rst_n`` is high, and
+  ``last_tag`` loads only while the sequencer is out of reset. A source
+  error and the ``aborted`` that it causes are one ``clk`` cycle apart and
+  are now both kept across a reset.
+
+A reset of one domain alone still creates no event in the other: a core
+reset leaves the toggles as they are, and the AXI4-Lite reset clears them
+while their receivers are in reset too.
+
+Synthesis of the twice patched RTL gives 2 new registers (``kept`` and
+``record_rst_n``) and changes the next state of 37 registers and clock gate
+enables: the reference receiver's head valid bit and its ten gates, nine of
+the source receiver's state and capture registers, the eight toggle
+registers, the four receivers, and ``last_tag`` with its gate. Their cones
+hold 133 logic cells, so the patch's own cells are 135.
+
+Targets
+~~~~~~~
+
+``signoff/ime_eco2.toml`` holds the goals, and its ``[frozen]`` table keeps
+the ports, pin shapes, pin order, outline, placement and clock tree of the
+first ECO's top, except for the two new registers and the removed cones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Reason
+   * - ``cells_moved``
+     - 0
+     - every start cell is locked while the new cells are placed
+   * - ``cells_removed``
+     - 81, the replaced cones only
+     - the old cells that drive nothing once the 37 endpoints are moved,
+       named under ``except`` in the ``[frozen]`` table
+   * - ``cells_added``
+     - at most 270
+     - twice the patch's 135 synthesized cells, for repair buffers
+   * - ``nets_rerouted``
+     - at most 498
+     - twice the 135 new and 114 changed nets of the edit
+
+The goals follow the rules of the first ECO (ECO: reference wait counter,
+Targets), taken from the edit step's report before any routing ran. The new
+registers take ungated leaf nets of ``clk`` (``clknet_leaf_111_clk`` and
+``clknet_leaf_135_clk``) and join scan chain 179, which grows from 247 to
+249 flops. The edit step clears the ``dont_touch`` marks that the first
+ECO's routing stage left in the database, since this edit rewires nets among
+them.
+
 Scan test
 ---------
 
