@@ -41,6 +41,8 @@ TOP_PLACED=build/ime/flow/results/asap7/ime/base/3_place.def
   step eco_sources make eco-src
   step ref_wait_unit make ref-wait-unit
   signoff_step eco_function signoff/ime_eco.toml --only lock,design,bench -j 4
+  step eco2_sources make eco2-src
+  signoff_step eco2_function signoff/ime_eco2.toml --only lock,design,bench -j 4
 ) &
 function_pid=$!
 
@@ -72,6 +74,11 @@ signoff_step top_routed signoff/ime.toml --only routing,slack -j 4
 step eco make eco
 step eco_equivalence make equivalence-eco
 signoff_step eco_routed signoff/ime_eco.toml --only routing,slack -j 4
+
+# ECO of aborts and reset events on the ECO'd top just built
+step eco2 make eco2
+step eco2_equivalence make equivalence-eco2
+signoff_step eco2_routed signoff/ime_eco2.toml --only routing,slack -j 4
 
 wait "$function_pid"
 

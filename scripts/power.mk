@@ -2,7 +2,7 @@
 
 POWER_BUILD := build/power
 POWER_WORKLOADS := full half idle
-# The top's configuration: ime, or ime_eco for the ECO'd top of release 1.2
+# The top's configuration: ime, ime_eco for the ECO'd top of release 1.2, or ime_eco2 for the second ECO's
 POWER_TOP ?= ime
 POWER_LEVELS ?= ime_tile $(POWER_TOP)
 # The maps need matplotlib and numpy
@@ -13,6 +13,7 @@ POWER_JOBS ?= 2
 POWER_FINAL_ime_tile ?= build/ime_tile/final
 POWER_FINAL_ime ?= build/ime/final
 POWER_FINAL_ime_eco ?= build/ime_eco/final
+POWER_FINAL_ime_eco2 ?= build/ime_eco2/final
 
 .PHONY: power-ratios ir-maps check-power-sources
 comma := ,
@@ -21,6 +22,7 @@ comma := ,
 IR_LIMIT_ime_tile := 0.375
 IR_LIMIT_ime := 2.625
 IR_LIMIT_ime_eco := 2.625
+IR_LIMIT_ime_eco2 := 2.625
 
 # Run signoff on level $(1) with checks $(2), workload $(3), into folder $(4)
 power_run = signoff run signoff/$(1).toml --only $(2) -j $(POWER_JOBS) --out $(POWER_BUILD)/$(1)/$(4) \

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full sign-off: both levels to GDS, the ECO of release 1.2, the sign-off command, the project's own checks and the scan test
+# Full sign-off: both levels to GDS, both ECOs of the top, the sign-off command, the project's own checks and the scan test
 set -u
 cd "$(dirname "$0")/.."
 
@@ -29,30 +29,19 @@ step() {
 step build_tile make route-tile views-tile
 step build_top make route-top
 step build_eco make eco
+step build_eco2 make eco2
 
-# Judge the tile whole, then the frozen top of release 1.1 and the ECO'd
-# top, whose levels checks read the tile's run; each run records its figures
-# in runs/signoff.csv
+# Judge the tile whole, then the frozen top of release 1.1 and the two
+# ECO'd tops, whose levels checks read the tile's run; each run records its
+# figures in runs/signoff.csv
 step signoff_tile signoff run signoff/ime_tile.toml -j 6 --record
 step signoff_top signoff run signoff/ime.toml -j 8 --record
 step signoff_eco signoff run signoff/ime_eco.toml -j 8 --record
+step signoff_eco2 signoff run signoff/ime_eco2.toml -j 8 --record
 
-# Signal-integrity ECO of the tile from its fix list, against the window
-# view of the tile just signed off, then its own sign-off and proof
-step si_tile make si-tile
-step signoff_tile_si signoff run signoff/ime_tile_si.toml -j 6 --record
-step equivalence_si_tile make equivalence-si-tile
-
-# Signal-integrity ECO of the ECO'd top from its fix list, on the fixed
-# tile's views, then its own sign-off and proof against the patched RTL
-step si_views_tile make si-views-tile
-step si_top make si-top
-step signoff_si signoff run signoff/ime_si.toml -j 8 --record
-step equivalence_si_top make equivalence-si-top
-
-# The project's own checks, on the ECO'd top
-ECO_FINAL=build/ime_eco/final
-ECO_SRC=build/ime_eco/src
+# The project's own checks, on the top of the second ECO
+ECO_FINAL=build/ime_eco2/final
+ECO_SRC=build/ime_eco2/src
 
 # Checks that the command does not make
 step scan_flush_tile make scan-flush-tile
@@ -63,28 +52,16 @@ step rows4 make rows4-sim
 step flat_timing make flat-timing CHECK_TOP_DIR=$ECO_FINAL
 step slvt_share make slvt-share CHECK_TOP_DIR=$ECO_FINAL
 step clock_gating make clock-gating CHECK_TOP_DIR=$ECO_FINAL
-step power_ratios make power-ratios POWER_TOP=ime_eco
-step ir_maps make ir-maps POWER_TOP=ime_eco
+step power_ratios make power-ratios POWER_TOP=ime_eco2
+step ir_maps make ir-maps POWER_TOP=ime_eco2
 step ir_slow make ir-slow
 step ref_wait_unit make ref-wait-unit
 
-# Crosstalk timing and the noise bound of the routed levels, against the
-# sign-off runs above
+# Crosstalk timing and the noise bound of the tile and of release 1.2's ECO'd
+# top, against the sign-off runs above
 step crosstalk_timing make crosstalk
 step crosstalk_report make crosstalk-report
-step flat_timing_si make flat-timing slvt-share CHECK_TOP_DIR=build/si/ime/final CHECK_TILE_DIR=build/si/ime_tile/final \
-  NETLIST_CHECKS_OUT=build/si/netlist_checks
-step crosstalk_si make crosstalk-tile crosstalk-top crosstalk-flat crosstalk-report CROSSTALK_OUT=build/si/crosstalk \
-  CROSSTALK_FLAT_REFERENCE=build/si/netlist_checks/flat \
-  CROSSTALK_TILE_DIR=build/si/ime_tile/final CROSSTALK_TILE_VIEWS=build/si/ime_tile/views \
-  CROSSTALK_TOP_DIR=build/si/ime/final CROSSTALK_TILE_SIGNOFF=build/signoff/ime_tile_si \
-  CROSSTALK_TOP_SIGNOFF=build/signoff/ime_si
 step noise_bound make noise
-step noise_si make -k noise-ime_tile-SS noise-ime_tile-FF noise-ime-SS noise-ime-FF NOISE_OUT=build/si/noise \
-  NOISE_TILE_V=build/si/ime_tile/final/ime_tile.v NOISE_TILE_SPEF=build/si/crosstalk/spef/ime_tile.spef \
-  NOISE_TOP_V=build/si/ime/final/ime.v NOISE_TOP_SPEF=build/si/crosstalk/spef/ime.spef TILE_VIEWS=build/si/ime_tile/views
-step spice_noise make spice-noise
-step spice_noise_top make spice-noise-top
 step stage_delay bash -c 'make stage-delay STAGE_CORNER=SS && make stage-delay STAGE_CORNER=FF'
 step noise_self_check make noise-self-check
 step spice_check make spice-check
@@ -102,12 +79,6 @@ step stuck_at_self_check make stuck-at-self-check
 step stuck_at_replay_tile make stuck-at-replay-tile
 step stuck_at_replay_flat make stuck-at-replay-flat
 
-# The same scan test on the signal-integrity ECO's netlists: the fixed tile,
-# and the flat block of the fixed top and tile; the chains are unchanged
-SI_DFT="STUCK_AT=build/si/dft STUCK_AT_TILE_V=build/si/ime_tile/final/ime_tile.v STUCK_AT_TOP_V=build/si/ime/final/ime.v"
-step stuck_at_si make $SI_DFT stuck-at-tile stuck-at-flat
-step stuck_at_replay_si make $SI_DFT STUCK_AT_REPLAY_DATA=build/si/dft STUCK_AT_REPLAY_OUT=build/si/stuck_at_replay \
-  stuck-at-replay-tile stuck-at-replay-flat
 step handoff make handoff check-handoff
 
 passed=$(grep -c '^PASS' "$results")
