@@ -120,10 +120,14 @@ covers it. Bench runs are named by their plusargs (see ``tb/README.rst``).
        toggle, so the other side sees a false command or event.
      - serious
      - Each domain's synchronized reset reaches the other as a level. While
-       either is in reset, the receiver loads its copy from the live toggle
-       and acts on nothing.
+       either is in reset, the abort command's receiver loads its copy from
+       the live toggle and acts on nothing. Since the second ECO the event
+       toggles are cleared only by the AXI4-Lite reset, while their
+       receivers are in reset too, so a core reset leaves them as they are
+       and the receivers act on every change.
      - ``test=reset_core`` and ``test=reset_ctl`` check ``DONE_COUNT`` and
-       ``STATUS`` after each reset alone.
+       ``STATUS`` after each reset alone; ``test=reset_event`` checks that a
+       core reset 0 to 3 cycles after an event keeps it.
    * - S3
      - A source cut short after region 3 makes the sequencer wait for
        region 4 forever, while the reference stream never reaches its next

@@ -10,6 +10,30 @@ You program it over AXI4-Lite. The stream formats, the result format and the
 registers are given in the interface specification, and the layout in the
 plan (Floorplan).
 
+Changes in the second ECO
+-------------------------
+
+The second ECO mends the top's RTL where aborts, stream errors and core
+resets lost superblocks or events (``runs/eco_abort.rst``). It is made on
+the routed top of release 1.3, and the tile is unchanged. For chip
+integration:
+
+* After an abort, a superblock whose first beats are both taken after the
+  abort's edge is walked. Before, one whose reference first beat was taken
+  one edge after it was taken as if seeking and lost.
+* A first beat that makes an error of its own is kept for the next
+  superblock also when the abort command or the other stream's error acts at
+  the same edge (interface specification, Alignment, errors and aborts).
+* A core reset no longer undoes an event taken before it. ``DONE_COUNT``,
+  ``LAST_TAG``, ``STATUS.src_error`` and ``STATUS.aborted`` record a
+  completion or a source error whose beat was taken before ``rst_n`` fell.
+* Ports, pin places, the outline, the supply straps and the tiles are
+  unchanged, and no start cell moved. The GDS, netlist and parasitics
+  differ, so take every hand-off view. ``ID`` still reads version 0x02.
+* Scan chain 179 holds 249 flops in place of 247. The scan ports are
+  unchanged, and the scan patterns of the hand-off are those of the new
+  netlist.
+
 Changes in release 1.3
 ----------------------
 

@@ -1368,7 +1368,8 @@ The goals follow the rules of the first ECO (ECO: reference wait counter,
 Targets), taken from the edit step's report before any routing ran. The new
 registers take ungated leaf nets of ``clk`` (``clknet_leaf_111_clk`` and
 ``clknet_leaf_135_clk``) and join scan chain 179, which grows from 247 to
-249 flops. The edit step clears the ``dont_touch`` marks that the first
+249 flops. The edit names the new logic cells ``eco2_*``, apart from the
+first ECO's ``eco_*``, and clears the ``dont_touch`` marks that the first
 ECO's routing stage left in the database, since this edit rewires nets among
 them.
 
