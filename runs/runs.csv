@@ -95,3 +95,9 @@ noise-3,ime_eco,noise check,,,,,,,,,fixed top of si-19: 5300 counting nets over 
 xtalk-2,ime_tile,crosstalk,6.8,,5.3,,,,,,window view of make si-tile (si-19) in every mode and corner against its own sign-off's budgets: met everywhere (setup +6.8 ps at SS; hold +5.3 ps at FF in shift); quiet run within 0.5 ps of sign-off
 xtalk-2,ime_si,crosstalk,-67.1,,-14.9,,,,,,window view of make si-top (si-19): setup -67.1 ps at SS (172 ends); hold +0.9 ps at SS and -6.1 ps (11) at TT and -14.9 ps (143) at FF; signoff/ime_si.toml SIGNOFF PASS (30) with +6.497/+9.731 ps
 xtalk-2,flat,crosstalk,-67.1,,-14.9,,,,,,window view of the flat block on the fixed tile and top: setup -67.1 ps at SS (347 ends); hold -14.9 ps at FF (143 ends); the project's flat timing +6.30 ps setup and +10.18 ps FF hold
+eco2-bench,ime_eco2,RTL simulation,,,,,,,,,bench of build/ime_eco2/src: abort_edge/error_pair/reset_event fail on release 1.3's RTL (14/5/9 errors) and pass on the mended RTL; every run of the list passes (runs/eco_abort.rst)
+pins-1,ime_tile,floorplan,,,,,,,,,PDN_STRAP_PITCH=5.4: pin-straps FAIL with the old pin script (28 of 401 pins on M5 strap tracks) and pass with the mended one; released tile unchanged byte for byte
+eco2-1,ime,routed,12.0,0,9.1,,0,,,,second ECO on release 1.3's ECO'd top; flow view; 135 cells created and 81 removed; 249 nets routed; EQUIVALENT to the twice patched RTL (runs/eco_abort.rst)
+signoff-eco2-1,ime_tile,signed off,22.7,0,9.2,,0,,,,signoff run signoff/ime_tile.toml -j 6 --record on the rebuilt tile (equal to release 1.3's byte for byte); SIGNOFF PASS (27)
+signoff-eco2-1,ime_eco2,signed off,13.0,0,7.2,,0,,,,signoff run signoff/ime_eco2.toml -j 8 --record; SIGNOFF PASS (30); 180 cells added and 81 removed; 488 nets rerouted; 0 moved; flat func SS +12.84/+8.66 ps and FF hold +6.21 ps; flat stuck-at TC 99.19% (runs/eco_abort.rst)
+ci-eco2,all,CI,,,,,,,,,.ci/run on a clean clone of a9eec33 with an empty HOME: 32 of 32 steps passed in 66 minutes

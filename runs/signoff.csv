@@ -41,6 +41,27 @@ ime_eco,setup_slack_ns,0.016174
 ime_eco,synth_cells,30212
 ime_eco,timed_endpoints,61919
 ime_eco,wire_length_um,1.21232e+06
+ime_eco2,bench_full_end_ns,25287
+ime_eco2,bench_full_start_ns,12808
+ime_eco2,bench_half_end_ns,37766
+ime_eco2,bench_half_period_cycles,33728
+ime_eco2,bench_half_start_ns,12808
+ime_eco2,bench_idle_end_ns,3045
+ime_eco2,bench_idle_start_ns,85
+ime_eco2,bench_superblock_cycles,16864
+ime_eco2,cell_area_um2,6955.37
+ime_eco2,core_area_um2,140302
+ime_eco2,die_area_um2,141134
+ime_eco2,excepted_endpoints,11127
+ime_eco2,exceptions,7
+ime_eco2,hold_slack_ns,0.007173
+ime_eco2,max_delays_ns,12.2221
+ime_eco2,period_ns,0.7407
+ime_eco2,power_mw,165.769
+ime_eco2,setup_slack_ns,0.013014
+ime_eco2,synth_cells,30257
+ime_eco2,timed_endpoints,61929
+ime_eco2,wire_length_um,1.21323e+06
 ime_si,bench_full_end_ns,25287
 ime_si,bench_full_start_ns,12808
 ime_si,bench_half_end_ns,37766
