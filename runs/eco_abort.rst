@@ -147,8 +147,13 @@ same build: ``make flat-timing slvt-share clock-gating``, ``make
 scan-flush-top`` (200 of 200 chains, 54,561 flops), ``make reset-four-state
 reset-four-state-netlist`` on the twice patched sources (7 of 7 cases, RTL
 and netlist), and ``make stuck-at-tile stuck-at-flat stuck-at-self-check
-stuck-at-replay-tile stuck-at-replay-flat`` on 6 threads. The power ratios,
-the IR maps and the slow corner's drop were not run on it.
+stuck-at-replay-tile stuck-at-replay-flat`` on 6 threads. Run power-eco2-1
+ran ``make power-ratios ir-maps ir-slow POWER_TOP=ime_eco2`` on a rebuild of
+the same layouts (the DEF and netlist hashes above): idle 3.42% and half rate
+52.56% of 155.84 mW at TT; drop at 1.25 times full load 1.943% (VSS) and
+1.803% (VDD) at TT, 1.827% at SS, 1.942% and 1.826% with the tiles flat in
+the top's grid, each as on the first ECO's top. The maps are
+``doc/images/ir_ime_eco2_VSS.png`` and ``_VDD``.
 
 Before and after
 ----------------

@@ -101,3 +101,5 @@ eco2-1,ime,routed,12.0,0,9.1,,0,,,,second ECO on release 1.3's ECO'd top; flow v
 signoff-eco2-1,ime_tile,signed off,22.7,0,9.2,,0,,,,signoff run signoff/ime_tile.toml -j 6 --record on the rebuilt tile (equal to release 1.3's byte for byte); SIGNOFF PASS (27)
 signoff-eco2-1,ime_eco2,signed off,13.0,0,7.2,,0,,,,signoff run signoff/ime_eco2.toml -j 8 --record; SIGNOFF PASS (30); 180 cells added and 81 removed; 488 nets rerouted; 0 moved; flat func SS +12.84/+8.66 ps and FF hold +6.21 ps; flat stuck-at TC 99.19% (runs/eco_abort.rst)
 ci-eco2,all,CI,,,,,,,,,.ci/run on a clean clone of a9eec33 with an empty HOME: 32 of 32 steps passed in 66 minutes
+power-eco2-1,ime_eco2,power and IR drop,,,,,,,,,make power-ratios ir-maps ir-slow POWER_TOP=ime_eco2: idle 3.42% / half 52.56% of 155.84 mW (TT); drop 1.943% VSS / 1.803% VDD at TT and 1.827% at SS at 1.25 times full load; flat with tiles 1.942% / 1.826%; all PASS (runs/eco_abort.rst)
+ci-eco2-2,all,CI,,,,,,,,,.ci/run on a clean clone of 5ba64f6 with an empty HOME on a newly laid machine: 32 of 32 steps passed in 42 minutes
