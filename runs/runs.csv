@@ -76,11 +76,11 @@ xtalk-1,flat,crosstalk,-148.8,,-77.5,,,,,,window view at SS of the flat block wi
 noise-1,ime_tile,noise bound,,,,,,,,,177 counting nets over their DC noise margin at SS (172 at FF); ngspice peaks of the worst two 43 to 79 mV against margins of 192 to 231 mV
 noise-1,ime_eco,noise bound,,,,,,,,,5690 counting nets over their DC noise margin at SS; bound not checked in ngspice at the top
 si-2,ime_eco,SI ECO trial,-34.8,,-58.7,1400,0,,,,1068 clock nets respaced after the tree was balanced; the quiet run failed; rejected
-si-6,ime_tile,SI ECO,0.75,,0.49,,0,,,,window view of two passes met at every corner; 139 nets respaced, 31 threshold swaps, 607 buffers; make si-tile rebuilds it; signoff/ime_tile_si.toml SIGNOFF PASS (28) with +29.5/+9.216 ps
+si-6,ime_tile,SI ECO,0.75,,0.49,,0,,,,"window view of two passes met at every corner; 139 nets respaced, 31 threshold swaps, 607 buffers; make si-tile rebuilds it; signoff/ime_tile_si.toml SIGNOFF PASS (28) with +29.5/+9.216 ps"
 si-7,ime_eco,SI ECO trial,-106.9,,-77.9,110,0,,,,390 nets of 75% coupling respaced and 833 threshold swaps; quiet hold -1.2 ps on 2 ends
 si-8,ime_eco,SI ECO trial,-172.1,,-54.7,68,0,,,,si-7 and a repair against the window view with 10954 buffers; quiet setup -62.5 ps on 690 ends; rejected
 si-9,ime_eco,SI ECO trial,-208.3,,-149.9,,,,,,1068 clock nets respaced and the tree repair of the layout tool (no cell changed); clock coupling 1.2 to 1.1 pF; quiet -34.8/-58.7 ps; rejected (runs/crosstalk.rst)
-si-10,ime_eco,SI ECO trial,-98.9,,-43.9,,,,,,1066 clock-tree drivers RVT to LVT; quiet +33.8/+7.4 ps, FF hold +0.8 ps; kept as the clock class's fix
+si-10,ime_eco,SI ECO trial,-98.9,,-43.9,,,,,,"1066 clock-tree drivers RVT to LVT; quiet +33.8/+7.4 ps, FF hold +0.8 ps; kept as the clock class's fix"
 si-11,ime_eco,SI ECO trial,-93.1,,-37.0,,,,,,clock-tree drivers to SLVT; quiet hold -8.0 ps on 1 end; rejected
 si-12,ime_eco,SI ECO trial,-103.6,,-44.5,,,,,,si-10 with 406 victims of 75% coupling respaced and 863 weak drivers one threshold faster (flow/si/ime_fixes.tcl)
 si-13,ime_eco,SI ECO trial,-77.0,,-28.9,,,,,,si-12 and a repair with budgets set back by the reference clock's crosstalk: 8382 buffers; second and third rounds gained hold and lost setup
