@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Equivalence of a level's last flow netlist with its RTL
 # Usage: tools/eqcheck.sh LEVEL DESIGN_JSON NETLIST [BLACKBOX..]
+# With EQ_GOLDEN_NETLIST set, that netlist is the golden in place of the RTL
 set -euo pipefail
 level=$1
 design=$2
@@ -11,8 +12,11 @@ root=$(pwd)
 started=$(date +%s)
 
 # Stop on a missing netlist or synthesis stages, which the search needs
+golden_netlist=${EQ_GOLDEN_NETLIST:-}
 stages=${EQ_STAGES:-build/$level/synth/stages}
-for input in "$netlist" "$stages/hints.lec"; do
+inputs=("$netlist" "$stages/hints.lec")
+[ -n "$golden_netlist" ] && inputs=("$netlist" "$golden_netlist")
+for input in "${inputs[@]}"; do
   if [ ! -f "$input" ]; then
     echo "eqcheck $level: FAIL, $input is missing" >&2
     exit 1
@@ -49,9 +53,9 @@ echo "eqcheck $level: writing the reference from $design"
 gatesyn ref --top "$level" --names slang "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
   -o "$work/in/ref.v" "${files[@]}" > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 
-# Copy the netlist with the scan outputs turned into wires
-echo "eqcheck $level: reading $netlist"
-python3 - "$netlist" "$work/in/net.v" "$level" <<'PY'
+# Copy a netlist with the scan outputs turned into wires
+copy_netlist() {
+python3 - "$1" "$2" "$level" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 header = re.search(r'module %s\s*\((.*?)\);' % re.escape(sys.argv[3]), text, re.S)
@@ -64,27 +68,40 @@ if count != 1:
     sys.exit("eqcheck: scan_out is not declared once as an output")
 open(sys.argv[2], 'w').write(text)
 PY
+}
+echo "eqcheck $level: reading $netlist"
+copy_netlist "$netlist" "$work/in/net.v"
+
+# Take a netlist as the golden, with the reference's box ports, and no hints
+golden=in/ref.v
+if [ -n "$golden_netlist" ]; then
+  echo "eqcheck $level: golden $golden_netlist"
+  copy_netlist "$golden_netlist" "$work/in/golden.v"
+  golden=in/golden.v
+fi
 
 # Copy the synthesis stages as hints; the checker proves every step it takes from them
-echo "eqcheck $level: hints from $stages"
-cp -r "$(realpath "$stages")" "$work/in/stages"
+if [ -z "$golden_netlist" ]; then
+  echo "eqcheck $level: hints from $stages"
+  cp -r "$(realpath "$stages")" "$work/in/stages"
+fi
 
 # Write the job: scan held off, registers free to be merged or copied
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['$golden', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free
-coarse_cells: true
+$( [ -z "$golden_netlist" ] && echo 'coarse_cells: true' )
 clock: [$clocks]
 $( [ "${clocks#*,}" != "$clocks" ] && echo 'control_rule: off' )
 constants: {scan_en: 0}
-hints: ['in/stages']
+$( [ -z "$golden_netlist" ] && echo "hints: ['in/stages']" )
 threads: ${FLOW_THREADS:-6}
 budget_wall_s: 600
 report_json: 'report.json'

@@ -41,6 +41,11 @@ prove_equal = EQ_EXTRA_LIBS="$(5)" EQ_STAGES=$(or $(6),build/$(1)/synth/stages) 
   FLOW_THREADS=$(FLOW_THREADS) \
   bash tools/eqcheck.sh $(1) $(2) $(3) $(4)
 
+# Netlist $(3) against netlist $(2) of level $(1), with blackboxes $(4), their
+# Liberty $(5), work folder $(6) and the box ports of design description $(7)
+prove_netlists = EQ_EXTRA_LIBS="$(5)" EQ_GOLDEN_NETLIST=$(2) EQ_DIR=$(6) FLOW_THREADS=$(FLOW_THREADS) \
+  bash tools/eqcheck.sh $(1) $(7) $(3) $(4)
+
 # Check that every tool command and the open flow are installed; each missing
 # one is printed on a line of its own for the setup check
 .PHONY: check-tools

@@ -17,9 +17,9 @@ corner_code = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 handoff_libs = $(call cell_libs,$(call corner_code,$(2))) \
   $(if $(filter ime,$(1)),$(SRAM_LIB) $(TILE_VIEWS)/ime_tile_$(2).lib)
 
-# Routed database of each level; the top's is the top of the second ECO
+# Routed database of each level; the top's is the top of the third ECO
 ime_tile_HANDOFF_RESULTS ?= $(ime_tile_RESULTS)
-ime_HANDOFF_RESULTS ?= $(ECO2_RESULTS)
+ime_HANDOFF_RESULTS ?= $(ECO3_RESULTS)
 
 # Views of level $(1) that both levels make alike; $(2) is its pin order
 define handoff_level

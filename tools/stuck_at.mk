@@ -11,7 +11,7 @@ STUCK_AT_REPLAY_OUT ?= build/stuck_at_replay
 STUCK_AT_REPLAY_DATA ?= build/dft
 STUCK_AT_REPLAY_ENGINE ?= $(STUCK_AT_REPLAY_DATA)/engine
 STUCK_AT_REPLAY_TILE_V ?= $(or $(STUCK_AT_TILE_V),build/ime_tile/final/ime_tile.v)
-STUCK_AT_REPLAY_TOP_V ?= $(or $(STUCK_AT_TOP_V),build/ime_eco2/final/ime.v)
+STUCK_AT_REPLAY_TOP_V ?= $(or $(STUCK_AT_TOP_V),build/ime_eco3/final/ime.v)
 
 # The kit's RVT cell models where they lie; the script derives the LVT and
 # SLVT cells in its run folder
