@@ -7,6 +7,7 @@ include tools/scan_flush.mk
 include tools/rows4.mk
 include tools/netlist_checks.mk
 include tools/ref_wait.mk
+include tools/error_event.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -258,68 +259,81 @@ eco: $(ECO_FINAL)/ime.gds
 equivalence-eco: $(ECO_FINAL)/ime.gds
 	$(call prove_equal,ime,$(ECO_SRC)/design.json,$(ECO_FINAL)/ime.v,ime_tile,$(SRAM_LIB) $(TILE_VIEWS)/ime_tile_slow.lib,$(ECO)/synth/stages,$(ECO)/eq)
 
-# ECO of aborts and reset events on the ECO'd top of release 1.2: its patched
-# sources with the second pair of patches, their synthesis, the cones changed
-# from the first ECO's synthesis, then the same edit, routing, repair and
-# final stages on the first ECO's routed database (doc/plan.rst, ECO: aborts
-# and reset events)
-ECO2 := build/ime_eco2
-ECO2_SRC := $(ECO2)/src
-ECO2_PATCHES := $(ECO_PATCHES) eco/abort_rtl.patch eco/abort_test.patch
-ECO2_RESULTS := build/ime/flow/results/asap7/ime/eco2
-ECO2_FINAL := $(ECO2)/final
+# A later ECO on the top of the ECO before it: the earlier patched sources
+# with this ECO's patches, their synthesis, the cones changed from the earlier
+# synthesis, then the same edit, routing, repair and final stages on the
+# earlier routed database. $(1) is the variable prefix of the ECO and $(2) of
+# the earlier one, $(3) the ECO's name and $(4) its patches
+define later_eco
+$(1) := build/ime_$(3)
+$(1)_SRC := $$($(1))/src
+$(1)_PATCHES := $$($(2)_PATCHES) $(4)
+$(1)_RESULTS := build/ime/flow/results/asap7/ime/$(3)
+$(1)_FINAL := $$($(1))/final
 
-$(ECO2_SRC)/design.json: design.json $(TOP_RTL) $(wildcard tb/* tests/reset/*) $(ECO2_PATCHES)
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)/tests
-	cp -r rtl tb design.json $(ECO2_SRC)/
-	cp -r tests/reset $(ECO2_SRC)/tests/
-	for patch in $(ECO2_PATCHES); do patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; done
-	sed -i 's|"rtl/|"$(ECO2_SRC)/rtl/|; s|"tb/|"$(ECO2_SRC)/tb/|' $(ECO2_SRC)/design.json
+$$($(1)_SRC)/design.json: design.json $$(TOP_RTL) $$(wildcard tb/* tests/reset/*) $$($(1)_PATCHES)
+	rm -rf $$($(1)_SRC)
+	mkdir -p $$($(1)_SRC)/tests
+	cp -r rtl tb design.json $$($(1)_SRC)/
+	cp -r tests/reset $$($(1)_SRC)/tests/
+	for patch in $$($(1)_PATCHES); do patch -d $$($(1)_SRC) -p1 --no-backup-if-mismatch --quiet < $$$$patch || exit 1; done
+	sed -i 's|"rtl/|"$$($(1)_SRC)/rtl/|; s|"tb/|"$$($(1)_SRC)/tb/|' $$($(1)_SRC)/design.json
 
-$(ECO2)/synth/ime.v: $(ECO2_SRC)/design.json constraints/ime.sdc tools/synth.tcl $(ime_VIEWS)
-	@echo "synthesis of the twice patched top"
-	mkdir -p $(ECO2)/synth
-	python3 -c 'import json; print("\n".join(json.load(open("$<"))["files"]))' > $(ECO2)/synth/files.f
-	$(call synthesize_into,ime,$(ECO2)/synth/files.f,constraints/ime.sdc,$(ime_VIEWS),$(ime_BLACKBOXES),$(ECO2)/synth)
-	@grep -h "^cells\|^registers\|^area" $(ECO2)/synth/results.txt
+$$($(1))/synth/ime.v: $$($(1)_SRC)/design.json constraints/ime.sdc tools/synth.tcl $$(ime_VIEWS)
+	@echo "synthesis of the top patched for $(3)"
+	mkdir -p $$($(1))/synth
+	python3 -c 'import json; print("\n".join(json.load(open("$$<"))["files"]))' > $$($(1))/synth/files.f
+	$$(call synthesize_into,ime,$$($(1))/synth/files.f,constraints/ime.sdc,$$(ime_VIEWS),$$(ime_BLACKBOXES),$$($(1))/synth)
+	@grep -h "^cells\|^registers\|^area" $$($(1))/synth/results.txt
 
-$(ECO2)/cones.tcl: $(ECO)/synth/ime.v $(ECO2)/synth/ime.v scripts/eco_cones.py build/ime_tile/synth/ime_tile.v
-	python3 scripts/eco_cones.py --base $(ECO)/synth/ime.v --new $(ECO2)/synth/ime.v --top ime \
-	  --cell-models $(ECO_CELL_MODELS) --block-models sim/fakeram7_256x256.sv build/ime_tile/synth/ime_tile.v \
-	  --liberty $(ECO_LIBERTY) --out $@ --report $(ECO2)/cones.txt
+$$($(1))/cones.tcl: $$($(2))/synth/ime.v $$($(1))/synth/ime.v scripts/eco_cones.py build/ime_tile/synth/ime_tile.v
+	python3 scripts/eco_cones.py --base $$($(2))/synth/ime.v --new $$($(1))/synth/ime.v --top ime \
+	  --cell-models $$(ECO_CELL_MODELS) --block-models sim/fakeram7_256x256.sv build/ime_tile/synth/ime_tile.v \
+	  --liberty $$(ECO_LIBERTY) --out $$@ --report $$($(1))/cones.txt
 
-$(ECO2_RESULTS)/1_edit.odb: $(ECO_RESULTS)/6_final.gds $(ECO2)/cones.tcl flow/eco/edit.tcl
-	mkdir -p $(ECO2_RESULTS)
-	cp $(ECO_RESULTS)/6_final.odb $(ECO2_RESULTS)/0_base.odb
-	cp $(ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/0_base.sdc
-	$(call layout_step,ime,FLOW_VARIANT=eco2 ECO_PREFIX=eco2_ ECO_CONES=$(CURDIR)/$(ECO2)/cones.tcl \
-	  ECO_CHAINS=$(CURDIR)/$(ECO_RESULTS)/scan_chains.txt RUN_SCRIPT=$(CURDIR)/flow/eco/edit.tcl \
+$$($(1)_RESULTS)/1_edit.odb: $$($(2)_RESULTS)/6_final.gds $$($(1))/cones.tcl flow/eco/edit.tcl
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(2)_RESULTS)/6_final.odb $$($(1)_RESULTS)/0_base.odb
+	cp $$($(2)_RESULTS)/6_final.sdc $$($(1)_RESULTS)/0_base.sdc
+	$$(call layout_step,ime,FLOW_VARIANT=$(3) ECO_PREFIX=$(3)_ ECO_CONES=$$(CURDIR)/$$($(1))/cones.tcl \
+	  ECO_CHAINS=$$(CURDIR)/$$($(2)_RESULTS)/scan_chains.txt RUN_SCRIPT=$$(CURDIR)/flow/eco/edit.tcl \
 	  RUN_LOG_NAME_STEM=1_edit run)
-	cp $(ECO2_RESULTS)/0_base.sdc $(ECO2_RESULTS)/1_edit.sdc
+	cp $$($(1)_RESULTS)/0_base.sdc $$($(1)_RESULTS)/1_edit.sdc
 
-$(ECO2_RESULTS)/3_repair.odb: $(ECO2_RESULTS)/1_edit.odb flow/eco/route.tcl tools/hooks/eco_repair.tcl
-	$(call layout_step,ime,FLOW_VARIANT=eco2 ECO_REPAIR_TCL=$(CURDIR)/tools/hooks/eco_repair.tcl \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=2_route run)
+$$($(1)_RESULTS)/3_repair.odb: $$($(1)_RESULTS)/1_edit.odb flow/eco/route.tcl tools/hooks/eco_repair.tcl
+	$$(call layout_step,ime,FLOW_VARIANT=$(3) ECO_REPAIR_TCL=$$(CURDIR)/tools/hooks/eco_repair.tcl \
+	  RUN_SCRIPT=$$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=2_route run)
 
-$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/3_repair.odb
-	cp $< $(ECO2_RESULTS)/6_1_fill.odb
-	cp $(ECO2_RESULTS)/1_edit.sdc $(ECO2_RESULTS)/6_1_fill.sdc
-	cp $(ECO2_RESULTS)/1_edit.sdc $(ECO2_RESULTS)/5_route.sdc
-	$(call layout_step,ime,FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds)
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/3_repair.odb
+	cp $$< $$($(1)_RESULTS)/6_1_fill.odb
+	cp $$($(1)_RESULTS)/1_edit.sdc $$($(1)_RESULTS)/6_1_fill.sdc
+	cp $$($(1)_RESULTS)/1_edit.sdc $$($(1)_RESULTS)/5_route.sdc
+	$$(call layout_step,ime,FLOW_VARIANT=$(3) do-6_final.sdc do-6_report do-gds)
 
-$(ECO2_FINAL)/ime.gds: $(ECO2_RESULTS)/6_final.gds
-	mkdir -p $(@D)
-	for view in def v spef sdc gds; do cp $(ECO2_RESULTS)/6_final.$$view $(ECO2_FINAL)/ime.$$view; done
-	cp $(ECO2_RESULTS)/scan_chains.txt $(ECO2_RESULTS)/eco_edit.txt $(ECO2_FINAL)/
+$$($(1)_FINAL)/ime.gds: $$($(1)_RESULTS)/6_final.gds
+	mkdir -p $$(@D)
+	for view in def v spef sdc gds; do cp $$($(1)_RESULTS)/6_final.$$$$view $$($(1)_FINAL)/ime.$$$$view; done
+	cp $$($(1)_RESULTS)/scan_chains.txt $$($(1)_RESULTS)/eco_edit.txt $$($(1)_FINAL)/
 
-.PHONY: eco2 eco2-src equivalence-eco2
-eco2-src: $(ECO2_SRC)/design.json
-eco2: $(ECO2_FINAL)/ime.gds
+.PHONY: $(3) $(3)-src equivalence-$(3)
+$(3)-src: $$($(1)_SRC)/design.json
+$(3): $$($(1)_FINAL)/ime.gds
 
-# The twice ECO'd top against the twice patched RTL
-equivalence-eco2: $(ECO2_FINAL)/ime.gds
-	$(call prove_equal,ime,$(ECO2_SRC)/design.json,$(ECO2_FINAL)/ime.v,ime_tile,$(SRAM_LIB) $(TILE_VIEWS)/ime_tile_slow.lib,$(ECO2)/synth/stages,$(ECO2)/eq)
+# The ECO'd top against its patched RTL, through the synthesized netlist: the
+# checker's search pairs the registers of the ECO'd netlist with those of its
+# own synthesis, and two proofs of the same mode compose
+equivalence-$(3): $$($(1)_FINAL)/ime.gds
+	$$(call prove_equal,ime,$$($(1)_SRC)/design.json,$$($(1))/synth/ime.v,ime_tile,$$(SRAM_LIB) $$(TILE_VIEWS)/ime_tile_slow.lib,$$($(1))/synth/stages,$$($(1))/eq_synth)
+	$$(call prove_netlists,ime,$$($(1))/synth/ime.v,$$($(1)_FINAL)/ime.v,ime_tile,$$(SRAM_LIB) $$(TILE_VIEWS)/ime_tile_slow.lib,$$($(1))/eq,$$($(1)_SRC)/design.json)
+endef
+
+# ECO of aborts and reset events on the ECO'd top of release 1.2 (doc/plan.rst,
+# ECO: aborts and reset events)
+$(eval $(call later_eco,ECO2,ECO,eco2,eco/abort_rtl.patch eco/abort_test.patch))
+
+# ECO of source error events at the end of an AXI4-Lite reset on the second
+# ECO's top (doc/plan.rst, ECO: source error events)
+$(eval $(call later_eco,ECO3,ECO2,eco3,eco/error_event_rtl.patch eco/error_event_test.patch))
 
 # Continuous integration: function checks, the flow at full size, early sign-off
 .PHONY: ci
@@ -360,7 +374,7 @@ signoff: setup
 # Layout pictures of both routed levels (doc/images)
 PICTURE_PYTHON ?= python3
 PICTURE_TILE_GDS ?= build/ime_tile/final/ime_tile.gds
-PICTURE_TOP_GDS ?= build/ime_eco2/final/ime.gds
+PICTURE_TOP_GDS ?= build/ime_eco3/final/ime.gds
 
 .PHONY: pictures picture-tile picture-top
 pictures: picture-tile picture-top
@@ -401,6 +415,8 @@ help:
 	@echo 'equivalence-eco       the ECO'"'"'d top against the patched RTL'
 	@echo 'eco2                  the ECO of aborts and reset events on the ECO'"'"'d top, to build/ime_eco2/final'
 	@echo 'equivalence-eco2      the twice ECO'"'"'d top against the twice patched RTL'
+	@echo 'eco3                  the ECO of source error events on the second ECO'"'"'s top, to build/ime_eco3/final'
+	@echo 'equivalence-eco3      the third ECO'"'"'s top against its patched RTL'
 	@echo 'check-floorplan       placed layouts and flow settings against the floorplan and scan targets'
 	@echo 'equivalence-tile      routed tile netlist against the RTL (equivalence-top for the top)'
 	@echo 'ci                    the test command: function checks, both levels routed, early sign-off'

@@ -5,11 +5,11 @@ STUCK_AT_THREADS ?= 8
 STUCK_AT_PYTHON ?= python3
 STUCK_AT_CXX ?= g++
 
-# Routed netlists and chains of the test: the tile of release 1.1 and the top of the second ECO
+# Routed netlists and chains of the test: the tile of release 1.1 and the top of the third ECO
 STUCK_AT_TILE_V ?= build/ime_tile/final/ime_tile.v
 STUCK_AT_TILE_CHAINS ?= build/ime_tile/flow/results/asap7/ime_tile/base/scan_chains.txt
-STUCK_AT_TOP_V ?= build/ime_eco2/final/ime.v
-STUCK_AT_TOP_CHAINS ?= build/ime_eco2/final/scan_chains.txt
+STUCK_AT_TOP_V ?= build/ime_eco3/final/ime.v
+STUCK_AT_TOP_CHAINS ?= build/ime_eco3/final/scan_chains.txt
 
 # Cell functions from the kit's Liberty, read where it lies
 STUCK_AT_LIBERTY := $(call cell_libs,SS)

@@ -1322,9 +1322,7 @@ Logic
   units' own reset registers fall, so a source error or a completion that
   the units register at that first edge was never taken at a port: the
   toggles take those two events only while ``event_rst_n`` is high, and
-  ``last_tag`` loads only while the sequencer is out of reset. A source
-  error and the ``aborted`` that it causes are one ``clk`` cycle apart and
-  are now both kept across a reset.
+  ``last_tag`` loads only while the sequencer is out of reset.
 
 A reset of one domain alone still creates no event in the other: a core
 reset leaves the toggles as they are, and the AXI4-Lite reset clears them
@@ -1367,11 +1365,77 @@ first ECO's top, except for the two new registers and the removed cones.
 The goals follow the rules of the first ECO (ECO: reference wait counter,
 Targets), taken from the edit step's report before any routing ran. The new
 registers take ungated leaf nets of ``clk`` (``clknet_leaf_111_clk`` and
-``clknet_leaf_135_clk``) and join scan chain 179, which grows from 247 to
-249 flops. The edit names the new logic cells ``eco2_*``, apart from the
+``clknet_leaf_135_clk``) and join scan chain 179. The edit names the new logic cells ``eco2_*``, apart from the
 first ECO's ``eco_*``, and clears the ``dont_touch`` marks that the first
 ECO's routing stage left in the database, since this edit rewires nets among
 them.
+
+ECO: source error events
+------------------------
+
+The third ECO makes a source error reach the registers whole at the end of
+an AXI4-Lite reset (interface specification, Alignment, errors and aborts,
+and Resets). ``eco/error_event_rtl.patch`` changes the RTL and
+``eco/error_event_test.patch`` adds the testbench check.
+``make eco3`` applies them after the first two pairs to a copy of the
+sources in ``build/ime_eco3/src``, and runs the same ECO stage on the second
+ECO's routed database. ``make eco`` and ``make eco2`` still build their tops
+byte for byte.
+
+Logic
+~~~~~
+
+A source error sends two events to the registers: its own toggle flip and
+the ``aborted`` flip of the sequencer, which registers ``aborted`` from the
+error one ``clk`` cycle later. A reference error flips both toggles at one
+edge. The event toggles leave the AXI4-Lite reset one ``clk`` edge after
+the registers, so a source error whose two flips fell on either side of
+that edge was recorded as ``aborted`` alone. The error's pulse now passes
+a register of its own (``src_error_event``), which takes the core-reset
+gate with it, so both flips of every error fall on one edge. A source error
+taken at the first edge of a core reset is still no event, and one taken
+at its last open edge is still sent whole.
+
+Synthesis of the patched RTL gives 1 new register and changes the next
+state of 2 registers (the source error toggle and its ``changed`` bit),
+whose cones hold 7 logic cells, so the patch's own cells are 8. The
+synthesis differs from the second ECO's in more than these cones (the read
+data registers of ``ime_csr`` take their reset in the logic), and the
+checker's search found no pairing of the ECO'd netlist's registers with the
+RTL's through it. ``make equivalence-eco3`` therefore proves the synthesized
+netlist equal to the RTL with the synthesis stages as hints, and the ECO'd
+netlist equal to the synthesized one, both in the same mode.
+
+Targets
+~~~~~~~
+
+``signoff/ime_eco3.toml`` holds the goals, and its ``[frozen]`` table keeps
+the ports, pin shapes, pin order, outline, placement and clock tree of the
+second ECO's top, except for the new register and the removed cone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Reason
+   * - ``cells_moved``
+     - 0
+     - every start cell is locked while the new cells are placed
+   * - ``cells_removed``
+     - 4, the replaced cone only
+     - the old cells of the source error toggle's next state, named under
+       ``except`` in the ``[frozen]`` table
+   * - ``cells_added``
+     - at most 16
+     - twice the patch's 8 synthesized cells, for repair buffers
+   * - ``nets_rerouted``
+     - at most 40
+     - twice the 8 new and 12 changed nets of the edit
+
+The new register takes the ungated leaf net ``clknet_leaf_111_clk`` and
+joins scan chain 179 after ``u_ref_wait.count[10]``. The edit names the new
+logic cells ``eco3_*``.
 
 Scan test
 ---------

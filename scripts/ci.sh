@@ -43,6 +43,9 @@ TOP_PLACED=build/ime/flow/results/asap7/ime/base/3_place.def
   signoff_step eco_function signoff/ime_eco.toml --only lock,design,bench -j 4
   step eco2_sources make eco2-src
   signoff_step eco2_function signoff/ime_eco2.toml --only lock,design,bench -j 4
+  step eco3_sources make eco3-src
+  step error_event_bench make error-event-bench
+  signoff_step eco3_function signoff/ime_eco3.toml --only lock,design,bench -j 4
 ) &
 function_pid=$!
 
@@ -79,6 +82,11 @@ signoff_step eco_routed signoff/ime_eco.toml --only routing,slack -j 4
 step eco2 make eco2
 step eco2_equivalence make equivalence-eco2
 signoff_step eco2_routed signoff/ime_eco2.toml --only routing,slack -j 4
+
+# ECO of source error events on the second ECO's top
+step eco3 make eco3
+step eco3_equivalence make equivalence-eco3
+signoff_step eco3_routed signoff/ime_eco3.toml --only routing,slack -j 4
 
 wait "$function_pid"
 

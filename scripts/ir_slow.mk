@@ -6,8 +6,8 @@ IR_SLOW_THREADS ?= 4
 IR_SLOW_OPENROAD ?= openroad
 IR_SLOW_PYTHON ?= python3
 
-# The routed levels: the tile and the top of the second ECO
-IR_SLOW_TOP ?= ime_eco2
+# The routed levels: the tile and the top of the third ECO
+IR_SLOW_TOP ?= ime_eco3
 IR_SLOW_DEF_ime_tile ?= build/ime_tile/final/ime_tile.def
 IR_SLOW_DEF_$(IR_SLOW_TOP) ?= $(POWER_FINAL_$(IR_SLOW_TOP))/ime.def
 IR_SLOW_SDC_ime_tile := constraints/ime_tile.sdc

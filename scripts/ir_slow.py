@@ -354,7 +354,7 @@ def main():
     check.add_argument("run", type=Path, help="folder of the runs, one folder a level and corner")
     check.add_argument("--corners", nargs="+", default=["TT", "SS"])
     check.add_argument("--tile-name", default="ime_tile")
-    check.add_argument("--top-name", default="ime_eco2")
+    check.add_argument("--top-name", default="ime_eco3")
     check.add_argument("--flat-name", default="flat")
     check.add_argument("--load", type=float, default=1.25)
     check.add_argument("--reference", type=float, default=0.63, help="supply that the shares count from, in V")

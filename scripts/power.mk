@@ -2,7 +2,7 @@
 
 POWER_BUILD := build/power
 POWER_WORKLOADS := full half idle
-# The top's configuration: ime, ime_eco for the ECO'd top of release 1.2, or ime_eco2 for the second ECO's
+# The top's configuration: ime, ime_eco for the ECO'd top of release 1.2, ime_eco2 or ime_eco3 for the second or third ECO's
 POWER_TOP ?= ime
 POWER_LEVELS ?= ime_tile $(POWER_TOP)
 # The maps need matplotlib and numpy
@@ -14,6 +14,7 @@ POWER_FINAL_ime_tile ?= build/ime_tile/final
 POWER_FINAL_ime ?= build/ime/final
 POWER_FINAL_ime_eco ?= build/ime_eco/final
 POWER_FINAL_ime_eco2 ?= build/ime_eco2/final
+POWER_FINAL_ime_eco3 ?= build/ime_eco3/final
 
 .PHONY: power-ratios ir-maps check-power-sources
 comma := ,
@@ -23,6 +24,7 @@ IR_LIMIT_ime_tile := 0.375
 IR_LIMIT_ime := 2.625
 IR_LIMIT_ime_eco := 2.625
 IR_LIMIT_ime_eco2 := 2.625
+IR_LIMIT_ime_eco3 := 2.625
 
 # Run signoff on level $(1) with checks $(2), workload $(3), into folder $(4)
 power_run = signoff run signoff/$(1).toml --only $(2) -j $(POWER_JOBS) --out $(POWER_BUILD)/$(1)/$(4) \

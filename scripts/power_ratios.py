@@ -128,7 +128,7 @@ def standard_cells(folder, workload, macros):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("build", type=Path, help="folder that holds LEVEL/WORKLOAD/report.json")
-    parser.add_argument("--top", default="ime", help="configuration of the top: ime, ime_eco or ime_eco2 for the ECO'd tops")
+    parser.add_argument("--top", default="ime", help="configuration of the top: ime, ime_eco, ime_eco2 or ime_eco3 for the ECO'd tops")
     arguments = parser.parse_args()
     global TOP
     TOP = arguments.top

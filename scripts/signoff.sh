@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full sign-off: both levels to GDS, both ECOs of the top, the sign-off command, the project's own checks and the scan test
+# Full sign-off: both levels to GDS, the three ECOs of the top, the sign-off command, the project's own checks and the scan test
 set -u
 cd "$(dirname "$0")/.."
 
@@ -30,18 +30,20 @@ step build_tile make route-tile views-tile
 step build_top make route-top
 step build_eco make eco
 step build_eco2 make eco2
+step build_eco3 make eco3
 
-# Judge the tile whole, then the frozen top of release 1.1 and the two
+# Judge the tile whole, then the frozen top of release 1.1 and the three
 # ECO'd tops, whose levels checks read the tile's run; each run records its
 # figures in runs/signoff.csv
 step signoff_tile signoff run signoff/ime_tile.toml -j 6 --record
 step signoff_top signoff run signoff/ime.toml -j 8 --record
 step signoff_eco signoff run signoff/ime_eco.toml -j 8 --record
 step signoff_eco2 signoff run signoff/ime_eco2.toml -j 8 --record
+step signoff_eco3 signoff run signoff/ime_eco3.toml -j 8 --record
 
-# The project's own checks, on the top of the second ECO
-ECO_FINAL=build/ime_eco2/final
-ECO_SRC=build/ime_eco2/src
+# The project's own checks, on the top of the third ECO
+ECO_FINAL=build/ime_eco3/final
+ECO_SRC=build/ime_eco3/src
 
 # Checks that the command does not make
 step scan_flush_tile make scan-flush-tile
@@ -52,10 +54,11 @@ step rows4 make rows4-sim
 step flat_timing make flat-timing CHECK_TOP_DIR=$ECO_FINAL
 step slvt_share make slvt-share CHECK_TOP_DIR=$ECO_FINAL
 step clock_gating make clock-gating CHECK_TOP_DIR=$ECO_FINAL
-step power_ratios make power-ratios POWER_TOP=ime_eco2
-step ir_maps make ir-maps POWER_TOP=ime_eco2
+step power_ratios make power-ratios POWER_TOP=ime_eco3
+step ir_maps make ir-maps POWER_TOP=ime_eco3
 step ir_slow make ir-slow
 step ref_wait_unit make ref-wait-unit
+step error_event_bench make error-event-bench
 
 # Crosstalk timing and the noise bound of the tile and of release 1.2's ECO'd
 # top, against the sign-off runs above
