@@ -124,10 +124,14 @@ covers it. Bench runs are named by their plusargs (see ``tb/README.rst``).
        the live toggle and acts on nothing. Since the second ECO the event
        toggles are cleared only by the AXI4-Lite reset, while their
        receivers are in reset too, so a core reset leaves them as they are
-       and the receivers act on every change.
+       and the receivers act on every change. Since the third ECO both
+       events of a source error flip at one edge, so the end of the
+       AXI4-Lite reset takes both or neither.
      - ``test=reset_core`` and ``test=reset_ctl`` check ``DONE_COUNT`` and
        ``STATUS`` after each reset alone; ``test=reset_event`` checks that a
-       core reset 0 to 3 cycles after an event keeps it.
+       core reset 0 to 3 cycles after an event keeps it, and
+       ``test=reset_end_error`` that an error at the AXI4-Lite reset's last
+       edge is recorded whole.
    * - S3
      - A source cut short after region 3 makes the sequencer wait for
        region 4 forever, while the reference stream never reaches its next

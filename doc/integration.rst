@@ -10,6 +10,24 @@ You program it over AXI4-Lite. The stream formats, the result format and the
 registers are given in the interface specification, and the layout in the
 plan (Floorplan).
 
+Changes in the third ECO
+------------------------
+
+The third ECO mends the top's RTL where a source error taken at the edge at
+which an AXI4-Lite reset ends set ``STATUS.aborted`` without
+``STATUS.src_error`` (``runs/eco_event.rst``). It is made on the routed top
+of the second ECO, and the tile is unchanged. For chip integration:
+
+* A source error sets ``STATUS.src_error`` and ``STATUS.aborted`` together,
+  or at the end of an AXI4-Lite reset neither. Its ``src_error`` bit reaches
+  ``STATUS`` one ``clk`` cycle later than before, with its ``aborted``.
+* Ports, pin places, the outline, the supply straps and the tiles are
+  unchanged, and no start cell moved. The GDS, netlist and parasitics
+  differ, so take every hand-off view. ``ID`` still reads version 0x02.
+* One flop joins scan chain 179, which no longer inverts (see Scan). The
+  scan ports are unchanged, and the scan patterns of the hand-off are those
+  of the new netlist.
+
 Changes in the second ECO
 -------------------------
 
@@ -30,9 +48,8 @@ integration:
 * Ports, pin places, the outline, the supply straps and the tiles are
   unchanged, and no start cell moved. The GDS, netlist and parasitics
   differ, so take every hand-off view. ``ID`` still reads version 0x02.
-* Scan chain 179 holds 249 flops in place of 247. The scan ports are
-  unchanged, and the scan patterns of the hand-off are those of the new
-  netlist.
+* Two flops join scan chain 179 (see Scan). The scan ports are unchanged,
+  and the scan patterns of the hand-off are those of the new netlist.
 
 Changes in release 1.3
 ----------------------
@@ -67,8 +84,8 @@ Release 1.2 is release 1.1 with a functional ECO on the top's routed layout
   the ECO added cells in free sites and rerouted their nets, and no other
   cell moved. Take every hand-off view of release 1.2 (GDS, LEF, Liberty,
   netlist, SPEF, SDC): the GDS, netlist and parasitics differ from 1.1's.
-* Scan chain 179 holds 247 flops in place of 213 (see Scan). The scan ports
-  are unchanged.
+* The reference wait counter and its reset register add 34 flops to scan
+  chain 179 (see Scan). The scan ports are unchanged.
 * Test programs that check the ID or the unmapped-address answer at 0x14
   need the new values.
 
@@ -337,12 +354,9 @@ and edge. There are 200 chains. Chain ``20n + j`` is chain ``j`` of tile
 ``n``, and chains 160 to 199 are the top's own. The lengths below are those
 of the chain files of the routed tile
 (``build/ime_tile/flow/results/asap7/ime_tile/base/scan_chains.txt``) and of
-the ECO'd top (``build/ime_eco/final/scan_chains.txt``), listed by
-``scripts/chain_lengths.py`` from the build of run release-4. The longest
-chain holds 297 flops, against a limit of 300. Release 1.2 adds the 34 flops
-of the reference wait counter and its reset register to chain 179, which
-grows from 213 to 247 flops and still inverts; every other chain is as in
-release 1.1.
+the third ECO's top (``build/ime_eco3/final/scan_chains.txt``), listed by
+``scripts/chain_lengths.py`` from the build of run eco3-1. The longest chain
+holds 297 flops, against a limit of 300.
 
 .. list-table::
    :header-rows: 1
@@ -509,8 +523,8 @@ release 1.1.
      - no
    * - 179
      - ``clk`` (rise)
-     - 247
-     - yes
+     - 250
+     - no
    * - 180
      - ``clk`` (rise)
      - 268
@@ -592,8 +606,8 @@ release 1.1.
      - 297
      - yes
 
-Each tile holds 5,502 scan flops in its 20 chains and the top 10,543 in its
-40 (10,509 in release 1.1), for 54,559 in the block. A chain inverts when its
+Each tile holds 5,502 scan flops in its 20 chains and the top 10,546 in its
+40, for 54,562 in the block. A chain inverts when its
 length is odd, because each link joins a flop's inverted output to the next
 scan input through buffers only (scan flush record, ``runs/scan_flush.rst``).
 
@@ -618,10 +632,11 @@ To shift, hold ``scan_en`` at 1 for the whole shift and run both clocks at
 1. In every functional cycle ``scan_en`` must be 0. The constraints time
 ``scan_en`` only at the shift rate, in ``shift`` mode. Switch it only while
 the clocks run at 100 MHz. Capture at 1.35 GHz after a change of ``scan_en`` is
-not timed. The scan flush of the routed tile and of the ECO'd top in run
-release-4 shifted random patterns through every chain with ``scan_en`` at 1,
-the resets released and all other inputs at 0, and passed 20 of 20 chains
-in the tile and 200 of 200 in the block (``runs/scan_flush.rst``).
+not timed. The scan flush shifted random patterns through every chain with
+``scan_en`` at 1, the resets released and all other inputs at 0, and passed
+20 of 20 chains in the routed tile (run release-4, ``runs/scan_flush.rst``)
+and 200 of 200 in the block with the third ECO's top (run own-eco3-1,
+``runs/eco_event.rst``).
 
 Scan test
 ---------
@@ -747,8 +762,8 @@ The derivation is in the plan's "Power grid" section.
 Each bump feeds the mesh at 24 points under its 16 um pad, listed in
 ``signoff/ime.power.toml`` (``make check-power-sources`` holds the grid
 step to them). Static IR drop at full load, from the sign-off drop check of
-run release-4 on the tile and the ECO'd top, is 0.215% of 0.7 V in the tile
-(VDD) and 1.399% at the top (VSS), as at release 1.1. At 1.25 times full load against 0.63 V (``make ir-maps``) that is
+run signoff-eco3-1 on the tile and the third ECO's top, is 0.215% of 0.7 V
+in the tile (VDD) and 1.399% at the top (VSS). At 1.25 times full load against 0.63 V (``make ir-maps``) that is
 0.298% against the tile's 0.375% and 1.943% against the top's 2.625%, 2.241%
 of the 3% together. The figures are estimates, because the
 bank macros' power rests on their typical-only view.
@@ -774,31 +789,29 @@ The block's figure is the top's own cells plus eight times the tile.
      - Limit
      - Block with bank macros (mW, estimate)
    * - full load
-     - 36.70
+     - 36.71
      - 14.89
-     - 155.84
+     - 155.85
      -
      -
      - 163.3
    * - half rate
-     - 20.23
+     - 20.24
      - 7.71
-     - 81.90
+     - 81.91
      - 52.56%
      - 60%
      - 86.2
    * - idle, clocks running
-     - 2.83
+     - 2.84
      - 0.31
-     - 5.33
-     - 3.42%
+     - 5.34
+     - 3.43%
      - 15%
      - 6.5
 
-The figures come from ``make power-ratios`` in run release-4, on the routed
-tile and the ECO'd top of commit 2ed6a8c (``runs/release.rst``). Release 1.1
-gave 155.83 mW at full load, 3.42% at idle and 52.55% at half rate, and
-release 1.0 157.17 mW, 3.25% and 52.46%. The last column adds the
+The figures come from ``make power-ratios`` in run own-eco3-1, on the
+routed tile and the third ECO's top (``runs/eco_event.rst``). The last column adds the
 bank macros at the specification's estimate, 3.0 mW when enabled every
 cycle and 0.15 mW when disabled, at their duties: 30.4% for each lo macro and
 24.3% for each hi macro at full load (7.44 mW for the eight), half of that
@@ -814,8 +827,8 @@ figure errs high by up to the tiles' 2.5 mW.
 
 With the tiles at their own full-load power (14.892 mW each, the tile's
 whole run) and the bank macros at their Liberty power, the sign-off power
-check of run release-4 gives 165.76 mW for the whole block at full load at
-TT (165.75 mW at release 1.1), of which 9.92 mW are the bank macros. Their Liberty view thus gives more than the specification's
+check of run signoff-eco3-1 gives 165.77 mW for the whole block at full
+load at TT, of which 9.92 mW are the bank macros. Their Liberty view thus gives more than the specification's
 7.44 mW. The bank macros' figures rest on their typical-only view or on the
 specification's estimate, so every figure that includes them is an
 estimate.
@@ -825,7 +838,7 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels into ``build/handoff/ime``
 and ``build/handoff/ime_tile`` from the routed databases, the top's from the
-ECO'd top of release 1.2 (``build/ime/flow/results/asap7/ime/eco``), and
+third ECO's top (``build/ime/flow/results/asap7/ime/eco3``), and
 ``make check-handoff`` reads each back against the DEF and the netlist
 (``runs/handoff.rst``). You need the tile's views only to rebuild the top.
 
@@ -867,9 +880,9 @@ the slow corner. The top's GDS holds an empty ``fakeram7_256x256`` cell,
 because the kit has no layout for the bank macros. The chip's DRC and LVS
 need a layout of the macro in its place.
 
-In run release-4 both levels' views passed all 16 checks of
-``make check-handoff`` (``runs/release.rst``), the top's read from the ECO'd
-top.
+In run own-eco3-1 both levels' views passed all 16 checks of
+``make check-handoff`` (``runs/eco_event.rst``), the top's read from the
+third ECO's top.
 
 Crosstalk
 ~~~~~~~~~
