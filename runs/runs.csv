@@ -103,3 +103,9 @@ signoff-eco2-1,ime_eco2,signed off,13.0,0,7.2,,0,,,,signoff run signoff/ime_eco2
 ci-eco2,all,CI,,,,,,,,,.ci/run on a clean clone of a9eec33 with an empty HOME: 32 of 32 steps passed in 66 minutes
 power-eco2-1,ime_eco2,power and IR drop,,,,,,,,,make power-ratios ir-maps ir-slow POWER_TOP=ime_eco2: idle 3.42% / half 52.56% of 155.84 mW (TT); drop 1.943% VSS / 1.803% VDD at TT and 1.827% at SS at 1.25 times full load; flat with tiles 1.942% / 1.826%; all PASS (runs/eco_abort.rst)
 ci-eco2-2,all,CI,,,,,,,,,.ci/run on a clean clone of 5ba64f6 with an empty HOME on a newly laid machine: 32 of 32 steps passed in 42 minutes
+eco3-bench,ime_eco3,RTL simulation,,,,,,,,,"make error-event-bench: reset_end_error fails on the second ECO's RTL at 8 and 4 rows (2 errors each, aborted without src_error at c) and passes on the mended RTL; the sign-off bench's twelve runs pass (runs/eco_event.rst)"
+eco3-1,ime,routed,11.96,0,9.08,,0,,,,third ECO on the second ECO's top; flow view; 8 cells created and 4 removed; 20 nets routed; EQUIVALENT in two proofs through the synthesized netlist (runs/eco_event.rst)
+signoff-eco3-1,ime_tile,signed off,22.7,0,9.2,,0,,,,signoff run signoff/ime_tile.toml -j 6 --record on the tile as built before (unchanged); SIGNOFF PASS (27)
+signoff-eco3-1,ime_eco3,signed off,13.8,0,7.7,,0,,,56906,signoff run signoff/ime_eco3.toml -j 8 --record; SIGNOFF PASS (30); 8 cells added and 4 removed; 27 nets rerouted; 0 moved (runs/eco_event.rst)
+ci-eco3,all,CI,,,,,,,,,.ci/run on a clean clone of 95afc56 with an empty HOME: 38 of 38 steps passed in 52 minutes
+own-eco3-1,ime_eco3,own checks,,,,,,,,,"own checks on the third ECO's top: scan flush 200 of 200 chains (54562 flops); reset simulation 7 of 7 RTL and netlist; flat func SS +13.27/+9.09 ps and FF hold +4.34 ps; SLVT 9.95% flat; gated flops 99.56%; idle 3.43% / half 52.56% of 155.85 mW; drop 1.943% TT / 1.827% SS; flat stuck-at TC 98.24%/99.19% (1943 top-off); replay and 37 injections pass; hand-off 16 and 16 checks (runs/eco_event.rst)"

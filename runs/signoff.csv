@@ -62,6 +62,27 @@ ime_eco2,setup_slack_ns,0.013014
 ime_eco2,synth_cells,30257
 ime_eco2,timed_endpoints,61929
 ime_eco2,wire_length_um,1.21323e+06
+ime_eco3,bench_full_end_ns,25287
+ime_eco3,bench_full_start_ns,12808
+ime_eco3,bench_half_end_ns,37766
+ime_eco3,bench_half_period_cycles,33728
+ime_eco3,bench_half_start_ns,12808
+ime_eco3,bench_idle_end_ns,3045
+ime_eco3,bench_idle_start_ns,85
+ime_eco3,bench_superblock_cycles,16864
+ime_eco3,cell_area_um2,6955.91
+ime_eco3,core_area_um2,140302
+ime_eco3,die_area_um2,141134
+ime_eco3,excepted_endpoints,11128
+ime_eco3,exceptions,7
+ime_eco3,hold_slack_ns,0.007717
+ime_eco3,max_delays_ns,12.2221
+ime_eco3,period_ns,0.7407
+ime_eco3,power_mw,165.771
+ime_eco3,setup_slack_ns,0.013769
+ime_eco3,synth_cells,30113
+ime_eco3,timed_endpoints,61934
+ime_eco3,wire_length_um,1.21325e+06
 ime_si,bench_full_end_ns,25287
 ime_si,bench_full_start_ns,12808
 ime_si,bench_half_end_ns,37766
